@@ -1,0 +1,341 @@
+====================================================
+Cochem-VCP Visibility Compression and Packetizer
+====================================================
+
+1. Overview
+===========
+
+Cochem-VCP is the output stage of one cross-multiply array of the
+correlator. It takes complex visibilities from the accumulator array,
+scales each baseline by its own gain, transposes every tile from
+channel-major to baseline-major order, compresses the samples to 8-bit
+mantissas with a 4-bit exponent per baseline and tile, and sends them as
+CRC-protected packets over a 256-bit credit-based egress link. The chip
+carries sixteen such stages.
+
+The block is built as a top level (``vcp_top``) with two hardened
+partitions: the lane (``vcp_lane``, instances ``u_lane0`` to ``u_lane3``)
+and the packetizer (``vcp_packetizer``, instance ``u_packetizer``). It is
+implemented in ASAP7 at 1.0625 GHz.
+
+The following table gives the main figures.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Core clock ``core_clk``         1.0625 GHz (941 ps), SS 0.63 V 100 C
+Fabric clock ``fab_clk``        500 MHz (2,000 ps), asynchronous to core
+Input rate                      8 visibilities per cycle, sustained
+Output rate                     one 10-beat packet per 16 cycles (62.5 %)
+Latency                         at most 18 cycles, last beat to header
+Baselines                       2,048 (``BASELINES_PER_LANE`` = 32)
+Channels per tile               16
+Memories                        13 single-port SRAM macros
+==============================  ==========================================
+
+2. Data formats
+===============
+
+2.1 Tiles and beats
+-------------------
+
+A tile holds 16 channels of 4 x ``BASELINES_PER_LANE`` baselines. With
+``BASELINES_PER_LANE`` = 32 that is 16 channels by 128 baselines, or
+2,048 visibilities in 256 dump beats, and 2,048 baselines make 16 tiles.
+The names below are used throughout.
+
+====================  ====================================  ===========
+Symbol                Definition                            Value at 32
+====================  ====================================  ===========
+``BPL``               ``BASELINES_PER_LANE``                32
+``PAIRS``             ``BPL`` / 2, beats per channel        16
+``BEATS``             16 x ``PAIRS``, beats per tile        256
+``TILE_BITS``         log2(512 / ``BPL``)                   4
+``PAIR_BITS``         log2(``PAIRS``)                       4
+====================  ====================================  ===========
+
+Beats arrive channel-major. Beat *b* of a tile (0 to ``BEATS`` - 1)
+carries channel *c* = *b* / ``PAIRS`` and group *j* = *b* mod ``PAIRS``,
+which is the tile's baselines 8 *j* to 8 *j* + 7 in slots 0 to 7. Slot
+*s* occupies ``dump_data[64s+63:64s]``, with the real part in the low 32
+bits and the imaginary part in the high 32 bits, both two's complement.
+
+The tile number *t* is taken from ``dump_tile`` at beat 0 of each tile.
+Its value on later beats is ignored. Tile *t* holds the global baselines
+4 x ``BPL`` x *t* to 4 x ``BPL`` x *t* + 4 x ``BPL`` - 1, so baseline
+8 *j* + *s* of tile *t* is global baseline 4 x ``BPL`` x *t* + 8 *j* + *s*.
+
+Lane *k* (0 to 3) takes slots 2 *k* and 2 *k* + 1 of every beat. Its
+pair *j* is the two baselines 8 *j* + 2 *k* and 8 *j* + 2 *k* + 1.
+
+2.2 Gains
+---------
+
+Each baseline has a 16-bit gain: an unsigned 12-bit mantissa *m* in bits
+[11:0] and a 4-bit shift *h* in bits [15:12]. The gain is
+*m* x 2^-(11 + *h*), so *m* = 2,048 with *h* = 0 is unity.
+
+The gain table is one 256 x 128 SRAM. Word *w* holds the gains of global
+baselines 8 *w* to 8 *w* + 7, baseline 8 *w* + *s* in bits
+[16s+15:16s]. Beat *b* of tile *t* reads word *t* x ``PAIRS`` + *j*.
+
+2.3 Scaling
+-----------
+
+Each part *x* (real or imaginary, 32-bit signed) of a visibility is
+scaled as follows, with *R* = 11 + *h*::
+
+    p = x * m                         (44-bit signed product)
+    q = (p + 2^(R-1)) >> R            (arithmetic shift: round half up)
+    y = min(max(q, -32767), 32767)    (symmetric saturation)
+
+A sample is saturated when *q* lies outside -32,767 to 32,767. Each
+saturated part adds one to the saturation count (register ``SAT_COUNT``).
+
+2.4 Peak and exponent
+---------------------
+
+The magnitude of a scaled visibility is max(\|re\|, \|im\|), at most
+32,767. The peak of a baseline in a tile is the largest magnitude over its
+16 channels. Its exponent is::
+
+    e = max(0, bitlength(peak) - 7)   (0 to 8)
+
+so that peak >> e is at most 127. With ``CTRL.EXP_FIXED`` set, every
+baseline takes ``CTRL.EXP_VALUE`` (0 to 15) instead. The control bits are
+sampled when a tile's read-out starts and hold for the whole tile.
+
+2.5 Quantization
+----------------
+
+Each scaled part *y* of a baseline with exponent *e* becomes an 8-bit
+two's complement mantissa::
+
+    r = (e > 0) ? 2^(e-1) : 0
+    v = min(max((y + r) >> e, -127), 127)
+
+2.6 Packets
+-----------
+
+A tile gives ``PAIRS`` packets. Packet *j* carries the tile's baselines
+8 *j* to 8 *j* + 7, which are pair *j* of each lane, in ten consecutive
+beats: a header, eight payload beats and a trailer.
+
+The header beat contains the following fields. Unlisted bits are zero.
+
+===========  ===============  ==============================================
+Bits         Field            Value
+===========  ===============  ==============================================
+[7:0]        ``SYNC``         0xA5
+[15:8]       ``SOURCE``       ``CTRL.SOURCE_ID``, sampled at the header
+[31:16]      ``SEQUENCE``     packet count since core reset, modulo 2^16
+[42:32]      ``BASELINE``     4 x ``BPL`` x *t* + 8 *j*, first global baseline
+[79:48]      ``EXPONENTS``    exponent of baseline 8 *j* + *i* in [51+4i:48+4i]
+===========  ===============  ==============================================
+
+Payload beat *i* (0 to 7) holds baseline 8 *j* + *i*, channel *c* in bits
+[16c+15:16c] with the real mantissa in the low byte and the imaginary
+mantissa in the high byte.
+
+The trailer holds the CRC-32 in bits [31:0] and zeros elsewhere. The CRC
+is the one of IEEE 802.3 (polynomial 0x04C11DB7, reflected, initial value
+0xFFFFFFFF, final complement), computed over the 288 bytes of the header
+and payload beats in order, byte *n* of a beat being bits [8n+7:8n]. It
+equals the zlib ``crc32`` of those bytes, and the check value of the
+ASCII string "123456789" is 0xCBF43926.
+
+3. Operation
+============
+
+3.1 Data path
+-------------
+
+The top accepts a dump beat in every cycle with ``dump_valid`` and
+``dump_ready`` both high. A two-entry registered skid buffer holds
+accepted beats. The top issues a beat from it to all four lanes when every
+lane's ``vis_ready`` was high in the previous cycle, ``CTRL.ENABLE`` is
+set and the gain table is not taken by an AHB access. Issue reads the
+gain word, and the beat with its 32 gain bits per lane reaches the lanes
+two cycles later through one pipeline station per lane.
+
+A lane scales its two visibilities in three cycles, writes channels 0 to
+14 of the tile into one bank of its ping-pong transpose buffer (word
+*c* x ``PAIRS`` + *j*) and channel 15 into a 16-entry tail buffer, and
+updates the peak of both baselines in a one-cycle read-modify-write of
+its peak table. When channel 15 of pair *j* passes, the exponents of the
+pair are written into an exponent table and the peak entries restart
+with the next tile.
+
+Read-out of a tile starts once its bank is complete (channel 14 written)
+and the exponents of pair 0 are final. For each pair the lane reads 15
+bank words and one tail entry, quantizes them with the pair's exponents
+and sends two 256-bit block beats, the even baseline first, each with its
+exponent, tile number and pair index. Reading pair *j* waits for the
+exponents of pair *j*. A lane sends a block beat only against a credit
+for a free slot in its packetizer queue (64 credits after reset, one
+returned on ``blk_credit`` per slot freed), and it sends no block beat of
+a tile before the tile's last beat has arrived with ``dump_last``.
+
+The packetizer writes each block beat into its lane's 64 x 256 queue and
+its exponent into a parallel FIFO. Writes take priority over reads. A
+two-beat prefetch buffer per lane is refilled from the queue in cycles
+without a write. The framer starts packet *j* when all eight payload
+beats are in the prefetch buffers and it holds at least ten link
+credits, so a packet always leaves in ten consecutive cycles.
+
+3.2 Flow control
+----------------
+
+``dump_ready`` comes from a register and is high while the skid buffer
+has room. It falls when issue stops, which happens when a lane can not
+store the next beats, while ``CTRL.ENABLE`` is clear, while the gain
+table serves an AHB access, and while the core domain is in reset.
+
+A lane keeps ``vis_ready`` high only while it can store the next eight
+beats beyond those that it has received: channels 0 to 14 of a tile need
+the bank that the tile before last has finished reading, and channel 15
+of pair *j* needs the tail and exponent entries of pair *j* of the tile
+before.
+
+The egress credit counter is zero after a core reset, rises by one in
+every cycle with ``eg_credit`` high and falls by one for every beat sent.
+It counts up to 255, and the link partner never holds more than 255
+credits outstanding.
+
+3.3 Framing
+-----------
+
+The top counts accepted beats from 0 to ``BEATS`` - 1. A tile whose beat
+``BEATS`` - 1 arrives with ``dump_last`` is good. The other cases drop the
+tile in every lane, set ``STATUS.FRAME_ERR`` and add one to
+``DROP_COUNT``.
+
+==================================  =========================================
+Case                                Outcome
+==================================  =========================================
+``dump_last`` on beat ``BEATS``-1   tile good, ``TILE_COUNT`` + 1
+``dump_last`` on an earlier beat    tile dropped with that beat, the next
+                                    accepted beat is beat 0 of a new tile
+beat ``BEATS``-1 without            tile dropped with that beat, accepted
+``dump_last``                       beats are discarded up to and including
+                                    the next one with ``dump_last``, and the
+                                    beat after it is beat 0
+==================================  =========================================
+
+The top tells the lanes of a dropped tile with a one-cycle ``vis_abort``
+in place of the beat that showed the error. A lane then discards the
+tile, stops any read-out that it had started, and writes the next beat
+as beat 0 into the same bank. No packet of a dropped tile leaves.
+
+3.4 Latency and throughput
+--------------------------
+
+A tile takes ``BEATS`` cycles to arrive and 15 x ``PAIRS`` cycles to read
+out, and its ``PAIRS`` packets take 10 x ``PAIRS`` egress cycles. Without
+backpressure the header of packet 0 of a tile is at the pins at most 18
+cycles after the cycle in which the tile's last beat is accepted.
+
+4. Control port
+===============
+
+4.1 AHB-Lite slave
+------------------
+
+The AHB-Lite slave runs on ``fab_clk`` and takes word (32-bit) transfers.
+Every access crosses into the core domain through a four-phase request
+and acknowledge handshake, and the slave inserts wait states until the
+core side answers. A transfer ends with ERROR (two cycles, as AHB-Lite
+defines) when ``ahb_hsize`` is not word, when ``ahb_haddr[1:0]`` is not
+zero, or when the core domain is in reset. ``ahb_htrans[0]`` is not used,
+since SEQ and NONSEQ are treated alike.
+
+4.2 Registers
+-------------
+
+Registers live in the core domain. The following table gives the map.
+Addresses 0x01C to 0xFFC read as zero and ignore writes.
+
+=======  ================  ====  ===========  ===============================
+Address  Name              Type  Reset        Content
+=======  ================  ====  ===========  ===============================
+0x000    ``ID``            RO    0x56435031   block identifier
+0x004    ``CTRL``          RW    0x00000000   [0] ``ENABLE``, [1] ``EXP_FIXED``,
+                                              [5:2] ``EXP_VALUE``,
+                                              [15:8] ``SOURCE_ID``
+0x008    ``STATUS``        W1C   0x00000000   [0] ``FRAME_ERR``
+0x00C    ``TILE_COUNT``    RC    0            good tiles accepted
+0x010    ``DROP_COUNT``    RC    0            tiles dropped
+0x014    ``PACKET_COUNT``  RC    0            packets sent (trailer beats)
+0x018    ``SAT_COUNT``     RC    0            saturated parts (2.3)
+0x1000   ``GAIN``          RW    none         gain window, 1,024 words
+=======  ================  ====  ===========  ===============================
+
+RC counters are 32 bits, wrap, and are cleared by any write. Word *a* of
+the gain window (address 0x1000 + 4 *a*) holds the gains of global
+baselines 2 *a* (bits [15:0]) and 2 *a* + 1 (bits [31:16]), which are bits
+[32(a mod 4)+31 : 32(a mod 4)] of table word *a* / 4. A write is a
+read-modify-write of the table word in the core domain.
+
+4.3 Requests that meet
+----------------------
+
+=======================================  =======================================
+Case                                     Outcome
+=======================================  =======================================
+AHB gain access against dump traffic     the access takes the table for its read
+                                         and write cycles and issue stops, so
+                                         beats whose gain fetch follows the
+                                         write see the new gain; where that
+                                         falls in the dump stream is free
+Gain write                               the word is read and written back
+                                         whole in consecutive core cycles, so
+                                         no other gain changes
+Core reset during an AHB access          ERROR; a write may or may not have
+                                         taken effect, never in part
+Fabric reset during an AHB access        the access is abandoned; a write may
+                                         or may not take effect, never in part;
+                                         the next access waits until the core
+                                         side has finished the old one
+Credits during a core reset              ignored; ``eg_active`` is low, the
+                                         counter restarts at zero
+``dump_last`` against the beat count     3.3
+=======================================  =======================================
+
+5. Clocks and resets
+====================
+
+``core_rst_n`` may be asserted and released at any time. Both edges pass
+through a two-flop synchronizer of plain flip-flops and one more register
+before they reach any logic, port gate or SRAM enable. ``fab_rst_n`` is
+asserted and released in step with ``fab_clk`` and acts as a synchronous
+reset of the fabric domain. Each domain sees the other's reset state
+through a two-flop synchronizer.
+
+The following table gives what a reset of one domain alone does and how
+long it must last.
+
+============  =========================================  ====================
+Reset         Effect                                     Minimum length
+============  =========================================  ====================
+core_rst_n    all core state cleared except the gain     16 ns (8 ``fab_clk``
+              table; ``dump_ready``, ``eg_valid`` and    and 17 ``core_clk``
+              ``eg_active`` low; AHB accesses end in     cycles)
+              ERROR; the next accepted beat is beat 0
+fab_rst_n     AHB slave and fabric half of the bridge    4 ``fab_clk``
+              cleared; the core half drops its           cycles
+              acknowledge; an access can start in the
+              first cycle after release
+============  =========================================  ====================
+
+After ``core_rst_n`` is released, ``dump_ready`` stays low until software
+sets ``CTRL.ENABLE``, and ``eg_active`` rises within four core cycles.
+The link partner drops a packet that was cut by the reset and, once
+``eg_active`` is high, returns one credit for each free slot.
+
+6. Scan and test
+================
+
+Both clock ports run at 100 MHz in scan shift, with ``scan_en`` high and
+both resets inactive. Every flip-flop except the reset synchronizers is
+on a scan chain of at most 250 flip-flops, and no chain mixes clock
+domains. Clock gates take ``scan_en`` on their test enable.

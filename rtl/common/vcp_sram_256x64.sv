@@ -1,0 +1,30 @@
+// ============================================================================
+// vcp_sram_256x64.sv : single-port 256x64 SRAM wrapper
+// ============================================================================
+module vcp_sram_256x64 (
+    input  logic          clk,
+    input  logic          reset,
+    input  logic          enable,
+    input  logic          write,
+    input  logic [7:0]   address,
+    input  logic [63:0]  write_data,
+    output logic [63:0]  read_data
+);
+
+    // Enables are held low in reset so that a partly reset cycle writes nothing
+    logic chip_enable;
+    logic write_enable;
+
+    assign chip_enable  = enable & ~reset;
+    assign write_enable = write & enable & ~reset;
+
+    fakeram_256x64 u_ram (
+        .clk     (clk),
+        .ce_in   (chip_enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
