@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile : implementation flow of every level
+# ============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 4
+BUILD   := build
+LEVELS  := vcp_lane vcp_packetizer vcp_top
+
+.DELETE_ON_ERROR:
+.PHONY: all ci-flow flow-tests FORCE $(LEVELS)
+
+all: $(LEVELS)
+
+# ============================================================================
+# Sources of each level
+# ============================================================================
+
+vcp_lane_RTL       := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
+vcp_packetizer_RTL := $(sort $(wildcard rtl/common/*.sv rtl/packetizer/*.sv))
+vcp_top_RTL        := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+
+vcp_lane_PARTITIONS       :=
+vcp_packetizer_PARTITIONS :=
+vcp_top_PARTITIONS        := vcp_lane vcp_packetizer
+
+# ============================================================================
+# Stage inputs, beyond the stage before
+# ============================================================================
+
+SESSION = flow/settings.tcl flow/scripts/open.tcl flow/$(1).tcl =threads:$(THREADS)
+
+synth_INPUTS        = flow/settings.tcl flow/$(1).tcl flow/scripts/synth.tcl $($(1)_RTL) \
+                      $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/stamps/abstract.hash)
+floorplan_INPUTS    = $(SESSION) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
+                      flow/floorplan/pins.tcl flow/floorplan/$(1).tcl constraints/$(1).func.sdc
+pdn_INPUTS          = $(SESSION) flow/scripts/pdn.tcl $(wildcard flow/pdn/*.tcl)
+global_place_INPUTS = $(SESSION) flow/scripts/global_place.tcl
+place_INPUTS        = $(SESSION) flow/scripts/place.tcl
+abstract_INPUTS     = $(SESSION) flow/scripts/abstract.tcl
+
+# ============================================================================
+# Stage rules
+# ============================================================================
+
+# A stage runs when the hash of its inputs, which takes in the hash of the
+# stage before, differs from the one stored beside its output.
+RUN = mkdir -p $(BUILD)/$(1)/logs && start=$$SECONDS && export LEVEL=$(1) THREADS=$(THREADS) && \
+      if { $(3); } > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+          echo "$(1) $(2): $$((SECONDS - start)) s" | tee $(BUILD)/$(1)/logs/$(2).time; \
+      else \
+          tail -n 20 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2): failed"; exit 1; \
+      fi
+
+OPENROAD = openroad -no_init -no_splash -exit
+
+# level, stage, stage before, output, command
+define STAGE
+$(BUILD)/$(1)/stamps/$(2).hash: FORCE $(if $(3),$(BUILD)/$(1)/$($(3)_OUTPUT)) \
+        $(if $(filter synth,$(2)),$(foreach p,$($(1)_PARTITIONS),$(p)-abstract))
+	@flow/stamp.sh $$@ $(if $(3),$(BUILD)/$(1)/stamps/$(3).hash) $$(call $(2)_INPUTS,$(1))
+
+$(BUILD)/$(1)/$(4): $(BUILD)/$(1)/stamps/$(2).hash
+	@$$(call RUN,$(1),$(2),$(5))
+
+$(1)-$(2): $(BUILD)/$(1)/$(4)
+.PHONY: $(1)-$(2)
+endef
+
+synth_OUTPUT        := 1_synth.v
+floorplan_OUTPUT    := 2_floorplan.odb
+pdn_OUTPUT          := 3_pdn.odb
+global_place_OUTPUT := 4_global_place.odb
+place_OUTPUT        := 5_place.odb
+abstract_OUTPUT     := views/done
+
+# One session a corner, so that each view has its own clock-to-output
+ABSTRACT = (for corner in slow fast typical; do \
+               CORNER=$$$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; \
+           done) && touch $(BUILD)/$(1)/views/done
+
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),synth,,1_synth.v,RTL_FILES="$($(level)_RTL)" yosys -c flow/scripts/synth.tcl)))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),floorplan,synth,2_floorplan.odb,$(OPENROAD) flow/scripts/floorplan.tcl)))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),pdn,floorplan,3_pdn.odb,$(OPENROAD) flow/scripts/pdn.tcl)))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),global_place,pdn,4_global_place.odb,$(OPENROAD) flow/scripts/global_place.tcl)))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),place,global_place,5_place.odb,$(OPENROAD) flow/scripts/place.tcl)))
+$(foreach level,vcp_lane vcp_packetizer,$(eval \
+    $(call STAGE,$(level),abstract,place,views/done,$(call ABSTRACT,$(level)))))
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+$(foreach level,$(LEVELS),$(eval \
+$(level)-check: $(level)-place ; \
+	@$$(call RUN,$(level),check,$(OPENROAD) scripts/check_floorplan.tcl)))
+
+$(LEVELS): %: %-place %-check
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The lane through global placement, then the floorplan and scan check on
+# that database; each stage stops on its own checks.
+ci-flow: vcp_lane-global_place
+	@$(call RUN,vcp_lane,check,CHECK_STAGE=4_global_place $(OPENROAD) scripts/check_floorplan.tcl)
+
+# Each flow check is seen to fail on a bad input
+flow-tests:
+	@bash tests/run_flow_tests.sh

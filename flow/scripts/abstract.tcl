@@ -1,0 +1,23 @@
+# ============================================================================
+# abstract.tcl : abstract LEF and one corner's timing view
+# ============================================================================
+
+# One corner a session: with several loaded, every view gets the slow
+# clock-to-output. The views leave out the driving cell, which the model
+# would otherwise count into every arc from the clock port.
+set session_corners [list $::env(CORNER)]
+set timing_view 1
+
+source flow/scripts/open.tcl
+open_stage 5_place
+estimate_parasitics -placement
+
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+write_timing_model -library_name ${design_top}_$::env(CORNER) -cell_name $design_top \
+    $view_dir/${design_top}_$::env(CORNER).lib
+
+if {$::env(CORNER) eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
+}

@@ -1,0 +1,41 @@
+# ============================================================================
+# place.tcl : electrical repair, legal placement and placed timing
+# ============================================================================
+
+source flow/scripts/open.tcl
+open_stage 4_global_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# One tie cell feeds every unstitched SI pin until then; each group of
+# nearby pins gets a tie of its own.
+repair_tie_fanout -separation 1.0 -max_fanout 16 [get_lib_pins */[join $tie_low /]]
+
+estimate_parasitics -placement
+repair_design
+
+global_connect
+check_supply_pins
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/5_place_check.rpt
+check_macros
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage_timing 5_place
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_place_drv.rpt
+
+save_stage 5_place
