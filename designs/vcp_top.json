@@ -1,0 +1,20 @@
+{
+  "top": "vcp_top",
+  "files": ["rtl/common/*.sv", "rtl/lane/*.sv", "rtl/packetizer/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "fab_clk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": true}],
+  "bench": {"top": "vcp_tb", "files": ["tb/vcp_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/specification.rst",
+  "model": "tb/vcp_tb.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vcp_top.tcl", "sdc": ["constraints/vcp_top.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,126 @@
+==========================
+Cochem-VCP Design Review
+==========================
+
+1. Findings
+===========
+
+The architecture plan was reviewed before design work by engineers who
+had only the requirements and the plan. Each finding below was worked as
+a concrete case, and the plan or the specification was changed for it.
+The following table keeps the result. Runs are named as in the testbench
+(``+test=NAME``) and the flow (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 16 baselines per lane, channel 15 of pair 0 arrives 7 beats
+       before the end of a tile, and the header reaches the pins about 22
+       cycles after the last beat, against 18. Tile and gain addressing
+       were written for 32 only.
+     - high
+     - ``BASELINES_PER_LANE`` stays 32; tile bits and gain address are
+       derived from it in the RTL.
+     - ``+test=workload`` (``tile_latency_cycles``); the lane simulation
+       at 16 (``make lane16``), recorded as a known miss
+   * - R2
+     - With credits late, the framer's queue reads fall on the cycles of
+       the next pair's writes, so a packet gets a bubble or a beat is
+       lost.
+     - medium
+     - Writes take priority; a two-beat prefetch buffer per lane feeds
+       the framer, which starts only with all eight payload beats
+       buffered.
+     - ``+test=backpressure``
+   * - R3
+     - With credits held back a queue fills, and beats already in the
+       corridor are dropped when the full flag arrives.
+     - medium
+     - Each lane sends block beats only against queue credits
+       (``blk_credit``).
+     - ``+test=long_backpressure``
+   * - R4
+     - During a core reset an AHB request is never acknowledged and the
+       bus stalls; a stale request is replayed after the reset; an access
+       in the first cycle after ``fab_rst_n`` is lost.
+     - high
+     - Four-phase handshake, each domain sees the other's reset state,
+       ERROR while the core is in reset, the core side acts only after
+       seeing the request low once, ``fab_rst_n`` timed synchronous.
+     - ``+test=core_reset``, ``+test=fab_reset``, ``+test=reset_sweep``
+   * - R5
+     - After a core reset alone the egress credit count is wrong in both
+       directions, and a cut packet leaves the partner out of step.
+     - high
+     - Counter starts at zero, ``eg_active`` low in reset, the partner
+       drops a cut packet and returns a credit per free slot.
+     - ``+test=core_reset`` with the link partner model
+   * - R6
+     - ``dump_ready`` is still high at the first edge of a core reset, the
+       gain table can be written with a zero word, and a reset in
+       mid-tile leaves the beat count out of step for good.
+     - high
+     - Registered reset closes ``dump_ready`` and ``eg_valid``, SRAM
+       enables are held low in reset, the first beat after reset is beat
+       0, and ``dump_last`` against the count drops a bad tile.
+     - ``+test=core_reset``, ``+test=malformed``
+   * - R7
+     - The row of partitions summed to 385 um against a 372 um outline.
+     - medium
+     - Floorplan recomputed with a west column, about 378 x 189 um.
+     - floorplan check in CI (``make check-floorplan``)
+   * - R8
+     - Early macro clocks do not remove the 55 ps macro hold at the fast
+       corner, so every macro input misses by 5 to 15 ps.
+     - medium
+     - One or two hold buffers budgeted per macro input, a 5 um strip
+       kept along each macro pin edge.
+     - fast-corner hold of each partition; hold-buffer area script
+   * - R9
+     - About 1,375 packetizer pins do not fit its north edge at two M5
+       tracks a pin.
+     - medium
+     - Partition pins on M3 and M5, the edge divided among ``blk_`` and
+       ``eg_``.
+     - packetizer pin placement and global-route overflow
+   * - R10
+     - About 300 west-edge pins can not reach the corridor past
+       ``u_lane0``.
+     - medium
+     - A west column of the top holds the AHB slave and spreads the
+       pins along the edge.
+     - top pin placement and global-route overflow
+   * - R11
+     - Beats 0 to 240 of a tile arrive, then a 40-cycle gap, then an
+       early ``dump_last``. Pair 0 is complete, so its packet could leave
+       with a good CRC before the tile is dropped, and lanes dropping at
+       different times would mix baselines in every later packet.
+     - high
+     - A lane may read ahead, but sends no block beat of a tile until
+       the tile's last beat has arrived with ``dump_last``; an abort
+       flushes the read-out in every lane at the same beat.
+     - ``+test=malformed``
+   * - R12
+     - An asynchronously asserted core reset pulls ``dump_ready``,
+       ``eg_valid`` and the SRAM enables down in mid-cycle, inside the
+       neighbours' capture window and the macros' setup window.
+     - high
+     - Both edges of ``core_rst_n`` pass a two-flop synchronizer of plain
+       flip-flops and a register before any logic, port gate or enable;
+       the minimum reset length includes that delay.
+     - ``+test=core_reset``, ``+test=reset_sweep``; crossings check
+   * - R13
+     - After an early ``dump_last`` the block discarded beats up to the
+       next ``dump_last``, so the next complete tile was lost as well.
+     - medium
+     - After an early ``dump_last`` the next beat is beat 0; beats are
+       discarded to the next ``dump_last`` only when beat 255 comes
+       without one.
+     - ``+test=malformed``, ``+test=core_reset``
