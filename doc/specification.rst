@@ -174,14 +174,18 @@ exponent, tile number and pair index. Reading pair *j* waits for the
 exponents of pair *j*. A lane sends a block beat only against a credit
 for a free slot in its packetizer queue (64 credits after reset, one
 returned on ``blk_credit`` per slot freed), and it sends no block beat of
-a tile before the tile's last beat has arrived with ``dump_last``.
+a tile before the tile's last beat has arrived with ``dump_last``. The 64
+credits stand for the 64 queue slots. A credit returns when its beat
+moves from the queue, or past an empty queue, into the prefetch buffer,
+which has its own full flags.
 
 The packetizer writes each block beat into its lane's 64 x 256 queue and
 its exponent into a parallel FIFO. Writes take priority over reads. A
 two-beat prefetch buffer per lane is refilled from the queue in cycles
 without a write. The framer starts packet *j* when all eight payload
 beats are in the prefetch buffers and it holds at least ten link
-credits, so a packet always leaves in ten consecutive cycles.
+credits, so a packet always leaves in ten consecutive cycles. The header
+takes the tile number and pair index that lane 0 sent with its even beat.
 
 3.2 Flow control
 ----------------
@@ -199,8 +203,11 @@ before.
 
 The egress credit counter is zero after a core reset, rises by one in
 every cycle with ``eg_credit`` high and falls by one for every beat sent.
-It counts up to 255, and the link partner never holds more than 255
-credits outstanding.
+A credit counts from the cycle after the one in which ``eg_credit`` is
+high. The counter reaches at most 255, so the link partner never holds
+more than 255 credits outstanding. A partner pool of 16 beats or more,
+with credits returned within four cycles of a beat's arrival, sustains
+the full egress rate.
 
 3.3 Framing
 -----------
