@@ -10,30 +10,72 @@ module vcp_lane_multiplier (
     output logic signed [32:0] sum
 );
 
-    logic signed [37:0] rounding;
-    logic signed [37:0] low_product;
-    logic signed [37:0] high_product;
-    logic signed [43:0] low_wide;
-    logic signed [43:0] high_wide;
+    localparam int WIDTH = 44;
+
+    logic [WIDTH-1:0] row    [13];
+    logic [WIDTH-1:0] level1 [9];
+    logic [WIDTH-1:0] level2 [6];
+    logic [WIDTH-1:0] level3 [4];
+    logic [WIDTH-1:0] level4 [3];
+    logic [WIDTH-1:0] tree_sum;
+    logic [WIDTH-1:0] tree_carry;
+    logic             low_carry;
+    logic [32:0]      product_sum;
+    logic [32:0]      product_carry;
+    logic             product_low_carry;
+
+    // Full adder on whole rows: sum in the low half, carry in the high half
+    function automatic logic [2*WIDTH-1:0] compress(
+        input logic [WIDTH-1:0] a,
+        input logic [WIDTH-1:0] b,
+        input logic [WIDTH-1:0] c
+    );
+        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+    endfunction
 
     // Partial products
-    // Half of the rounding constant 2^(11 + shift) enters here as an extra row,
-    // so the shift stage needs no adder.
-    assign rounding = 38'sd1 <<< (5'd10 + 5'(shift));
+    // Half of the rounding constant 2^(11 + shift) is the thirteenth row, so
+    // the shift stage needs no adder.
+    for (genvar i = 0; i < 12; i++) begin : g_row
+        assign row[i] = mantissa[i] ? (WIDTH'(part) << i) : '0;
+    end
+
+    assign row[12] = WIDTH'(1) << (5'd10 + 5'(shift));
+
+    // Carry-save tree, 13 rows to 2
+    assign {level1[1], level1[0]} = compress(row[0], row[1], row[2]);
+    assign {level1[3], level1[2]} = compress(row[3], row[4], row[5]);
+    assign {level1[5], level1[4]} = compress(row[6], row[7], row[8]);
+    assign {level1[7], level1[6]} = compress(row[9], row[10], row[11]);
+    assign level1[8]              = row[12];
+
+    assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+    assign {level2[5], level2[4]} = compress(level1[6], level1[7], level1[8]);
+
+    assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    assign {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
+
+    assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    assign level4[2]              = level3[3];
+
+    assign {tree_carry, tree_sum} = compress(level4[0], level4[1], level4[2]);
+
+    // Low bits
+    // Bits 10 to 0 only pass a carry into the result, which always shifts by
+    // eleven or more, so that carry is resolved here and the final adder is
+    // 33 bits wide.
+    assign low_carry = 1'(({1'b0, tree_sum[10:0]} + {1'b0, tree_carry[10:0]}) >> 11);
 
     always_ff @(posedge product_clk) begin
-        low_product  <= 38'(part * $signed({1'b0, mantissa[5:0]})) + rounding;
-        high_product <= 38'(part * $signed({1'b0, mantissa[11:6]}));
+        product_sum       <= tree_sum[43:11];
+        product_carry     <= tree_carry[43:11];
+        product_low_carry <= low_carry;
     end
 
     // Final sum
-    // The low eleven bits only carry into the result, which always shifts by
-    // eleven or more.
-    assign low_wide  = 44'(low_product);
-    assign high_wide = 44'(high_product);
-
     always_ff @(posedge sum_clk) begin
-        sum <= 33'((low_wide + (high_wide <<< 6)) >>> 11);
+        sum <= product_sum + product_carry + 33'(product_low_carry);
     end
 
 endmodule
