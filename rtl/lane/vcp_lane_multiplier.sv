@@ -34,13 +34,15 @@ module vcp_lane_multiplier (
     endfunction
 
     // Partial products
-    // Half of the rounding constant 2^(11 + shift) is the thirteenth row, so
-    // the shift stage needs no adder.
+    // Each row carries its sign bit inverted instead of a sign extension, and
+    // the thirteenth row holds the correction 2^43 + 2^31 together with half
+    // of the rounding constant 2^(11 + shift), so the shift stage needs no
+    // adder.
     for (genvar i = 0; i < 12; i++) begin : g_row
-        assign row[i] = mantissa[i] ? (WIDTH'(part) << i) : '0;
+        assign row[i] = WIDTH'({~(part[31] & mantissa[i]), mantissa[i] ? part[30:0] : 31'd0}) << i;
     end
 
-    assign row[12] = WIDTH'(1) << (5'd10 + 5'(shift));
+    assign row[12] = (WIDTH'(1) << 43) | (WIDTH'(1) << 31) | (WIDTH'(1) << (5'd10 + 5'(shift)));
 
     // Carry-save tree, 13 rows to 2
     assign {level1[1], level1[0]} = compress(row[0], row[1], row[2]);
