@@ -83,13 +83,20 @@ module vcp_ahb_slave (
         else begin
             case (state)
                 STATE_IDLE: begin
-                    state         <= sample ? STATE_DATA : STATE_IDLE;
+                    if (sample) begin
+                        state <= STATE_DATA;
+                    end
                     ahb_hreadyout <= ~sample;
                     ahb_hresp     <= 1'b0;
                 end
                 STATE_DATA: begin
-                    state         <= (malformed | access_error) ? STATE_ERROR : STATE_WAIT;
-                    ahb_hresp     <= malformed | access_error;
+                    if (malformed | access_error) begin
+                        state     <= STATE_ERROR;
+                        ahb_hresp <= 1'b1;
+                    end
+                    else begin
+                        state <= STATE_WAIT;
+                    end
                 end
                 STATE_WAIT: begin
                     if (access_error) begin
