@@ -49,7 +49,8 @@ module vcp_bridge_core (
     // A request is taken only after it has been seen low since the last one,
     // so a request left high across a reset of either domain is never
     // replayed. An access whose request was withdrawn by a fabric reset still
-    // runs to its end, and it is not acknowledged while the request is low.
+    // runs to its end without an acknowledge. The shortest fabric reset lasts
+    // longer than any access, so a new request never meets the end of an old one.
     assign start = armed & request_seen & ~fab_reset_seen & ~busy & ~acknowledge;
     assign done  = (command_valid & ~command_address[12]) | gain_done;
 
