@@ -41,9 +41,11 @@ Port                   Dir   Width  Clock     Function
 ``scan_out``           out   92     --        scan chain outputs
 =====================  ====  =====  ========  =================================
 
-``dump_ready``, ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data``,
-``eg_active`` and every AHB output come straight from a register, gated
-only by the registered core reset.
+``dump_ready``, ``eg_valid`` and ``eg_active`` come from a register
+gated only by the registered core reset, and ``eg_sop``, ``eg_eop`` and
+``eg_data`` straight from registers. The AHB outputs come straight from
+fabric-domain registers, which ``fab_rst_n`` resets synchronously, so
+they show an idle slave from the first clock edge in reset.
 
 2. Partition ports
 ==================

@@ -191,9 +191,10 @@ takes the tile number and pair index that lane 0 sent with its even beat.
 ----------------
 
 ``dump_ready`` comes from a register and is high while the skid buffer
-has room. It falls when issue stops, which happens when a lane can not
-store the next beats, while ``CTRL.ENABLE`` is clear, while the gain
-table serves an AHB access, and while the core domain is in reset.
+has room and ``CTRL.ENABLE`` is set, so no beat is accepted while the
+block is disabled. It falls when issue stops, which happens when a lane
+can not store the next beats or while the gain table serves an AHB
+access, and it is low in every cycle of a core reset.
 
 A lane keeps ``vis_ready`` high only while it can store the next eight
 beats beyond those that it has received: channels 0 to 14 of a tile need
@@ -230,7 +231,8 @@ beat ``BEATS``-1 without            tile dropped with that beat, accepted
 ==================================  =========================================
 
 The top tells the lanes of a dropped tile with a one-cycle ``vis_abort``
-in place of the beat that showed the error. A lane then discards the
+in place of the beat that showed the error. An abort and the discarded
+beats need neither lane space nor the gain table. A lane then discards the
 tile, stops any read-out that it had started, and writes the next beat
 as beat 0 into the same bank. No packet of a dropped tile leaves.
 
@@ -251,7 +253,8 @@ cycles after the cycle in which the tile's last beat is accepted.
 The AHB-Lite slave runs on ``fab_clk`` and takes word (32-bit) transfers.
 Every access crosses into the core domain through a four-phase request
 and acknowledge handshake, and the slave inserts wait states until the
-core side answers. A transfer ends with ERROR (two cycles, as AHB-Lite
+core side answers, which takes about five wait states for a register
+and seven for a gain access. A transfer ends with ERROR (two cycles, as AHB-Lite
 defines) when ``ahb_hsize`` is not word, when ``ahb_haddr[1:0]`` is not
 zero, or when the core domain is in reset. ``ahb_htrans[0]`` is not used,
 since SEQ and NONSEQ are treated alike.
@@ -305,6 +308,10 @@ Fabric reset during an AHB access        the access is abandoned; a write may
                                          side has finished the old one
 Credits during a core reset              ignored; ``eg_active`` is low, the
                                          counter restarts at zero
+Counter clear and a counted event in     the event counts after the clear,
+one cycle                                so the counter reads 1
+``STATUS`` write and a dropped tile in   ``FRAME_ERR`` stays set
+one cycle
 ``dump_last`` against the beat count     3.3
 =======================================  =======================================
 

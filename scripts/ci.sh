@@ -1,0 +1,63 @@
+#!/bin/bash
+# ============================================================================
+# ci.sh : checks of every landing, with a pass and fail count
+# ============================================================================
+set -uo pipefail
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one check in the background, its log under build/ci
+start() {
+    local name=$1
+    shift
+    ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.rc" ) &
+}
+
+# Judge one finished check by its exit code and last line
+judge() {
+    local name=$1
+    local rc
+    rc=$(cat "$out/$name.rc" 2>/dev/null || echo 1)
+    if [[ $rc == 0 ]]; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name (exit $rc)"
+        tail -n 30 "$out/$name.log"
+    fi
+}
+
+# Function of every level
+start function_top        signoff run signoff/vcp_top.toml        --only lock,design,bench,mutants --out "$out/so_top"
+start function_lane       signoff run signoff/vcp_lane.toml       --only lock,design,bench         --out "$out/so_lane"
+start function_packetizer signoff run signoff/vcp_packetizer.toml --only lock,design,bench         --out "$out/so_packetizer"
+
+# Lane through global placement, then the floorplan and scan check
+start flow_lane make ci-flow THREADS=8
+start flow_synth_others make vcp_packetizer-synth vcp_top-synth THREADS=2
+wait
+
+for name in function_top function_lane function_packetizer flow_lane flow_synth_others; do
+    judge "$name"
+done
+
+# Constraints of every level before routing
+start early_lane       signoff run signoff/vcp_lane.toml       --early build/vcp_lane/4_global_place.odb --out "$out/early_lane"
+start early_packetizer signoff run signoff/vcp_packetizer.toml --early build/vcp_packetizer/1_synth.v     --out "$out/early_packetizer"
+start early_top        signoff run signoff/vcp_top.toml        --early build/vcp_top/1_synth.v           --out "$out/early_top"
+
+# Each flow check fails on a bad input
+start flow_tests make flow-tests
+wait
+
+for name in early_lane early_packetizer early_top flow_tests; do
+    judge "$name"
+done
+
+echo "$passed passed, $failed failed"
+(( failed == 0 ))
