@@ -17,3 +17,9 @@ sdc  = ["constraints/vcp_packetizer.shift.sdc"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
