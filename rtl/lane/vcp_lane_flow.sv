@@ -90,8 +90,9 @@ module vcp_lane_flow #(
     end
 
     // Room for the next beats
-    // Needs grow with the position in the stream, so the farthest of the next
-    // eight beats decides, together with the last tail entry it passes.
+    // Needs grow with the position in the stream, so the beat eight places
+    // beyond those received decides, together with the last tail entry
+    // before it.
     assign farthest      = {1'b0, received} + (COUNT_BITS + 1)'(LOOKAHEAD);
     assign distance      = write_tile - read_tile;
     assign tail_position = farthest - (COUNT_BITS + 1)'(BANK_BEATS);
