@@ -85,7 +85,8 @@ Port                   Dir   Width         Function
 
 A beat on ``vis_valid`` is a beat of the tile being written. ``vis_last``
 and ``vis_abort`` never come together, and ``vis_abort`` never comes with
-``vis_valid``. The top issues a beat only if ``vis_ready`` was high in the
+``vis_valid``. An abort may come while ``vis_ready`` is low, since it
+needs no space. The top issues a beat only if ``vis_ready`` was high in the
 cycle before, and it reaches ``vis_valid`` two cycles after issue.
 
 2.2 Packetizer

@@ -90,7 +90,8 @@ scaled as follows, with *R* = 11 + *h*::
     y = min(max(q, -32767), 32767)    (symmetric saturation)
 
 A sample is saturated when *q* lies outside -32,767 to 32,767. Each
-saturated part adds one to the saturation count (register ``SAT_COUNT``).
+saturated part adds one to the saturation count (register ``SAT_COUNT``),
+including parts of a tile that is dropped later.
 
 2.4 Peak and exponent
 ---------------------
