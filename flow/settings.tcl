@@ -31,6 +31,9 @@ foreach {corner tag} $corner_tags {
     }
 }
 
+# The fakeram views exist at one corner only
+set kit_srams {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+
 set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs {}
 foreach vt $vt_flavors {
@@ -71,6 +74,7 @@ set row_height      0.270
 set tap_cell        TAPCELL_ASAP7_75t_${primary_vt}
 set tap_distance    25
 set macro_row_halo  2.0
+set row_min_width   4.0
 set keepout_width   5.0
 set target_density  0.62
 set scan_twins {

@@ -17,6 +17,8 @@ set die_height      157.140
 set core_margin     1.080
 set target_util     0.54
 set scan_chains     16
+set unscanned_flops {}
+set unstitched_endpoints {}
 
 # ============================================================================
 # Routing

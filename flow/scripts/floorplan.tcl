@@ -55,8 +55,10 @@ check_constraints $report_dir/2_floorplan_check_setup.rpt
 # Taps
 # ============================================================================
 
+# Row pieces narrower than row_min_width, such as those left in the top's
+# channels, are dropped, so no cell or rail sits in a channel.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo -row_min_width $row_min_width
 
 # ============================================================================
 # Utilization

@@ -59,16 +59,40 @@ proc read_constraints {sdc} {
     }
 }
 
-# check_setup only prints, so its report is read back: every warning fails
+# check_setup only prints, so its report is read back and every warning
+# fails. Unconstrained endpoints that the level lists as unstitched scan
+# outputs are the one exception until the chains are stitched.
 proc check_constraints {report} {
+    global unstitched_endpoints
     utl::teeStringBegin
-    check_setup -verbose
+    check_setup -verbose -no_input_delay -multiple_clock -no_clock -loops -generated_clocks
     set log [utl::teeStringEnd]
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set endpoints [utl::teeStringEnd]
+
     set handle [open $report w]
-    puts $handle $log
+    puts $handle $log$endpoints
     close $handle
     if {[regexp -line {^Warning: .*$} $log line]} {
         error "check_setup: $line (see $report)"
+    }
+
+    set unconstrained {}
+    foreach line [split $endpoints \n] {
+        if {![regexp {^  (\S+)$} $line -> endpoint]} continue
+        set listed 0
+        foreach pattern $unstitched_endpoints {
+            if {[string match $pattern $endpoint]} {
+                set listed 1
+            }
+        }
+        if {!$listed} {
+            lappend unconstrained $endpoint
+        }
+    }
+    if {[llength $unconstrained]} {
+        error "check_setup: [llength $unconstrained] unconstrained endpoints, first: [lrange $unconstrained 0 4] (see $report)"
     }
 }
 

@@ -14,9 +14,21 @@ set scan_input_net  [odb::dbNet_create $block scan_input_tie]
 set tie_inst        [odb::dbInst_create $block $tie_master scan_input_tie_cell]
 [$tie_inst findITerm [lindex $tie_low 1]] connect $scan_input_net
 
+# The reset synchronizers stay plain flops, off every chain
 set plain_flops {}
+set kept_plain  {}
 foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQNx[0-9]_ASAP7_75t_} [[$inst getMaster] getName]]} {
+    if {![regexp {^DFFHQNx[0-9]_ASAP7_75t_} [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set keep 0
+    foreach pattern $unscanned_flops {
+        if {[string match $pattern $name]} {
+            set keep 1
+        }
+    }
+    if {$keep} {
+        lappend kept_plain $name
+    } else {
         lappend plain_flops $inst
     }
 }
@@ -49,11 +61,12 @@ foreach inst $plain_flops {
 set flop_count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^DFF} $master]} {
+    if {[regexp {^DFF} $master] && [$inst getName] ni $kept_plain} {
         error "flop [$inst getName] ($master) has no scan twin"
     }
     if {[regexp {^SDFH} $master]} {
         incr flop_count
     }
 }
-puts "scan_swap: $swapped flops swapped, $flop_count scan flops in all"
+puts "scan_swap: $swapped flops swapped, $flop_count scan flops in all,\
+      [llength $kept_plain] reset synchronizer flops left plain"

@@ -17,9 +17,10 @@ set netlist $build_dir/1_synth.v
 foreach lib $cell_libs(slow) {
     read_liberty -lib $lib
 }
-foreach master $sram_masters {
+foreach master $kit_srams {
     read_liberty -lib $lib_dir/$master.lib
 }
+
 # A partition without views yet is read from its RTL as a black box
 set slang_args {}
 foreach partition $partitions {

@@ -1,0 +1,45 @@
+# ============================================================================
+# top.tcl : top grid, M1 to M9, joined to the partitions on M7
+# ============================================================================
+
+# The rails of the corridor and the columns rise straight to the M7 straps,
+# which cross every partition and land on its M6 straps. M8 and M9 carry
+# the supply across the die from the bumps.
+set m7_strap_width 0.544
+set m7_strap_pitch 10.800
+set m89_strap_width 1.600
+set m89_strap_pitch 21.600
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core_grid -layer M1 -width $followpin_width -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width $followpin_width -followpins
+add_pdn_stripe -grid core_grid -layer M7 -width $m7_strap_width -spacing 0.256 -pitch $m7_strap_pitch -offset 1.000
+add_pdn_stripe -grid core_grid -layer M8 -width $m89_strap_width -spacing 0.800 -pitch $m89_strap_pitch -offset 4.000
+add_pdn_stripe -grid core_grid -layer M9 -width $m89_strap_width -spacing 0.800 -pitch $m89_strap_pitch -offset 4.000
+
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M7}
+add_pdn_connect -grid core_grid -layers {M7 M8}
+
+# pdngen's default via arrays break the deck's cut spacing between M8 and M9
+add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions' M6 straps join the M7 straps. The cut pitch keeps V6
+# cuts 45 nm apart, which the default arrays do not.
+define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells $partitions -halo {0 0 0 0}
+add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch 0.078
+
+# The gain table's M4 rails are strapped on M5 and M6 over the macro, and
+# the M6 straps meet the M7 straps.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_masters \
+    -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
+add_pdn_stripe -grid sram_grid -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 1.000
+add_pdn_stripe -grid sram_grid -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 1.000
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch 0.078
+
+# M8 and M9 have no resistance in the kit's RC set, which stops drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,57 @@
+# ============================================================================
+# vcp_top.tcl : top level settings
+# ============================================================================
+
+set design_top      vcp_top
+set level_kind      top
+set clock_period    941
+set sram_masters    fakeram_256x128
+set partitions      {vcp_lane vcp_packetizer}
+
+set partition_rtl(vcp_lane)       rtl/lane/*.sv
+set partition_rtl(vcp_packetizer) rtl/packetizer/*.sv
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The row under the corridor, west to east: west column, u_lane0, channel,
+# u_lane1, gain column (its spacing included), u_packetizer, channel,
+# u_lane2, channel, u_lane3. The partitions' outlines come from their own
+# settings, so the die follows them.
+set die_margin      2.000
+set west_column     12.000
+set gain_column     22.000
+set channel_width   6.000
+set corridor_height 28.000
+
+foreach partition $partitions {
+    set settings [interp create]
+    $settings eval [list source flow/$partition.tcl]
+    set partition_width($partition)  [$settings eval {set die_width}]
+    set partition_height($partition) [$settings eval {set die_height}]
+    interp delete $settings
+}
+
+# One micron more in width covers the snapping of the core and the
+# partitions to the site and track grids.
+set die_width [expr {2 * $die_margin + $west_column + 4 * $partition_width(vcp_lane) +
+                     $gain_column + $partition_width(vcp_packetizer) + 3 * $channel_width + 1.0}]
+set die_height [expr {2 * $die_margin + $partition_height(vcp_lane) + $corridor_height}]
+set core_margin $die_margin
+set target_util 0.54
+set scan_chains 12
+set unscanned_flops {u_reset.u_reset_sync.*}
+
+# Until the chains are stitched, the partitions' scan outputs have no arc in
+# their timing views, so the top's scan outputs fed by them are unconstrained.
+set unstitched_endpoints {scan_out*}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set pin_layers      {M5 M7}
+set west_pin_layers {M4 M6}
