@@ -8,7 +8,7 @@ BUILD   := build
 LEVELS  := vcp_lane vcp_packetizer vcp_top
 
 .DELETE_ON_ERROR:
-.PHONY: all ci-flow flow-tests FORCE $(LEVELS)
+.PHONY: all ci ci-flow flow-tests FORCE $(LEVELS)
 
 all: $(LEVELS)
 
@@ -30,10 +30,12 @@ vcp_top_PARTITIONS        := vcp_lane vcp_packetizer
 
 SESSION = flow/settings.tcl flow/scripts/open.tcl flow/$(1).tcl =threads:$(THREADS)
 
-synth_INPUTS        = flow/settings.tcl flow/$(1).tcl flow/scripts/synth.tcl $($(1)_RTL) \
-                      $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/stamps/abstract.hash)
+# The top's netlist holds the partitions as black boxes, so only its
+# floorplan, which reads their abstracts, waits for them.
+synth_INPUTS        = flow/settings.tcl flow/$(1).tcl flow/scripts/synth.tcl $($(1)_RTL)
 floorplan_INPUTS    = $(SESSION) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
-                      flow/floorplan/pins.tcl flow/floorplan/$(1).tcl constraints/$(1).func.sdc
+                      flow/floorplan/pins.tcl flow/floorplan/$(1).tcl constraints/$(1).func.sdc \
+                      $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/stamps/abstract.hash)
 pdn_INPUTS          = $(SESSION) flow/scripts/pdn.tcl $(wildcard flow/pdn/*.tcl)
 global_place_INPUTS = $(SESSION) flow/scripts/global_place.tcl
 place_INPUTS        = $(SESSION) flow/scripts/place.tcl
@@ -57,7 +59,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 # level, stage, stage before, output, command
 define STAGE
 $(BUILD)/$(1)/stamps/$(2).hash: FORCE $(if $(3),$(BUILD)/$(1)/$($(3)_OUTPUT)) \
-        $(if $(filter synth,$(2)),$(foreach p,$($(1)_PARTITIONS),$(p)-abstract))
+        $(if $(filter floorplan,$(2)),$(foreach p,$($(1)_PARTITIONS),$(p)-abstract))
 	@flow/stamp.sh $$@ $(if $(3),$(BUILD)/$(1)/stamps/$(3).hash) $$(call $(2)_INPUTS,$(1))
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/stamps/$(2).hash
@@ -105,6 +107,9 @@ $(LEVELS): %: %-place %-check
 # ============================================================================
 # Continuous integration
 # ============================================================================
+
+ci:
+	@bash scripts/ci.sh
 
 # The lane through global placement, then the floorplan and scan check on
 # that database; each stage stops on its own checks.

@@ -12,8 +12,13 @@ set sram_masters    fakeram_256x64
 # Floorplan
 # ============================================================================
 
-set die_width       55.080
-set die_height      157.140
+# From the first full synthesis: 2,649 um2 of cells with scan flops and taps
+# at 54% need 4,906 um2 of free core, plus 1,405 um2 for the two banks. The
+# width is set by the 481 north pins at two M5 tracks each (46.2 um plus
+# margins), and the height, shared with the packetizer, then follows:
+# 6,311 um2 / 46.9 um of core width gives 137.2 um of core height.
+set die_width       49.032
+set die_height      139.320
 set core_margin     1.080
 set target_util     0.54
 set scan_chains     16

@@ -40,21 +40,24 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 place_macro -macro_name $west_bank -location [list $core_west $core_south] -orientation MY
 place_macro -macro_name $east_bank -location [list [expr {$core_east - $bank_width}] $core_south] -orientation R0
 
+set west_box [[$block findInst $west_bank] getBBox]
+set east_box [[$block findInst $east_bank] getBBox]
+
 # ============================================================================
 # Keep-out strips
 # ============================================================================
 
 # The strip beside each pin edge stays free of logic for the hold buffers
 # of the SRAM inputs. It is soft, so repair can still place buffers there.
-set strip_south $core_south
-set strip_north [expr {$core_south + $bank_height + $macro_row_halo}]
+set strip_south [expr {[$west_box yMin] / double($dbu)}]
+set strip_north [expr {[$west_box yMax] / double($dbu) + $macro_row_halo}]
 
-set west_pin_edge [expr {$core_west + $bank_width}]
+set west_pin_edge [expr {[$west_box xMax] / double($dbu)}]
 create_blockage -soft -region [list \
     $west_pin_edge $strip_south \
     [expr {$west_pin_edge + $macro_row_halo + $keepout_width}] $strip_north]
 
-set east_pin_edge [expr {$core_east - $bank_width}]
+set east_pin_edge [expr {[$east_box xMin] / double($dbu)}]
 create_blockage -soft -region [list \
     [expr {$east_pin_edge - $macro_row_halo - $keepout_width}] $strip_south \
     $east_pin_edge $strip_north]
@@ -68,7 +71,8 @@ create_blockage -soft -region [list \
 # 0 and 1 and, mirrored, in lanes 2 and 3. Clock, reset, settings and scan
 # share the gap between them, with the clock in its middle.
 set pin_pitch   0.096
-set edge_margin 1.000
+set edge_margin 0.500
+set group_gap   0.300
 
 set beat_ports [port_group {
     vis_data vis_gain vis_tile vis_valid vis_last vis_abort vis_ready
@@ -90,4 +94,4 @@ set block_end   [expr {$die_east - $edge_margin}]
 set block_start [expr {$block_end - [llength $block_ports] * $pin_pitch}]
 place_pin_row $block_ports north $block_start $block_end $pin_layers
 
-place_pin_row $middle_ports north [expr {$beat_end + 1.0}] [expr {$block_start - 1.0}] $pin_layers
+place_pin_row $middle_ports north [expr {$beat_end + $group_gap}] [expr {$block_start - $group_gap}] $pin_layers

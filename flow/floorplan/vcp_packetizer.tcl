@@ -52,17 +52,21 @@ place_macro -macro_name [lindex $queues 3] -location [list $east_column $upper_s
 # The strip beside each column's pin edges stays free of logic for the hold
 # buffers of the SRAM inputs. It is soft, so repair can still place buffers
 # there.
-set strip_south $core_south
-set strip_north [expr {$upper_south + $queue_height + $macro_row_halo}]
+set lower_box [[$block findInst [lindex $queues 0]] getBBox]
+set upper_box [[$block findInst [lindex $queues 1]] getBBox]
+set east_box  [[$block findInst [lindex $queues 2]] getBBox]
+set strip_south [expr {[$lower_box yMin] / double($dbu)}]
+set strip_north [expr {[$upper_box yMax] / double($dbu) + $macro_row_halo}]
 
-set west_pin_edge [expr {$core_west + $queue_width}]
+set west_pin_edge [expr {[$lower_box xMax] / double($dbu)}]
 create_blockage -soft -region [list \
     $west_pin_edge $strip_south \
     [expr {$west_pin_edge + $macro_row_halo + $keepout_width}] $strip_north]
 
+set east_pin_edge [expr {[$east_box xMin] / double($dbu)}]
 create_blockage -soft -region [list \
-    [expr {$east_column - $macro_row_halo - $keepout_width}] $strip_south \
-    $east_column $strip_north]
+    [expr {$east_pin_edge - $macro_row_halo - $keepout_width}] $strip_south \
+    $east_pin_edge $strip_north]
 
 # ============================================================================
 # North pins
