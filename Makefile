@@ -117,5 +117,5 @@ ci-flow: vcp_lane-global_place
 	@$(call RUN,vcp_lane,check,CHECK_STAGE=4_global_place $(OPENROAD) scripts/check_floorplan.tcl)
 
 # Each flow check is seen to fail on a bad input
-flow-tests:
+flow-tests: vcp_lane-global_place
 	@bash tests/run_flow_tests.sh

@@ -1,0 +1,58 @@
+#!/bin/bash
+# ============================================================================
+# run_flow_tests.sh : each flow check fails on its bad input
+# ============================================================================
+
+# Every case builds a bad input from the lane's own databases and must stop
+# with the named message. A case that passes its bad input fails here.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export LEVEL=vcp_lane THREADS=${THREADS:-4}
+openroad="openroad -no_init -no_splash -exit"
+logs=build/tests
+mkdir -p $logs
+passed=0
+failed=0
+
+expect_failure() {
+    local name=$1 message=$2
+    shift 2
+    if "$@" > $logs/$name.log 2>&1; then
+        echo "FAIL  $name: the check passed its bad input"
+        failed=$((failed + 1))
+    elif grep -q -- "$message" $logs/$name.log; then
+        echo "PASS  $name: $(grep -m1 -- "$message" $logs/$name.log)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name: stopped without '$message'"
+        tail -n 5 $logs/$name.log
+        failed=$((failed + 1))
+    fi
+}
+
+# Constraints
+expect_failure misspelled_port "STA warnings, first: .*vis_abrot" \
+    $openroad tests/cases/misspelled_port.tcl
+expect_failure unconstrained_endpoint "check_setup: [0-9]* unconstrained endpoints" \
+    $openroad tests/cases/unconstrained_endpoint.tcl
+
+# Macros and supplies
+expect_failure macro_outside "lies outside the core" \
+    $openroad tests/cases/macro_outside.tcl
+expect_failure macro_overlap "overlaps" \
+    $openroad tests/cases/macro_overlap.tcl
+expect_failure unconnected_supply "supply pins unconnected" \
+    $openroad tests/cases/unconnected_supply.tcl
+
+# Floorplan and scan targets
+if $openroad tests/cases/moved_pin.tcl > $logs/moved_pin_input.log 2>&1; then
+    expect_failure moved_pin "pin blk_valid is on the south edge" \
+        env CHECK_DB=build/tests/moved_pin.odb $openroad scripts/check_floorplan.tcl
+else
+    echo "FAIL  moved_pin: the bad input could not be built"
+    failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+(( failed == 0 ))
