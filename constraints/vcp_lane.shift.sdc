@@ -35,11 +35,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The bank SRAMs have a typical view only, so they carry 10% each way
+# The bank SRAMs have a typical view only, so their delays carry 10% each
+# way and their setup and hold checks grow by 10%
 set bank_srams [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay $bank_srams
 set_timing_derate -late  1.10 -cell_delay $bank_srams
-set_timing_derate -early 0.90 -cell_check $bank_srams
+set_timing_derate -early 1.10 -cell_check $bank_srams
 set_timing_derate -late  1.10 -cell_check $bank_srams
 
 # ============================================================================

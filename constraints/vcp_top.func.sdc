@@ -37,11 +37,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The gain table has a typical view only, so it carries 10% each way
+# The gain table has a typical view only, so its delays carry 10% each way
+# and its setup and hold checks grow by 10%
 set gain_sram [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay $gain_sram
 set_timing_derate -late  1.10 -cell_delay $gain_sram
-set_timing_derate -early 0.90 -cell_check $gain_sram
+set_timing_derate -early 1.10 -cell_check $gain_sram
 set_timing_derate -late  1.10 -cell_check $gain_sram
 
 # ============================================================================

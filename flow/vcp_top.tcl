@@ -18,10 +18,12 @@ set partition_rtl(vcp_packetizer) rtl/packetizer/*.sv
 # The row under the corridor, west to east: west column, u_lane0, channel,
 # u_lane1, gain column (its spacing included), u_packetizer, channel,
 # u_lane2, channel, u_lane3. The partitions' outlines come from their own
-# settings, so the die follows them.
+# settings, so the die follows them. The gain column holds the 16.72 um
+# table, 1 um to the packetizer, and the 2 um row halo and 5 um keep-out
+# strip along its pin edge.
 set die_margin      2.000
 set west_column     12.000
-set gain_column     22.000
+set gain_column     25.000
 set channel_width   6.000
 set corridor_height 28.000
 

@@ -14,6 +14,32 @@ sdc  = ["constraints/vcp_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vcp_lane.shift.sdc"]
 
+# Corridor ports, each with a register station of the top at its far end
+[[timing.port]]
+name       = ["core_rst_n", "vis_*", "blk_*", "cfg_*", "sts_*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Scan ports, a quarter of the period each way
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Functional ports during scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Drivers and loads
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]

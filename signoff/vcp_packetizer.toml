@@ -14,6 +14,39 @@ sdc  = ["constraints/vcp_packetizer.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vcp_packetizer.shift.sdc"]
 
+# Corridor ports, each with a register station of the top at its far end
+[[timing.port]]
+name       = ["core_rst_n", "blk*", "cfg_*", "sts_*"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Egress link: the top's 470 ps and the corridor crossing
+[[timing.port]]
+name      = ["eg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Scan ports, a quarter of the period each way
+[[timing.port]]
+name       = ["scan_*"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Functional ports during scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# Drivers and loads
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]

@@ -67,9 +67,11 @@ set table_west  [expr {$packetizer_west - $table_width - 1.0}]
 set table_south [expr {$corridor_south - $table_height}]
 place_macro -macro_name [lindex $gain_tables 0] -location [list $table_west $table_south] -orientation R0
 
+set table_box  [[$block findInst [lindex $gain_tables 0]] getBBox]
+set table_west [expr {[$table_box xMin] / double($dbu)}]
 create_blockage -soft -region [list \
-    [expr {$table_west - $macro_row_halo - $keepout_width}] [expr {$table_south - $macro_row_halo}] \
-    $table_west $corridor_south]
+    [expr {$table_west - $macro_row_halo - $keepout_width}] [expr {[$table_box yMin] / double($dbu) - $macro_row_halo}] \
+    $table_west [expr {[$table_box yMax] / double($dbu)}]]
 
 # ============================================================================
 # Channels
