@@ -137,28 +137,29 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Control port crossings
 # ============================================================================
 
-# Fabric to core: the request and the fabric reset state enter two-flop
-# synchronizers, and the address, write flag and write data stay held while
-# the request is up, so the core captures them a synchronizer delay later.
-# Each path is bounded to one core period so that the held word settles
-# before it is captured; hold is not checked across the asynchronous clocks.
 set fabric_to_core [get_pins {
     u_bridge_core.u_request_sync.meta*/D
     u_bridge_core.u_fab_reset_sync.meta*/D
     command_write*/D
     command_address*/D
 }]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to $fabric_to_core
-# Hold is cut on the same crossing paths
-set_false_path -hold -from [get_clocks fab_clk] -to $fabric_to_core
-
-# Core to fabric: the acknowledge and the core reset state enter two-flop
-# synchronizers, and the read data stays held while the acknowledge is up.
 set core_to_fabric [get_pins {
     u_bridge_fabric.u_acknowledge_sync.meta*/D
     u_bridge_fabric.u_core_reset_sync.meta*/D
     ahb_hrdata*/D
 }]
+
+# Fabric to core: the request and the fabric reset state enter two-flop
+# synchronizers, and the address, write flag and write data stay held while
+# the request is up, so the core captures them a synchronizer delay later.
+# Each path is bounded to one core period so that the held word settles
+# before it is captured.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to $fabric_to_core
+# Hold is not checked across the asynchronous clocks
+set_false_path -hold -from [get_clocks fab_clk] -to $fabric_to_core
+
+# Core to fabric: the acknowledge and the core reset state enter two-flop
+# synchronizers, and the read data stays held while the acknowledge is up.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric
-# Hold is cut on the same crossing paths
+# Hold is not checked across the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric

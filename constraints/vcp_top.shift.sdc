@@ -102,9 +102,6 @@ set_output_delay {*}$fabric_outside -min 0              $fabric_outputs
 # Control port crossings
 # ============================================================================
 
-# The two clocks stay asynchronous in shift. The synchronizer inputs and the
-# held words of the handshake keep the functional bound of one core period,
-# with hold not checked across the clocks.
 set crossing_bound 941
 
 set fabric_to_core [get_pins {
@@ -113,15 +110,19 @@ set fabric_to_core [get_pins {
     command_write*/D
     command_address*/D
 }]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $fabric_to_core
-# Hold is cut on the same crossing paths
-set_false_path -hold -from [get_clocks fab_clk] -to $fabric_to_core
-
 set core_to_fabric [get_pins {
     u_bridge_fabric.u_acknowledge_sync.meta*/D
     u_bridge_fabric.u_core_reset_sync.meta*/D
     ahb_hrdata*/D
 }]
+
+# The clocks stay asynchronous in shift, so the synchronizer inputs and the
+# held words of the handshake keep the functional bound of one core period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to $fabric_to_core
+# Hold is not checked across the asynchronous clocks
+set_false_path -hold -from [get_clocks fab_clk] -to $fabric_to_core
+
+# Core to fabric crossings keep the same bound as in the functional mode
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fabric
-# Hold is cut on the same crossing paths
+# Hold is not checked across the asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_fabric

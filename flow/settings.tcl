@@ -71,7 +71,7 @@ set dont_use_cells {
 
 set place_site      asap7sc7p5t
 set row_height      0.270
-set tap_cell        TAPCELL_ASAP7_75t_${primary_vt}
+set tap_cell        TAPCELL_ASAP7_75t_R
 set tap_distance    25
 set macro_row_halo  2.0
 set row_min_width   4.0

@@ -36,6 +36,27 @@ check_macros
 estimate_parasitics -placement
 report_stage_timing 5_place
 report_design_area
+
+# Cells by threshold flavour; taps and ties count with the rest
+set counts {L 0 R 0 SL 0}
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+        dict incr counts $flavour
+    } else {
+        incr macros
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set handle [open $report_dir/5_place_cells.rpt w]
+puts $handle [format "cells            %8d" $cells]
+puts $handle [format "macros           %8d" $macros]
+dict for {flavour count} $counts {
+    puts $handle [format "%-4s cells        %8d  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $handle
+puts [format "5_place: %d cells, %.1f%% SLVT" $cells [expr {100.0 * [dict get $counts SL] / $cells}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_place_drv.rpt
 
 save_stage 5_place
