@@ -70,7 +70,6 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set station_inputs [get_ports {
-    core_rst_n
     vis_valid vis_data* vis_gain* vis_tile* vis_last vis_abort
     blk_credit
     cfg_*
@@ -85,6 +84,15 @@ set_input_delay  {*}$outside -max $station_budget $station_inputs
 set_input_delay  {*}$outside -min 0               $station_inputs
 set_output_delay {*}$outside -max $station_budget $station_outputs
 set_output_delay {*}$outside -min 0               $station_outputs
+
+# The top keeps one reset station per partition beside its core_rst_n pin,
+# so the reset takes 15%: the station's clock-to-output (60 ps), under 30 um
+# of wire (30 ps) and 51 ps of margin. The rest of the period feeds the
+# reset tree.
+set reset_budget [expr {0.15 * $core_period}]
+
+set_input_delay  {*}$outside -max $reset_budget [get_ports core_rst_n]
+set_input_delay  {*}$outside -min 0             [get_ports core_rst_n]
 
 # ============================================================================
 # Scan ports

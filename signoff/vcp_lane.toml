@@ -14,9 +14,15 @@ sdc  = ["constraints/vcp_lane.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vcp_lane.shift.sdc"]
 
+# The reset, from a station of the top beside the pin
+[[timing.port]]
+name       = ["core_rst_n"]
+modes      = ["func"]
+input_pct  = [0.0, 15.0]
+
 # Corridor ports, each with a register station of the top at its far end
 [[timing.port]]
-name       = ["core_rst_n", "vis_*", "blk_*", "cfg_*", "sts_*"]
+name       = ["vis_*", "blk_*", "cfg_*", "sts_*"]
 modes      = ["func"]
 input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]

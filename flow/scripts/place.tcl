@@ -17,6 +17,10 @@ repair_tie_fanout -separation 1.0 -max_fanout 16 [get_lib_pins */[join $tie_low 
 estimate_parasitics -placement
 repair_design
 
+# The netlist's own slack is kept for the RTL's owners before sizing hides it
+report_stage_timing 5_place_unrepaired
+repair_timing -setup -setup_margin 0 -max_passes 200
+
 global_connect
 check_supply_pins
 
