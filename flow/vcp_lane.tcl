@@ -12,11 +12,11 @@ set sram_masters    fakeram_256x64
 # Floorplan
 # ============================================================================
 
-# From the first full synthesis: 2,649 um2 of cells with scan flops and taps
-# at 54% need 4,906 um2 of free core, plus 1,405 um2 for the two banks. The
+# From the first full synthesis: 2,638 um2 of cells with scan flops and taps
+# at 54% need 4,886 um2 of free core, plus 1,405 um2 for the two banks. The
 # width is set by the 481 north pins at two M5 tracks each (46.2 um plus
-# margins), and the height, shared with the packetizer, then follows:
-# 6,311 um2 / 46.9 um of core width gives 137.2 um of core height.
+# margins). The height is shared with the packetizer and puts both near 54%:
+# at 139.32 um the lane starts at 52.5%.
 set die_width       49.032
 set die_height      139.320
 set core_margin     1.080
