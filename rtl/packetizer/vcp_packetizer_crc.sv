@@ -17,32 +17,34 @@ module vcp_packetizer_crc (
     // Row i gives the bits that feed state bit i after one beat: data bits in
     // [255:0], previous state bits in [287:256]. Beat bit 8n+m is bit m of
     // byte n, so the reflected CRC takes the beat from bit 0 upwards.
+    // The rows are kept in one flat vector because Icarus can not elaborate
+    // a packed array parameter.
     localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+    localparam int          ROW        = 288;
 
-    function automatic logic [31:0][287:0] update_matrix();
-        logic [31:0][287:0] state;
-        logic [287:0]       feedback;
+    function automatic logic [32*ROW-1:0] update_matrix();
+        logic [32*ROW-1:0] state;
+        logic [ROW-1:0]    feedback;
 
-        for (int i = 0; i < 32; i++) begin
-            state[i]          = '0;
-            state[i][256 + i] = 1'b1;
-        end
+        state = '0;
+        for (int i = 0; i < 32; i++)
+            state[ROW*i + 256 + i] = 1'b1;
 
         for (int n = 0; n < 256; n++) begin
-            feedback    = state[0];
+            feedback    = state[0 +: ROW];
             feedback[n] = ~feedback[n];
             for (int i = 0; i < 31; i++)
-                state[i] = state[i + 1];
-            state[31] = '0;
+                state[ROW*i +: ROW] = state[ROW*(i + 1) +: ROW];
+            state[ROW*31 +: ROW] = '0;
             for (int i = 0; i < 32; i++)
                 if (POLYNOMIAL[i])
-                    state[i] = state[i] ^ feedback;
+                    state[ROW*i +: ROW] = state[ROW*i +: ROW] ^ feedback;
         end
 
         return state;
     endfunction
 
-    localparam logic [31:0][287:0] MATRIX = update_matrix();
+    localparam logic [32*ROW-1:0] MATRIX = update_matrix();
 
     // ------------------------------------------------------------------------
     // Update
@@ -62,8 +64,8 @@ module vcp_packetizer_crc (
 
     always_comb begin
         for (int i = 0; i < 32; i++) begin
-            state_term[i] = ^(state_input & MATRIX[i][287:256]);
-            data_term[i]  = ^(beat_data & MATRIX[i][255:0]);
+            state_term[i] = ^(state_input & MATRIX[ROW*i+256 +: 32]);
+            data_term[i]  = ^(beat_data & MATRIX[ROW*i +: 256]);
         end
     end
 
