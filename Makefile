@@ -119,3 +119,12 @@ ci-flow: vcp_lane-global_place
 # Each flow check is seen to fail on a bad input
 flow-tests: vcp_lane-global_place
 	@bash tests/run_flow_tests.sh
+
+# ============================================================================
+# Four-state reset test
+# ============================================================================
+
+.PHONY: four-state
+
+four-state:
+	@bash tests/four_state/run.sh
