@@ -46,6 +46,8 @@ gated only by the registered core reset, and ``eg_sop``, ``eg_eop`` and
 ``eg_data`` straight from registers. The AHB outputs come straight from
 fabric-domain registers, which ``fab_rst_n`` resets synchronously, so
 they show an idle slave from the first clock edge in reset.
+``ahb_hrdata`` has no reset and is defined only in the last cycle of a
+read transfer, and ``eg_data`` only in cycles with ``eg_valid`` high.
 
 2. Partition ports
 ==================

@@ -342,6 +342,10 @@ fab_rst_n     AHB slave and fabric half of the bridge    4 ``fab_clk``
               first cycle after release
 ============  =========================================  ====================
 
+The core reset's minimum length is set by the handshakes with the fabric
+domain, which must see the reset through their synchronizers. Core state
+itself clears within the synchronizer delay and two cycles.
+
 After ``core_rst_n`` is released, ``dump_ready`` stays low until software
 sets ``CTRL.ENABLE``, and ``eg_active`` rises within four core cycles.
 The link partner drops a packet that was cut by the reset and, once
