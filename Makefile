@@ -116,8 +116,10 @@ ci:
 ci-flow: vcp_lane-global_place
 	@$(call RUN,vcp_lane,check,CHECK_STAGE=4_global_place $(OPENROAD) scripts/check_floorplan.tcl)
 
-# Each flow check is seen to fail on a bad input
-flow-tests: vcp_lane-global_place
+# Each flow check is seen to fail on a bad input. The cases read the lane's
+# databases as ci-flow left them, so they never rebuild what a parallel
+# check may be reading.
+flow-tests:
 	@bash tests/run_flow_tests.sh
 
 # ============================================================================

@@ -15,6 +15,14 @@ mkdir -p $logs
 passed=0
 failed=0
 
+for stage in 2_floorplan 3_pdn 4_global_place; do
+    if [[ ! -f build/vcp_lane/$stage.odb ]]; then
+        echo "FAIL  build/vcp_lane/$stage.odb is missing: run make ci-flow first"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+done
+
 expect_failure() {
     local name=$1 message=$2
     shift 2
