@@ -37,8 +37,8 @@ Port                   Dir   Width  Clock     Function
 ``ahb_hresp``          out   1      fab_clk   1 for ERROR
 ``ahb_hrdata``         out   32     fab_clk   read data
 ``scan_en``            in    1      --        scan shift enable
-``scan_in``            in    92     --        scan chain inputs
-``scan_out``           out   92     --        scan chain outputs
+``scan_in``            in    108    --        scan chain inputs
+``scan_out``           out   108    --        scan chain outputs
 =====================  ====  =====  ========  =================================
 
 ``dump_ready``, ``eg_valid`` and ``eg_active`` come from a register
@@ -114,8 +114,8 @@ Port                   Dir   Width         Function
 ``cfg_source_id``      in    8             ``CTRL.SOURCE_ID``
 ``sts_packet``         out   1             one cycle per packet sent
 ``scan_en``            in    1             scan shift enable
-``scan_in``            in    16            scan chain inputs
-``scan_out``           out   16            scan chain outputs
+``scan_in``            in    24            scan chain inputs
+``scan_out``           out   24            scan chain outputs
 =====================  ====  ============  ======================================
 
 Every lane runs the same control from the same beats, so the four lanes

@@ -3,7 +3,7 @@
 // ============================================================================
 module vcp_packetizer #(
     parameter int BASELINES_PER_LANE = 32,
-    parameter int SCAN_CHAINS        = 16,
+    parameter int SCAN_CHAINS        = 24,
     localparam int TILE_BITS         = $clog2(512 / BASELINES_PER_LANE),
     localparam int PAIR_BITS         = $clog2(BASELINES_PER_LANE / 2)
 ) (

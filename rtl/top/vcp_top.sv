@@ -5,8 +5,8 @@ module vcp_top #(
     parameter int BASELINES_PER_LANE = 32,
     localparam int TILE_BITS         = $clog2(512 / BASELINES_PER_LANE),
     localparam int LANE_CHAINS       = 16,
-    localparam int PACKETIZER_CHAINS = 16,
-    localparam int TOP_CHAINS        = 12,
+    localparam int PACKETIZER_CHAINS = 24,
+    localparam int TOP_CHAINS        = 20,
     localparam int SCAN_CHAINS       = 4 * LANE_CHAINS + PACKETIZER_CHAINS + TOP_CHAINS
 ) (
     input  logic                   core_clk,
@@ -401,8 +401,8 @@ module vcp_top #(
         .cfg_source_id (ctrl_source_id),
         .sts_packet    (sts_packet),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[79:64]),
-        .scan_out      (scan_out[79:64])
+        .scan_in       (scan_in[87:64]),
+        .scan_out      (scan_out[87:64])
     );
 
     // ========================================================================
@@ -485,6 +485,6 @@ module vcp_top #(
     // Scan
     // ========================================================================
     // The top's own chains are stitched after placement.
-    assign scan_out[91:80] = '0;
+    assign scan_out[107:88] = '0;
 
 endmodule

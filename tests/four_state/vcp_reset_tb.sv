@@ -5,7 +5,7 @@
 
 module vcp_reset_tb;
 
-    localparam int          SCAN_CHAINS   = 92;
+    localparam int          SCAN_CHAINS   = 108;
     localparam int          BEATS         = 256;
     localparam int          LINK_POOL     = 16;
     localparam int          IDLE_CYCLES   = 300;
