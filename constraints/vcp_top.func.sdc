@@ -100,24 +100,28 @@ set_output_delay {*}$fabric_outside -min 0           [get_ports {ahb_hreadyout a
 # Scan ports
 # ============================================================================
 
-# Chain 91 is the top's fabric-domain chain; every other chain is clocked by
-# core_clk.
+# The top's last chain is its fabric-domain chain; every other chain is
+# clocked by core_clk.
 set core_scan_budget   [expr {0.25 * $core_period}]
 set fabric_scan_budget [expr {0.25 * $fabric_period}]
 
+set fabric_chain    [expr {[llength [get_ports scan_in*]] - 1}]
+set fabric_scan_in  [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
+
 set core_scan_inputs  [get_ports {scan_en scan_in[*]}]
 set core_scan_outputs [get_ports {scan_out[*]}]
-set core_scan_inputs  [lsearch -all -inline -not -exact $core_scan_inputs  [get_ports {scan_in[91]}]]
-set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs [get_ports {scan_out[91]}]]
+set core_scan_inputs  [lsearch -all -inline -not -exact $core_scan_inputs  $fabric_scan_in]
+set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs $fabric_scan_out]
 
 set_input_delay  {*}$core_outside   -max $core_scan_budget   $core_scan_inputs
 set_input_delay  {*}$core_outside   -min 0                   $core_scan_inputs
 set_output_delay {*}$core_outside   -max $core_scan_budget   $core_scan_outputs
 set_output_delay {*}$core_outside   -min 0                   $core_scan_outputs
-set_input_delay  {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[91]}]
-set_input_delay  {*}$fabric_outside -min 0                   [get_ports {scan_in[91]}]
-set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[91]}]
-set_output_delay {*}$fabric_outside -min 0                   [get_ports {scan_out[91]}]
+set_input_delay  {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_in
+set_input_delay  {*}$fabric_outside -min 0                   $fabric_scan_in
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0                   $fabric_scan_out
 
 # ============================================================================
 # Core reset

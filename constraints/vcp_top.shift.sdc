@@ -63,10 +63,14 @@ set fabric_outside [at_mean_arrival fab_clk]
 # Ports
 # ============================================================================
 
-# Every port takes a quarter of the period of its own clock. Chain 91 is the
-# top's fabric-domain chain.
+# Every port takes a quarter of the period of its own clock. The top's last
+# chain is its fabric-domain chain.
 set core_budget   [expr {0.25 * $core_period}]
 set fabric_budget [expr {0.25 * $fabric_period}]
+
+set fabric_chain    [expr {[llength [get_ports scan_in*]] - 1}]
+set fabric_scan_in  [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
 
 set core_inputs [get_ports {
     core_rst_n
@@ -79,15 +83,14 @@ set core_outputs [get_ports {
     eg_valid eg_sop eg_eop eg_data* eg_active
     scan_out[*]
 }]
-set core_inputs  [lsearch -all -inline -not -exact $core_inputs  [get_ports {scan_in[91]}]]
-set core_outputs [lsearch -all -inline -not -exact $core_outputs [get_ports {scan_out[91]}]]
+set core_inputs  [lsearch -all -inline -not -exact $core_inputs  $fabric_scan_in]
+set core_outputs [lsearch -all -inline -not -exact $core_outputs $fabric_scan_out]
 
-set fabric_inputs [get_ports {
+set fabric_inputs [concat [get_ports {
     fab_rst_n
     ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready
-    scan_in[91]
-}]
-set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* scan_out[91]}]
+}] $fabric_scan_in]
+set fabric_outputs [concat [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}] $fabric_scan_out]
 
 set_input_delay  {*}$core_outside   -max $core_budget   $core_inputs
 set_input_delay  {*}$core_outside   -min 0              $core_inputs

@@ -42,7 +42,7 @@ set die_width [expr {2 * $die_margin + $west_column + 4 * $partition_width(vcp_l
 set die_height [expr {2 * $die_margin + $partition_height(vcp_lane) + $corridor_height}]
 set core_margin $die_margin
 set target_util 0.54
-set scan_chains 12
+set scan_chains 20
 set unscanned_flops {u_reset.u_reset_sync.*}
 
 # Until the chains are stitched, the partitions' scan outputs have no arc in

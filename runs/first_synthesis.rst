@@ -48,5 +48,6 @@ column (the 16.72 um table, 1 um to the packetizer and 7 um of halo and
 keep-out strip), three 6 um channels, a 28 um corridor, 2 um margins and
 1 um of snapping allowance, which is 2.03 to 1.
 
-Not settled: the packetizer's 4,822 and the top's 3,758 scan flops need 20
-and 16 chains at 250 flops, against the 16 and 12 scan ports of the RTL.
+The floorplan check then found that the packetizer's 4,822 and the top's
+3,758 scan flops needed 20 and 16 chains at 250 flops, against 16 and 12
+scan ports. The RTL now has 24 and 20 chains, and the flow follows.

@@ -1,6 +1,6 @@
-========================
+=========================
 Placed slow-corner timing
-========================
+=========================
 
 Every level was taken through timing-driven global placement, electrical
 repair, setup repair and detailed placement, with scan flops, clock gates,
@@ -17,8 +17,8 @@ Level            WNS before   WNS after   TNS after   Hold (WNS)  Area
                  repair, ps   repair, ps  ps          ps          um2
 ===============  ===========  ==========  ==========  ==========  ========
 vcp_lane         -270.7       -5.7        -100.6      -2.7        4,231
-vcp_packetizer   -1.7         4.5         0.0         -14.8       9,722
-vcp_top          -108.4       4.5         0.0         -11.8       43,516
+vcp_packetizer   12.5         11.2        0.0         -15.1       9,723
+vcp_top          -108.0       -0.5        -0.5        -12.1       43,517
 ===============  ===========  ==========  ==========  ==========  ========
 
 The worst setup paths before repair are listed below.
@@ -30,16 +30,32 @@ The worst setup paths before repair are listed below.
 * Lane after repair: ``vis_gain[*]`` to
   ``u_scaler.g_part[*].u_multiplier.product_sum[*]`` (-5.7 ps), since the
   gain enters the product unregistered behind a 30% input budget.
-* Top: ``command_address[*]`` to ``u_registers.sat_count[31]`` and
-  ``packet_count[31]`` (-108 and -87 ps), a register write decode into
-  32-bit counters; and ``packetizer_rst_n`` to ``eg_active`` (-60 ps)
-  through the packetizer's view.
+* Top: ``command_address[*]`` to ``u_registers.packet_count[*]``,
+  ``sat_count[*]`` and ``drop_count[*]`` (-108 ps), a register write decode
+  into 32-bit counters.
+* Top after repair: ``command_write`` to ``u_registers.drop_count[31]``
+  (-0.5 ps), the same decode.
+* Packetizer: ``core_rst_n`` to ``eg_valid`` (+12.5 ps), the reset gate on
+  the egress outputs, which needed the 15% reset budget (it was -145 ps at
+  30%).
 
 Hold is judged with ideal clocks only and is left to the clock tree stage.
 The SRAM inputs of the packetizer (``u_queue3.input_data[*]`` into the
-queue, -14.7 ps) show the 55 ps derated macro hold.
+queue, -15 ps) show the 55 ps derated macro hold.
 
-Runtimes on 4 threads were 16 to 18 s for synthesis and the floorplan,
-21 to 40 s for the grid, 22 to 32 s for global placement and 30 to 149 s
-for the placement stage, whose setup repair takes most of the lane's.
+The same runs on 4 and on 8 threads gave the same lane figures.
+
+Runtimes on 4 threads, with two levels side by side, are given in the
+following table, in seconds.
+
+===============  =====  =========  ====  ======  =====  ========
+Level            Synth  Floorplan  Grid  Global  Place  Abstract
+===============  =====  =========  ====  ======  =====  ========
+vcp_lane         18     19         26    27      160    38
+vcp_packetizer   17     21         27    32      39     35
+vcp_top          7      12         37    24      29     --
+===============  =====  =========  ====  ======  =====  ========
+
+``make ci-flow`` (the lane through global placement and the floorplan
+check) took 1 min 39 s on 8 threads from an empty build folder.
 Not run yet: clock tree, routing, extraction and the fast corner.

@@ -7,8 +7,10 @@ top_power_grid,vcp_top,power grid (failed PDN-0179 then PSM-0069),,,,,,,top_powe
 early_signoff,vcp_lane,placement,,,,,,,early_signoff.rst
 early_signoff,vcp_packetizer,placement,,,,,,,early_signoff.rst
 placement_unrepaired,vcp_lane,detailed placement,-270.7,-70875.0,-2.9,,,4231,placement.rst
-placement_unrepaired,vcp_packetizer,detailed placement,-1.7,-1.7,-14.7,,,9722,placement.rst
-placement_unrepaired,vcp_top,detailed placement,-108.4,-585.2,-11.7,,,43516,placement.rst
+placement_unrepaired,vcp_packetizer,detailed placement,12.5,0.0,-14.9,,,9723,placement.rst
+placement_unrepaired,vcp_top,detailed placement,-108.0,-617.2,-11.8,,,43517,placement.rst
 placement,vcp_lane,detailed placement,-5.7,-100.6,-2.7,,,4231,placement.rst
-placement,vcp_packetizer,detailed placement,4.5,0.0,-14.8,,,9722,placement.rst
-placement,vcp_top,detailed placement,4.5,0.0,-11.8,,,43516,placement.rst
+placement,vcp_packetizer,detailed placement,11.2,0.0,-15.1,,,9723,placement.rst
+placement,vcp_top,detailed placement,-0.5,-0.5,-12.1,,,43517,placement.rst
+packetizer_pin_spacing,vcp_packetizer,detailed placement (floorplan check failed),,,,,,,packetizer_pin_spacing.rst
+reset_budget,vcp_packetizer,detailed placement,-145.4,-281.7,-14.8,,,9722,placement.rst

@@ -157,6 +157,35 @@ proc pin_layer {bterm} {
     return none
 }
 
+# Pins on one layer of one edge stand at least two tracks apart
+set positions {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box  [$bterm getBBox]
+    set side [side_of $bterm]
+    if {$side in {north south}} {
+        set position [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+        set position [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict lappend positions "$side [pin_layer $bterm]" [list $position [$bterm getName]]
+}
+dict for {key pins} $positions {
+    lassign $key side layer
+    if {$layer eq "none"} continue
+    set minimum [expr {2 * [[[ord::get_db_tech] findLayer $layer] getPitch]}]
+    set previous {}
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin position name
+        if {[llength $previous]} {
+            lassign $previous last last_name
+            expect {$position - $last >= $minimum} \
+                "pins $last_name and $name on $layer are [um [expr {$position - $last}]] um apart"
+        }
+        set previous $pin
+    }
+}
+
 if {$level_kind eq "partition"} {
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue

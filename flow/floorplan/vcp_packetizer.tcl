@@ -75,8 +75,8 @@ create_blockage -soft -region [list \
 # Block beats of lanes 0 and 1 enter on the west part and those of lanes 2
 # and 3 on the east part, in the order of the lanes' own pins, which lanes
 # 2 and 3 show mirrored. The egress link and the clock sit in the middle.
-set pin_pitch   0.072
-set edge_margin 1.000
+set edge_margin 0.500
+set group_gap   0.300
 
 set lane_groups {}
 foreach lane {0 1 2 3} {
@@ -102,22 +102,24 @@ set middle_ports [port_group {
     scan_out
 }]
 
+# One pitch for the whole edge, with a gap on each side of the middle
+set pin_count [expr {[llength [concat $lane0_ports $lane1_ports $lane2_ports $lane3_ports]] +
+                     [llength $egress_ports] + [llength $middle_ports]}]
+set pin_pitch [expr {($die_east - 2 * $edge_margin - 2 * $group_gap) / $pin_count}]
+
 set west_start $edge_margin
 set west_split [expr {$west_start + [llength $lane0_ports] * $pin_pitch}]
 set west_end   [expr {$west_split + [llength $lane1_ports] * $pin_pitch}]
 place_pin_row $lane0_ports north $west_start $west_split $pin_layers
 place_pin_row $lane1_ports north $west_split $west_end $pin_layers
 
-set east_end   [expr {$die_east - $edge_margin}]
-set east_split [expr {$east_end - [llength $lane3_ports] * $pin_pitch}]
-set east_start [expr {$east_split - [llength $lane2_ports] * $pin_pitch}]
-place_pin_row $lane2_ports north $east_start $east_split $pin_layers
-place_pin_row $lane3_ports north $east_split $east_end $pin_layers
-
-set middle_width [expr {([llength $egress_ports] + [llength $middle_ports]) * $pin_pitch}]
-set gap          [expr {($east_start - $west_end - $middle_width) / 3.0}]
-set egress_start [expr {$west_end + $gap}]
+set egress_start [expr {$west_end + $group_gap}]
 set egress_end   [expr {$egress_start + [llength $egress_ports] * $pin_pitch}]
 set middle_end   [expr {$egress_end + [llength $middle_ports] * $pin_pitch}]
 place_pin_row $egress_ports north $egress_start $egress_end $pin_layers
 place_pin_row $middle_ports north $egress_end $middle_end $pin_layers
+
+set east_start [expr {$middle_end + $group_gap}]
+set east_split [expr {$east_start + [llength $lane2_ports] * $pin_pitch}]
+place_pin_row $lane2_ports north $east_start $east_split $pin_layers
+place_pin_row $lane3_ports north $east_split [expr {$die_east - $edge_margin}] $pin_layers
