@@ -10,8 +10,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair
 # ============================================================================
 
-# One tie cell feeds every unstitched SI pin until then; each group of
-# nearby pins gets a tie of its own.
+# The one tie cell on the unstitched SI pins is copied beside its loads, so
+# no constant net crosses the block until the chains are stitched.
 repair_tie_fanout -separation 1.0 -max_fanout 16 [get_lib_pins */[join $tie_low /]]
 
 estimate_parasitics -placement
