@@ -14,6 +14,13 @@ sdc  = ["constraints/vcp_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vcp_top.shift.sdc"]
 
+# Scan chains are stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched by location after placement; the RTL leaves scan_in unread and ties scan_out low"
+
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
@@ -23,3 +30,23 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Hardened partitions, from their own builds
+[[macro]]
+name = "vcp_lane"
+lef  = "build/vcp_lane/views/vcp_lane.lef"
+gds  = "build/vcp_lane/8_final.gds"
+lib  = { slow = "build/vcp_lane/views/vcp_lane_slow.lib", typical = "build/vcp_lane/views/vcp_lane_typical.lib", fast = "build/vcp_lane/views/vcp_lane_fast.lib" }
+
+[[macro]]
+name = "vcp_packetizer"
+lef  = "build/vcp_packetizer/views/vcp_packetizer.lef"
+gds  = "build/vcp_packetizer/8_final.gds"
+lib  = { slow = "build/vcp_packetizer/views/vcp_packetizer_slow.lib", typical = "build/vcp_packetizer/views/vcp_packetizer_typical.lib", fast = "build/vcp_packetizer/views/vcp_packetizer_fast.lib" }
+
+# The fabric reset is released in step with fab_clk, as AHB systems do, so
+# it takes the AHB port budget.
+[[timing.port]]
+name     = ["fab_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 1.0]
