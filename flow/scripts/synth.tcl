@@ -39,7 +39,12 @@ hierarchy -check -top $design_top
 # Generic synthesis
 # ============================================================================
 
-synth -top $design_top -flatten -noabc
+# Adders get a Kogge-Stone carry tree instead of the stock ripple chain,
+# which ABC does not restructure: the lane's 33-bit product sum gained about
+# 95 ps at the slow corner.
+synth -top $design_top -flatten -noabc -run :fine
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -top $design_top -flatten -noabc -run fine:
 opt -purge
 
 # Registers are renamed after their output wires so that equivalence and
