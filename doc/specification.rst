@@ -358,3 +358,134 @@ Both clock ports run at 100 MHz in scan shift, with ``scan_en`` high and
 both resets inactive. Every flip-flop except the reset synchronizers is
 on a scan chain of at most 250 flip-flops, and no chain mixes clock
 domains. Clock gates take ``scan_en`` on their test enable.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The die is a rectangle with its long edge north. The partitions stand in
+one row along the south edge, and a corridor across the full width above
+them holds the top's own logic, the pipeline stations and every horizontal
+top route. From west to east the row holds the west column (AHB-Lite
+slave and the fan-in of the west-edge pins), ``u_lane0``, ``u_lane1``,
+the gain column with the 256 x 128 gain table, ``u_packetizer``,
+``u_lane2`` and ``u_lane3``. Lanes 2 and 3 are the lane abstract mirrored
+about the vertical axis, so every lane has its ``blk_`` pins at the
+corner nearest the packetizer.
+
+The sizes were derived from the first full synthesis at 54 % utilization
+and are given in the following table.
+
+=================  ====================  ==========================================
+Region             Size (um)             Derivation
+=================  ====================  ==========================================
+``vcp_lane``       49.03 x 139.32        width set by 481 north pins at two M5
+                                         tracks each; height shared with the
+                                         packetizer
+``vcp_packetizer`` 91.91 x 139.32        area at 54 % with two SRAM columns and
+                                         1,378 north pins
+gain column        25                    16.72 um macro, 5 um hold-buffer strip
+                                         and its channels
+die                348.04 x 171.32       partitions, west column, corridor,
+                                         channels of at most 12 um
+=================  ====================  ==========================================
+
+7.2 Macros
+----------
+
+Macros stand at the south and side edges of their partition with their
+pin edge (all fakeram pins are on one edge, on M4) facing the logic, so
+no logic is trapped behind a macro. A strip about 5 um wide along every
+macro pin edge is kept free of standard cells during placement and left
+for hold buffers.
+
+7.3 Pins
+--------
+
+Every partition signal pin is on the north edge, facing the corridor. The
+packetizer uses M3 and M5, since 1,378 pins do not fit one layer. The lane
+uses M5 only, because M3 and M5 tracks can not both stay on the track
+grid once the lane is mirrored.
+
+The north edge of the die carries both wide interfaces in the
+accumulator array's order, from west to east: dump slots 0 and 1 over
+``u_lane0``, slots 2 and 3 over ``u_lane1``, the dump control bits
+(``dump_valid``, ``dump_ready``, ``dump_last``, ``dump_tile``),
+``core_clk`` at the centre, the egress link over ``u_packetizer``, slots
+4 and 5 over ``u_lane2`` and slots 6 and 7 over ``u_lane3``. Each slot is
+64 bits, real part then imaginary part, bit 0 first. AHB-Lite,
+``fab_clk``, both resets and scan are on the west edge.
+
+7.4 Routing and power
+---------------------
+
+Partitions route M1 to M6 with their grid up to M6. The top routes up to
+M7 and carries its grid on M8 and M9, joined to the partitions' M6 straps
+through M7. The static IR drop limit of 3 % per rail is split into 2 % for
+the top and 1 % for each partition, since their drops add. The analysis
+assumes 3 mW for each 256 x 64 macro and 4 mW for each 256 x 128 and
+64 x 256 macro.
+
+8. Clocking and budgets
+=======================
+
+8.1 Clock tree
+--------------
+
+``core_clk`` enters at the north centre. The top tree drives the five
+partition clock pins, the top's own flip-flops and the gain table. Each
+partition gets an insertion-delay budget at its clock pin that covers its
+flip-flops and SRAM clock pins, and the top tree is balanced to meet
+those budgets. The planned split is given in the following table.
+
+==========================================  =========  ====================
+Segment                                     Plan       Limit
+==========================================  =========  ====================
+``core_clk`` pin to partition clock pins    200 ps     all within 20 ps
+partition clock pin to its sinks            220 ps     spread at most 50 ps
+SRAM clock pins                             30 ps early against their flops
+flat insertion, all core sinks              420 ps     595 ps
+flat skew, all flip-flops and SRAM pins     70 ps      100 ps
+==========================================  =========  ====================
+
+8.2 Port budgets
+----------------
+
+Budgets count from the mean clock arrival at the registers. The top's
+port budgets are the specification's: 376 ps on ``dump_*``, 470 ps on
+``eg_*``, 1.0 ns on ``ahb_*`` and ``fab_rst_n``, and 25 % of the period
+on scan ports and on every port in scan shift. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+
+The partition budgets are derived from the top's in the following table.
+A partition's corridor ports face a station register of the top, so the
+budget covers the station's clock-to-output or setup (60 ps), up to
+100 um of buffered corridor wire (130 ps), the spread between partition
+clock pins (20 ps) and 72 ps of margin for the top's repair.
+
+======================================  ==========  ===========================
+Ports                                   Budget      Derivation
+======================================  ==========  ===========================
+``vis_*``, ``blk*``, ``cfg_*``,         282 ps      30 % of 941 ps, as above
+``sts_*`` (in and out)
+partition ``core_rst_n``                141 ps      15 %: a reset station
+                                                    beside each partition pin
+                                                    (60 ps clock-to-output,
+                                                    30 ps wire, 51 ps margin)
+packetizer ``eg_*``                     500 ps      the top's 470 ps and 30 ps
+                                                    across the corridor
+``scan_*``                              25 %        as at the top
+======================================  ==========  ===========================
+
+8.3 Crossings
+-------------
+
+Every signal between the fabric and core domains passes a two-flop
+synchronizer (request, acknowledge and the two reset states), and the
+request payload and response data are held stable by the handshake and
+sampled only after the synchronized request or acknowledge. These paths
+are bounded by ``set_max_delay -ignore_clock_latency`` of one core period
+with hold cut. ``core_rst_n`` is bounded the same way into its
+synchronizer.
