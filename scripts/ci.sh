@@ -17,6 +17,13 @@ start() {
     ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.rc" ) &
 }
 
+# Flow steps in order, each stopping the rest on failure
+ci_flow() {
+    make ci-flow THREADS=4 &&
+        make vcp_packetizer-abstract vcp_lane-abstract THREADS=4 &&
+        make vcp_top-synth THREADS=4
+}
+
 # Judge one finished check by its exit code and last line
 judge() {
     local name=$1
@@ -36,19 +43,20 @@ judge() {
 start function_top        signoff run signoff/vcp_top.toml        --only lock,design,bench,mutants --out "$out/so_top"
 start function_lane       signoff run signoff/vcp_lane.toml       --only lock,design,bench         --out "$out/so_lane"
 start function_packetizer signoff run signoff/vcp_packetizer.toml --only lock,design,bench         --out "$out/so_packetizer"
+start four_state          make four-state
 
-# Lane through global placement, then the floorplan and scan check
-start flow_lane make ci-flow THREADS=8
-start flow_synth_others make vcp_packetizer-synth vcp_top-synth THREADS=2
+# Lane through global placement with the floorplan and scan check, then both
+# partitions placed with their views, which the top's synthesis reads
+start flow ci_flow
 wait
 
-for name in function_top function_lane function_packetizer flow_lane flow_synth_others; do
+for name in function_top function_lane function_packetizer four_state flow; do
     judge "$name"
 done
 
 # Constraints of every level before routing
 start early_lane       signoff run signoff/vcp_lane.toml       --early build/vcp_lane/4_global_place.odb --out "$out/early_lane"
-start early_packetizer signoff run signoff/vcp_packetizer.toml --early build/vcp_packetizer/1_synth.v     --out "$out/early_packetizer"
+start early_packetizer signoff run signoff/vcp_packetizer.toml --early build/vcp_packetizer/5_place.odb   --out "$out/early_packetizer"
 start early_top        signoff run signoff/vcp_top.toml        --early build/vcp_top/1_synth.v           --out "$out/early_top"
 
 # Each flow check fails on a bad input
