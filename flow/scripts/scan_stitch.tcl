@@ -1,0 +1,507 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by placed location
+# ============================================================================
+
+source flow/scripts/open.tcl
+source flow/scripts/scan_check.tcl
+open_stage 5_place
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ============================================================================
+# Scan flops by clock domain
+# ============================================================================
+
+set unscanned [scan_unscanned_flops]
+set domains   [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $unscanned} continue
+    set domain [scan_flop_domain $inst]
+    if {$domain eq ""} {
+        error "scan flop [$inst getName] has no clock from a port"
+    }
+    dict lappend domains $domain $inst
+}
+if {[dict size $domains] == 0} {
+    error "no scan flops"
+}
+
+set scan_inputs  [scan_own_ports scan_in]
+set scan_outputs [scan_own_ports scan_out]
+set chain_count  [llength $scan_inputs]
+if {[llength $scan_outputs] != $chain_count} {
+    error "$chain_count own scan_in ports against [llength $scan_outputs] scan_out ports"
+}
+if {$chain_count < [dict size $domains]} {
+    error "[dict size $domains] clock domains need as many chains, but only $chain_count scan ports are free,\
+           so a chain would mix clock domains"
+}
+
+# ============================================================================
+# Chains per domain
+# ============================================================================
+
+# Each domain starts with one chain, and every further chain goes to the
+# domain whose chains are longest, which keeps the longest chain shortest.
+set chains_of [dict create]
+dict for {domain flops} $domains {
+    dict set chains_of $domain 1
+}
+for {set k [dict size $domains]} {$k < $chain_count} {incr k} {
+    set longest_domain ""
+    set longest 0
+    dict for {domain flops} $domains {
+        set length [expr {([llength $flops] + [dict get $chains_of $domain] - 1) / [dict get $chains_of $domain]}]
+        if {$length > $longest} {
+            set longest $length
+            set longest_domain $domain
+        }
+    }
+    dict incr chains_of $longest_domain
+}
+dict for {domain flops} $domains {
+    set length [expr {([llength $flops] + [dict get $chains_of $domain] - 1) / [dict get $chains_of $domain]}]
+    if {$length > $max_chain_length} {
+        error "$domain: [llength $flops] scan flops in [dict get $chains_of $domain] chains make chains of $length,\
+               over $max_chain_length"
+    }
+}
+
+# ============================================================================
+# Port edge
+# ============================================================================
+
+# Locations are taken as along, the position on the edge that holds the
+# scan ports, and depth, the distance from that edge
+proc side_of_port {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    return east
+}
+
+set sides [dict create]
+foreach bterm [concat $scan_inputs $scan_outputs] {
+    dict incr sides [side_of_port $bterm]
+}
+set port_side [lindex [lsort -stride 2 -index 1 -integer -decreasing $sides] 0]
+
+proc along_depth {x y} {
+    global port_side die
+    switch $port_side {
+        north { return [list $x [expr {[$die yMax] - $y}]] }
+        south { return [list $x [expr {$y - [$die yMin]}]] }
+        west  { return [list $y [expr {$x - [$die xMin]}]] }
+        east  { return [list $y [expr {[$die xMax] - $x}]] }
+    }
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_along {bterm} {
+    return [lindex [along_depth {*}[centre [$bterm getBBox]]] 0]
+}
+
+# ============================================================================
+# Order by location
+# ============================================================================
+
+# A domain's flops are halved across the longer side of their box, again and
+# again, into one compact group a chain, with group sizes that differ by at
+# most one. The long way from a group to the die edge is then taken by the
+# scan_in port and the scan_out buffer, so no functional output drives a
+# long scan wire.
+proc split_groups {points sizes} {
+    if {[llength $sizes] == 1} {
+        return [list $points]
+    }
+    set half   [expr {[llength $sizes] / 2}]
+    set first  [tcl::mathop::+ {*}[lrange $sizes 0 $half-1]]
+    set alongs [lmap point $points {lindex $point 1}]
+    set depths [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$alongs] - [tcl::mathfunc::min {*}$alongs]}]
+    set height [expr {[tcl::mathfunc::max {*}$depths] - [tcl::mathfunc::min {*}$depths]}]
+    set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    return [concat [split_groups [lrange $points 0 $first-1] [lrange $sizes 0 $half-1]] \
+                   [split_groups [lrange $points $first end] [lrange $sizes $half end]]]
+}
+
+# Inside a group the chain starts at the flop nearest the port edge and
+# steps to the nearest flop not yet taken
+proc nearest_walk {points} {
+    set remaining [lsort -real -index 2 $points]
+    set walk [list [lindex $remaining 0]]
+    set remaining [lrange $remaining 1 end]
+    while {[llength $remaining]} {
+        set along [lindex $walk end 1]
+        set depth [lindex $walk end 2]
+        set best 0
+        set best_distance Inf
+        set k 0
+        foreach point $remaining {
+            set distance [expr {abs([lindex $point 1] - $along) + abs([lindex $point 2] - $depth)}]
+            if {$distance < $best_distance} {
+                set best $k
+                set best_distance $distance
+            }
+            incr k
+        }
+        lappend walk [lindex $remaining $best]
+        set remaining [lreplace $remaining $best $best]
+    }
+    return $walk
+}
+
+# The nearest-flop walk leaves a few long returns and crossings. Reversing
+# any stretch that shortens the walk (2-opt, both ends kept) removes them.
+proc shorten_walk {walk} {
+    set count [llength $walk]
+    set along [lmap point $walk {lindex $point 1}]
+    set depth [lmap point $walk {lindex $point 2}]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $count - 3} {incr i} {
+            set ax [lindex $along $i]
+            set ay [lindex $depth $i]
+            set bx [lindex $along $i+1]
+            set by [lindex $depth $i+1]
+            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+            for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+                set cx [lindex $along $j]
+                set cy [lindex $depth $j]
+                set dx [lindex $along $j+1]
+                set dy [lindex $depth $j+1]
+                set gain [expr {$ab + abs($cx - $dx) + abs($cy - $dy) -
+                                abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
+                if {$gain > 0} {
+                    set first [expr {$i + 1}]
+                    set walk  [lreplace $walk $first $j {*}[lreverse [lrange $walk $first $j]]]
+                    set along [lreplace $along $first $j {*}[lreverse [lrange $along $first $j]]]
+                    set depth [lreplace $depth $first $j {*}[lreverse [lrange $depth $first $j]]]
+                    set bx [lindex $along $i+1]
+                    set by [lindex $depth $i+1]
+                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} break
+    }
+    return $walk
+}
+
+set planned {}
+dict for {domain flops} $domains {
+    set points {}
+    foreach inst $flops {
+        lappend points [list $inst {*}[along_depth {*}[centre [$inst getBBox]]]]
+    }
+    set count [dict get $chains_of $domain]
+    set total [llength $points]
+    set sizes {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend sizes [expr {$total / $count + ($chain < $total % $count)}]
+    }
+
+    foreach group [split_groups $points $sizes] {
+        set order [lmap point [shorten_walk [nearest_walk $group]] {lindex $point 0}]
+
+        # A chain must not end on a synchronizer's first stage, which would
+        # put a metastable value on scan_out: the last other flop moves to
+        # the end.
+        if {[string match *meta* [[lindex $order end] getName]]} {
+            for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
+                if {![string match *meta* [[lindex $order $k] getName]]} break
+            }
+            if {$k < 0} {
+                error "$domain: a chain of synchronizer first stages only"
+            }
+            set last_flop [lindex $order $k]
+            set order [lreplace $order $k $k]
+            lappend order $last_flop
+        }
+        lappend planned [list $domain $order]
+    }
+}
+
+# ============================================================================
+# Port assignment
+# ============================================================================
+
+# Domains take the own ports in index order, the one with most flops first,
+# so that the top's fabric chain holds the last port pair, which is where
+# its constraints time it. Within a domain, ports and chain ends are matched
+# in their order along the edge, which gives the shortest total distance.
+proc end_along {inst} {
+    return [lindex [along_depth {*}[centre [$inst getBBox]]] 0]
+}
+set sizes {}
+dict for {domain flops} $domains {
+    lappend sizes [list $domain [llength $flops]]
+}
+set taken 0
+set port_ranges {}
+foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $sizes]] {
+    set domain [lindex $entry 0]
+    set count  [dict get $chains_of $domain]
+    set last_port [expr {$taken + $count - 1}]
+    set inputs  [lmap bterm [lrange $scan_inputs $taken $last_port] {list $bterm [port_along $bterm]}]
+    set outputs [lmap bterm [lrange $scan_outputs $taken $last_port] {list $bterm [port_along $bterm]}]
+    lappend port_ranges $domain [list [[lindex $scan_inputs $taken] getName] [[lindex $scan_inputs $last_port] getName]]
+    incr taken $count
+
+    set firsts {}
+    set lasts  {}
+    for {set k 0} {$k < [llength $planned]} {incr k} {
+        if {[lindex $planned $k 0] ne $domain} continue
+        set order [lindex $planned $k 1]
+        lappend firsts [list $k [end_along [lindex $order 0]]]
+        lappend lasts  [list $k [end_along [lindex $order end]]]
+    }
+    foreach first [lsort -real -index 1 $firsts] port [lsort -real -index 1 $inputs] {
+        set in_port([lindex $first 0]) [lindex $port 0]
+    }
+    foreach last [lsort -real -index 1 $lasts] port [lsort -real -index 1 $outputs] {
+        set out_port([lindex $last 0]) [lindex $port 0]
+    }
+}
+
+# ============================================================================
+# Stitch
+# ============================================================================
+
+set released      {}
+set added         {}
+set port_buffers  {}
+set new_nets      0
+set buffer_master [[ord::get_db] findMaster [lindex $pass_buffer 0]]
+
+proc output_net {inst} {
+    global block new_nets
+    set iterm [$inst findITerm QN]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_link_$new_nets]
+        incr new_nets
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc attach {iterm net} {
+    global released
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lappend released $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+for {set k 0} {$k < [llength $planned]} {incr k} {
+    set order [lindex $planned $k 1]
+
+    # scan_in port to the first SI, through the port's input buffer if any
+    set bterm $in_port($k)
+    set net   [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set input_buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+    if {$input_buffer ne "" && [scan_buffer_kind [[$input_buffer getMaster] getName]] eq "buffer"} {
+        set net [[$input_buffer findITerm Y] getNet]
+    } elseif {[llength $loads]} {
+        error "[$bterm getName] already drives [llength $loads] pins"
+    }
+    attach [[lindex $order 0] findITerm SI] $net
+
+    # QN to SI along the chain
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+        attach [$next findITerm SI] [output_net $previous]
+    }
+
+    # Last QN to the scan_out port through a buffer beside the last flop, so
+    # that the wire to the pin loads no functional net. The port's own buffer
+    # is moved there, or a new one is added where the port has none.
+    set bterm  $out_port($k)
+    set net    [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set last   [lindex $order end]
+    set buffer [expr {$driver eq "" ? "" : [$driver getInst]}]
+    if {$buffer ne "" && [scan_buffer_kind [[$buffer getMaster] getName]] eq "buffer" &&
+        [llength [$net getITerms]] == 1} {
+        attach [$buffer findITerm A] [output_net $last]
+    } else {
+        if {$driver ne ""} {
+            lappend released $net
+            $driver disconnect
+        }
+        set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_[llength $added]]
+        [$buffer findITerm [lindex $pass_buffer 2]] connect $net
+        [$buffer findITerm [lindex $pass_buffer 1]] connect [output_net $last]
+        lappend added $buffer
+    }
+    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+}
+
+# ============================================================================
+# Unused ties
+# ============================================================================
+
+# The SI pins and scan outputs were held low by tie cells, which now drive
+# nothing and go with their nets.
+set removed_ties 0
+foreach net [lsort -unique $released] {
+    if {[llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 1} continue
+    if {[llength $iterms] == 1} {
+        set inst [[lindex $iterms 0] getInst]
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        odb::dbInst_destroy $inst
+        incr removed_ties
+    }
+    odb::dbNet_destroy $net
+}
+
+# ============================================================================
+# Repair and legal placement
+# ============================================================================
+
+# The wires between a group and its ports can run a few hundred microns at
+# the top, so they get repeaters; nets that place already repaired stay as
+# they are.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+repair_design
+set repeaters [expr {[llength [$block getInsts]] - $cells_before}]
+
+global_connect
+check_supply_pins
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/6_scan_check.rpt
+
+# ============================================================================
+# Chain check and reports
+# ============================================================================
+
+set chains [check_scan_chains]
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+# Instance names as the netlist and the timer write them
+proc flop_name {inst} {
+    return [string map {\\ ""} [$inst getName]]
+}
+
+# Manhattan wire estimate of one chain, ports included
+proc chain_wire {chain} {
+    global block
+    set stops [list [centre [[$block findBTerm [dict get $chain scan_in]] getBBox]]]
+    foreach inst [dict get $chain flops] {
+        lappend stops [centre [$inst getBBox]]
+    }
+    lappend stops [centre [[$block findBTerm [dict get $chain scan_out]] getBBox]]
+    set length 0
+    foreach from [lrange $stops 0 end-1] to [lrange $stops 1 end] {
+        incr length [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+    }
+    return [um $length]
+}
+
+set lengths [lmap chain $chains {llength [dict get $chain flops]}]
+set wire    0.0
+set handle  [open $report_dir/6_scan_chains.rpt w]
+puts $handle "Scan chains of $design_top, stitched by placed location"
+puts $handle ""
+puts $handle "Every link runs from QN to SI, so each flop inverts the shifted value. A chain"
+puts $handle "with an odd inversion count shows its scan_in value inverted at scan_out."
+puts $handle ""
+puts $handle [format "%-5s  %-8s  %5s  %10s  %8s  %-13s  %s" chain domain flops inversions wire_um scan_in scan_out]
+foreach chain $chains {
+    set chain_um [chain_wire $chain]
+    set wire [expr {$wire + $chain_um}]
+    puts $handle [format "%-5d  %-8s  %5d  %10d  %8.1f  %-13s  %s" \
+        [dict get $chain index] [dict get $chain domain] [llength [dict get $chain flops]] \
+        [dict get $chain inversions] $chain_um [dict get $chain scan_in] [dict get $chain scan_out]]
+}
+puts $handle ""
+puts $handle "Chain ends"
+foreach chain $chains {
+    puts $handle [format "%-5d  first  %s" [dict get $chain index] [flop_name [lindex [dict get $chain flops] 0]]]
+    puts $handle [format "%-5s  last   %s" "" [flop_name [lindex [dict get $chain flops] end]]]
+}
+puts $handle ""
+dict for {domain flops} $domains {
+    puts $handle [format "%-8s  %5d flops in %2d chains on %s to %s" $domain [llength $flops] \
+        [dict get $chains_of $domain] {*}[dict get $port_ranges $domain]]
+}
+puts $handle [format "chains %d, flops %d, longest %d, shortest %d, wire %.0f um" \
+    [llength $chains] [tcl::mathop::+ {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
+    [tcl::mathfunc::min {*}$lengths] $wire]
+puts $handle [format "ties removed %d, port buffers moved %d, port buffers added %d, repeaters %d" \
+    $removed_ties [expr {[llength $port_buffers] - [llength $added]}] [llength $added] $repeaters]
+puts $handle ""
+puts $handle "Unscanned flops"
+foreach inst $unscanned {
+    puts $handle [format "  %-40s  %-22s  reset synchronizer" [flop_name $inst] [[$inst getMaster] getName]]
+}
+if {[llength $unscanned] == 0} {
+    puts $handle "  none"
+}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+    set pin [scan_partition_pin $bterm]
+    if {$pin ne ""} {
+        lappend partition_ports "[$bterm getName] $pin"
+    }
+}
+if {[info exists partition_ports]} {
+    puts $handle ""
+    puts $handle "Scan ports wired to partition pins, stitched inside each partition"
+    foreach entry [lsort -dictionary $partition_ports] {
+        puts $handle "  $entry"
+    }
+}
+close $handle
+
+# One chain a line: index, domain, scan_in, scan_out, flops, inversions and
+# the flops from scan_in to scan_out, named as in the netlist
+set handle [open $build_dir/6_scan_chains.txt w]
+foreach chain $chains {
+    puts $handle [join [list [dict get $chain index] [dict get $chain domain] [dict get $chain scan_in] \
+        [dict get $chain scan_out] [llength [dict get $chain flops]] [dict get $chain inversions] \
+        {*}[lmap inst [dict get $chain flops] {flop_name $inst}]] " "]
+}
+close $handle
+
+puts [format "6_scan: %d chains, %d flops, longest %d, shortest %d, %.0f um of scan wire, %d ties removed, %d port buffers moved, %d added, %d repeaters" \
+    [llength $chains] [tcl::mathop::+ {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
+    [tcl::mathfunc::min {*}$lengths] $wire $removed_ties \
+    [expr {[llength $port_buffers] - [llength $added]}] [llength $added] $repeaters]
+
+estimate_parasitics -placement
+report_stage_timing 6_scan
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_scan_drv.rpt
+
+save_stage 6_scan
