@@ -14,6 +14,13 @@ sdc  = ["constraints/vcp_packetizer.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vcp_packetizer.shift.sdc"]
 
+# Scan chains are stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched by location after placement; the RTL leaves scan_in unread and ties scan_out low"
+
 # The reset, from a station of the top beside the pin
 [[timing.port]]
 name       = ["core_rst_n"]
