@@ -253,7 +253,9 @@ foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $sizes]] {
     set last_port [expr {$taken + $count - 1}]
     set inputs  [lmap bterm [lrange $scan_inputs $taken $last_port] {list $bterm [port_along $bterm]}]
     set outputs [lmap bterm [lrange $scan_outputs $taken $last_port] {list $bterm [port_along $bterm]}]
-    lappend port_ranges $domain [list [[lindex $scan_inputs $taken] getName] [[lindex $scan_inputs $last_port] getName]]
+    lappend port_ranges $domain [lmap bterm [lrange $scan_inputs $taken $last_port] {
+        regsub {^scan_in\[([0-9]+)\]$} [$bterm getName] {\1}
+    }]
     incr taken $count
 
     set firsts {}
@@ -453,8 +455,10 @@ foreach chain $chains {
 }
 puts $handle ""
 dict for {domain flops} $domains {
-    puts $handle [format "%-8s  %5d flops in %2d chains on %s to %s" $domain [llength $flops] \
-        [dict get $chains_of $domain] {*}[dict get $port_ranges $domain]]
+    set count   [dict get $chains_of $domain]
+    set indices [dict get $port_ranges $domain]
+    puts $handle [format "%-8s  %5d flops in %2d %-6s  scan_in and scan_out %s to %s" $domain [llength $flops] \
+        $count [expr {$count == 1 ? "chain" : "chains"}] [lindex $indices 0] [lindex $indices end]]
 }
 puts $handle [format "chains %d, flops %d, longest %d, shortest %d, wire %.0f um" \
     [llength $chains] [tcl::mathop::+ {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
