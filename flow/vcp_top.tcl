@@ -43,7 +43,7 @@ set die_height [expr {2 * $die_margin + $partition_height(vcp_lane) + $corridor_
 set core_margin $die_margin
 set target_util 0.54
 set scan_chains 20
-set unscanned_flops {u_reset.u_reset_sync.*}
+set unscanned_flops {u_reset.u_reset_sync.* u_reset.reset_sync_n*}
 
 # Until the chains are stitched, the partitions' scan outputs have no arc in
 # their timing views, so the top's scan outputs fed by them are unconstrained.
