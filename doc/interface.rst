@@ -49,6 +49,30 @@ they show an idle slave from the first clock edge in reset.
 ``ahb_hrdata`` has no reset and is defined only in the last cycle of a
 read transfer, and ``eg_data`` only in cycles with ``eg_valid`` high.
 
+1.1 Scan ports
+--------------
+
+The following table gives the scan chains of every level. Chains are
+stitched by location after placement, hold at most 250 flip-flops, never
+mix clock domains, and invert along their length, since the scan
+flip-flop has only an inverting output. A scan input and the scan output
+of the same index need not belong to the same chain. The chain list of
+each level (``build/LEVEL/6_scan_chains.txt``) gives each chain's input,
+output, length and inversion count.
+
+====================  ======  ===============================================
+Level                 Chains  Ports
+====================  ======  ===============================================
+``vcp_lane``          16      ``scan_in[15:0]``, ``scan_out[15:0]``
+``vcp_packetizer``    24      ``scan_in[23:0]``, ``scan_out[23:0]``
+``vcp_top``           108     bits [63:0] lanes 0 to 3 (16 each), [87:64]
+                              the packetizer, [106:88] the top on
+                              ``core_clk``, [107] the top on ``fab_clk``
+====================  ======  ===============================================
+
+The two stages of the core reset synchronizer (``u_reset.u_reset_sync``)
+are plain flip-flops on no chain, so a shift never loads the reset.
+
 2. Partition ports
 ==================
 
