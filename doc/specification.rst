@@ -378,19 +378,19 @@ corner nearest the packetizer.
 The sizes were derived from the first full synthesis at 54 % utilization
 and are given in the following table.
 
-=================  ====================  ==========================================
-Region             Size (um)             Derivation
-=================  ====================  ==========================================
-``vcp_lane``       49.03 x 139.32        width set by 481 north pins at two M5
-                                         tracks each; height shared with the
-                                         packetizer
-``vcp_packetizer`` 91.91 x 139.32        area at 54 % with two SRAM columns and
-                                         1,378 north pins
-gain column        25                    16.72 um macro, 5 um hold-buffer strip
-                                         and its channels
-die                348.04 x 171.32       partitions, west column, corridor,
-                                         channels of at most 12 um
-=================  ====================  ==========================================
+====================  ===================  ========================================
+Region                Size (um)            Derivation
+====================  ===================  ========================================
+``vcp_lane``          49.03 x 139.32       width set by 481 north pins at two M5
+                                           tracks each; height shared with the
+                                           packetizer
+``vcp_packetizer``    91.91 x 139.32       area at 54 % with two SRAM columns and
+                                           1,378 north pins
+gain column           25 wide              16.72 um macro, 5 um hold-buffer strip
+                                           and its channels
+die                   348.04 x 171.32      partitions, west column, corridor,
+                                           channels of at most 12 um
+====================  ===================  ========================================
 
 7.2 Macros
 ----------
