@@ -440,15 +440,15 @@ partition gets an insertion-delay budget at its clock pin that covers its
 flip-flops and SRAM clock pins, and the top tree is balanced to meet
 those budgets. The planned split is given in the following table.
 
-==========================================  =========  ====================
-Segment                                     Plan       Limit
-==========================================  =========  ====================
-``core_clk`` pin to partition clock pins    200 ps     all within 20 ps
-partition clock pin to its sinks            220 ps     spread at most 50 ps
-SRAM clock pins                             30 ps early against their flops
-flat insertion, all core sinks              420 ps     595 ps
-flat skew, all flip-flops and SRAM pins     70 ps      100 ps
-==========================================  =========  ====================
+==========================================  ==========  ========================
+Segment                                     Plan        Limit
+==========================================  ==========  ========================
+``core_clk`` pin to partition clock pins    200 ps      all within 20 ps
+partition clock pin to its sinks            220 ps      spread at most 50 ps
+SRAM clock pins against their flip-flops    30 ps early
+flat insertion, all core sinks              420 ps      595 ps
+flat skew, all flip-flops and SRAM pins     70 ps       100 ps
+==========================================  ==========  ========================
 
 8.2 Port budgets
 ----------------
