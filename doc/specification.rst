@@ -445,7 +445,7 @@ Segment                                     Plan        Limit
 ==========================================  ==========  ========================
 ``core_clk`` pin to partition clock pins    200 ps      all within 20 ps
 partition clock pin to its sinks            220 ps      spread at most 50 ps
-SRAM clock pins against their flip-flops    30 ps early
+SRAM clock pins, ahead of their flops       30 ps       --
 flat insertion, all core sinks              420 ps      595 ps
 flat skew, all flip-flops and SRAM pins     70 ps       100 ps
 ==========================================  ==========  ========================
