@@ -22,7 +22,7 @@
                          "+test=min_reset +seed=7",
                          "+test=malformed +seed=8"]},
   "spec": "doc/specification.rst",
-  "model": "tb/vcp_tb.sv",
+  "model": "tb/vcp_model_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
   "platform": "asap7",
   "flow": {"config": "flow/vcp_packetizer.tcl", "sdc": ["constraints/vcp_packetizer.func.sdc"]},

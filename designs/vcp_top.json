@@ -24,8 +24,8 @@
                          "+test=min_reset +seed=7",
                          "+test=malformed +seed=8"]},
   "spec": "doc/specification.rst",
-  "model": "tb/vcp_tb.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "model": "tb/vcp_model_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "vcp_lane", "vcp_packetizer"],
   "platform": "asap7",
   "flow": {"config": "flow/vcp_top.tcl", "sdc": ["constraints/vcp_top.func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -43,11 +43,13 @@ Port                   Dir   Width  Clock     Function
 
 ``dump_ready``, ``eg_valid`` and ``eg_active`` come from a register
 gated only by the registered core reset, and ``eg_sop``, ``eg_eop`` and
-``eg_data`` straight from registers. The AHB outputs come straight from
+``eg_data`` straight from registers. ``eg_sop`` and ``eg_eop`` are low in
+every cycle with ``eg_valid`` low. The AHB outputs come straight from
 fabric-domain registers, which ``fab_rst_n`` resets synchronously, so
 they show an idle slave from the first clock edge in reset.
-``ahb_hrdata`` has no reset and is defined only in the last cycle of a
-read transfer, and ``eg_data`` only in cycles with ``eg_valid`` high.
+``ahb_hrdata`` has no reset, changes only at the end of a read that
+completes with OKAY and holds its value otherwise, also through ERROR
+responses, and ``eg_data`` only in cycles with ``eg_valid`` high.
 
 1.1 Scan ports
 --------------

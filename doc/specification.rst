@@ -65,7 +65,12 @@ Its value on later beats is ignored. Tile *t* holds the global baselines
 4 x ``BPL`` x *t* to 4 x ``BPL`` x *t* + 4 x ``BPL`` - 1, so baseline
 8 *j* + *s* of tile *t* is global baseline 4 x ``BPL`` x *t* + 8 *j* + *s*.
 
-Lane *k* (0 to 3) takes slots 2 *k* and 2 *k* + 1 of every beat. Its
+Lane *k* (0 to 3) takes slots 2 *k* and 2 *k* + 1 of every beat.
+
+The block is built and signed off with ``BPL`` = 32. The value 16 is only
+simulated, from a copy of the top that passes the parameter on to its
+partitions (``make lane16``), because a hardened partition is
+instantiated without a parameter override. Its
 pair *j* is the two baselines 8 *j* + 2 *k* and 8 *j* + 2 *k* + 1.
 
 2.2 Gains
@@ -104,7 +109,9 @@ The magnitude of a scaled visibility is max(\|re\|, \|im\|), at most
 
 so that peak >> e is at most 127. With ``CTRL.EXP_FIXED`` set, every
 baseline takes ``CTRL.EXP_VALUE`` (0 to 15) instead. The control bits are
-sampled when a tile's read-out starts and hold for the whole tile.
+sampled when a tile's read-out starts, which is when its channel 15
+begins to arrive, and hold for the whole tile. Software changes them only
+between tiles.
 
 2.5 Quantization
 ----------------
@@ -257,8 +264,10 @@ and acknowledge handshake, and the slave inserts wait states until the
 core side answers, which takes about five wait states for a register
 and seven for a gain access. A transfer ends with ERROR (two cycles, as AHB-Lite
 defines) when ``ahb_hsize`` is not word, when ``ahb_haddr[1:0]`` is not
-zero, or when the core domain is in reset. ``ahb_htrans[0]`` is not used,
-since SEQ and NONSEQ are treated alike.
+zero, or when the core domain is in reset, and for at most eight
+``fab_clk`` cycles after ``core_rst_n`` rises, while the fabric side
+still sees the reset through its synchronizer. ``ahb_htrans[0]`` is not
+used, so SEQ and NONSEQ are treated alike, and BUSY as IDLE.
 
 4.2 Registers
 -------------
@@ -274,14 +283,17 @@ Address  Name              Type  Reset        Content
                                               [5:2] ``EXP_VALUE``,
                                               [15:8] ``SOURCE_ID``
 0x008    ``STATUS``        W1C   0x00000000   [0] ``FRAME_ERR``
-0x00C    ``TILE_COUNT``    RC    0            good tiles accepted
-0x010    ``DROP_COUNT``    RC    0            tiles dropped
-0x014    ``PACKET_COUNT``  RC    0            packets sent (trailer beats)
-0x018    ``SAT_COUNT``     RC    0            saturated parts (2.3)
+0x00C    ``TILE_COUNT``    WC    0            good tiles accepted
+0x010    ``DROP_COUNT``    WC    0            tiles dropped
+0x014    ``PACKET_COUNT``  WC    0            packets sent (trailer beats)
+0x018    ``SAT_COUNT``     WC    0            saturated parts (2.3)
 0x1000   ``GAIN``          RW    none         gain window, 1,024 words
 =======  ================  ====  ===========  ===============================
 
-RC counters are 32 bits, wrap, and are cleared by any write. Word *a* of
+WC counters are 32 bits, wrap, and are cleared by any write; a read
+leaves them unchanged. Unlisted bits of ``CTRL`` and ``STATUS`` read as
+zero. A write to ``ID`` or to an unmapped address ends with OKAY and has
+no effect. Word *a* of
 the gain window (address 0x1000 + 4 *a*) holds the gains of global
 baselines 2 *a* (bits [15:0]) and 2 *a* + 1 (bits [31:16]), which are bits
 [32(a mod 4)+31 : 32(a mod 4)] of table word *a* / 4. A write is a
