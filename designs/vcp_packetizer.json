@@ -12,6 +12,7 @@
                       "tb/vcp_tb.sv"],
             "inc": [], "data": [], "seconds": 40,
             "plusargs": ["+test=workload +seed=1",
+                         "+test=rate +seed=9",
                          "+test=gaps +seed=2",
                          "+test=gaps +seed=12",
                          "+test=backpressure +seed=3",
