@@ -40,7 +40,7 @@ judge() {
 }
 
 # Function of every level
-start function_top        signoff run signoff/vcp_top.toml        --only lock,design,bench,mutants --out "$out/so_top"
+start function_top        signoff run signoff/vcp_top.toml        --only lock,design,bench,coverage,mutants --out "$out/so_top"
 start function_lane       signoff run signoff/vcp_lane.toml       --only lock,design,bench         --out "$out/so_lane"
 start function_packetizer signoff run signoff/vcp_packetizer.toml --only lock,design,bench         --out "$out/so_packetizer"
 start four_state          make four-state
