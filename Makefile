@@ -39,6 +39,10 @@ floorplan_INPUTS    = $(SESSION) flow/scripts/floorplan.tcl flow/scripts/scan_sw
 pdn_INPUTS          = $(SESSION) flow/scripts/pdn.tcl $(wildcard flow/pdn/*.tcl)
 global_place_INPUTS = $(SESSION) flow/scripts/global_place.tcl
 place_INPUTS        = $(SESSION) flow/scripts/place.tcl
+scan_INPUTS         = $(SESSION) flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl
+cts_INPUTS          = $(SESSION) flow/scripts/cts.tcl flow/scripts/reports.tcl
+route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl
+final_INPUTS        = $(SESSION) flow/scripts/final.tcl flow/scripts/reports.tcl
 abstract_INPUTS     = $(SESSION) flow/scripts/abstract.tcl
 
 # ============================================================================
@@ -74,6 +78,10 @@ floorplan_OUTPUT    := 2_floorplan.odb
 pdn_OUTPUT          := 3_pdn.odb
 global_place_OUTPUT := 4_global_place.odb
 place_OUTPUT        := 5_place.odb
+scan_OUTPUT         := 6_scan.odb
+cts_OUTPUT          := 7_cts.odb
+route_OUTPUT        := 8_route.odb
+final_OUTPUT        := 9_final.odb
 abstract_OUTPUT     := views/done
 
 # One session a corner, so that each view has its own clock-to-output
@@ -91,8 +99,16 @@ $(foreach level,$(LEVELS),$(eval \
     $(call STAGE,$(level),global_place,pdn,4_global_place.odb,$(OPENROAD) flow/scripts/global_place.tcl)))
 $(foreach level,$(LEVELS),$(eval \
     $(call STAGE,$(level),place,global_place,5_place.odb,$(OPENROAD) flow/scripts/place.tcl)))
-$(foreach level,vcp_lane vcp_packetizer,$(eval \
-    $(call STAGE,$(level),abstract,place,views/done,$(call ABSTRACT,$(level)))))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),scan,place,6_scan.odb,$(OPENROAD) flow/scripts/scan_stitch.tcl)))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),cts,scan,7_cts.odb,$(OPENROAD) flow/scripts/cts.tcl)))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),route,cts,8_route.odb,$(OPENROAD) flow/scripts/route.tcl)))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),final,route,9_final.odb,$(OPENROAD) flow/scripts/final.tcl)))
+$(foreach level,$(LEVELS),$(eval \
+    $(call STAGE,$(level),abstract,final,views/done,$(call ABSTRACT,$(level)))))
 
 # ============================================================================
 # Floorplan and scan targets
@@ -102,7 +118,25 @@ $(foreach level,$(LEVELS),$(eval \
 $(level)-check: $(level)-place ; \
 	@$$(call RUN,$(level),check,$(OPENROAD) scripts/check_floorplan.tcl)))
 
-$(LEVELS): %: %-place %-check
+$(LEVELS): %: %-final %-check
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: views $(addsuffix -views,$(LEVELS))
+
+views: $(addsuffix -views,$(LEVELS))
+
+# GDS, abstract LEF, timing views, netlist, parasitics and constraints of a
+# level, gathered under handoff/ for chip integration
+HANDOFF = rm -rf $(BUILD)/$(1)/handoff && mkdir -p $(BUILD)/$(1)/handoff && \
+          cp $(BUILD)/$(1)/9_final.gds $(BUILD)/$(1)/9_final.v $(BUILD)/$(1)/9_final.spef \
+             constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/handoff/ && \
+          cp $(BUILD)/$(1)/views/*.lef $(BUILD)/$(1)/views/*.lib $(BUILD)/$(1)/handoff/
+
+$(addsuffix -views,$(LEVELS)): %-views: %-abstract %-check
+	@$(call HANDOFF,$*)
 
 # ============================================================================
 # Continuous integration
@@ -130,3 +164,16 @@ flow-tests:
 
 four-state:
 	@bash tests/four_state/run.sh
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+.PHONY: images
+
+images: $(foreach level,$(LEVELS),doc/images/$(level).png)
+
+doc/images/%.png: %-final
+	@mkdir -p doc/images
+	@klayout -zz -rd gds=$(BUILD)/$*/9_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	    -rd png=$@ -rd width=800 -r flow/scripts/layout_image.py

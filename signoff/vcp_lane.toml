@@ -3,8 +3,8 @@ design  = "designs/vcp_lane.json"
 
 [files]
 synth = "build/vcp_lane/1_synth.v"
-odb   = "build/vcp_lane/8_final.odb"
-gds   = "build/vcp_lane/8_final.gds"
+odb   = "build/vcp_lane/9_final.odb"
+gds   = "build/vcp_lane/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design  = "designs/vcp_packetizer.json"
 
 [files]
 synth = "build/vcp_packetizer/1_synth.v"
-odb   = "build/vcp_packetizer/8_final.odb"
-gds   = "build/vcp_packetizer/8_final.gds"
+odb   = "build/vcp_packetizer/9_final.odb"
+gds   = "build/vcp_packetizer/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design  = "designs/vcp_top.json"
 
 [files]
 synth = "build/vcp_top/1_synth.v"
-odb   = "build/vcp_top/8_final.odb"
-gds   = "build/vcp_top/8_final.gds"
+odb   = "build/vcp_top/9_final.odb"
+gds   = "build/vcp_top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,13 +35,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "vcp_lane"
 lef  = "build/vcp_lane/views/vcp_lane.lef"
-gds  = "build/vcp_lane/8_final.gds"
+gds  = "build/vcp_lane/9_final.gds"
 lib  = { slow = "build/vcp_lane/views/vcp_lane_slow.lib", typical = "build/vcp_lane/views/vcp_lane_typical.lib", fast = "build/vcp_lane/views/vcp_lane_fast.lib" }
 
 [[macro]]
 name = "vcp_packetizer"
 lef  = "build/vcp_packetizer/views/vcp_packetizer.lef"
-gds  = "build/vcp_packetizer/8_final.gds"
+gds  = "build/vcp_packetizer/9_final.gds"
 lib  = { slow = "build/vcp_packetizer/views/vcp_packetizer_slow.lib", typical = "build/vcp_packetizer/views/vcp_packetizer_typical.lib", fast = "build/vcp_packetizer/views/vcp_packetizer_fast.lib" }
 
 # The fabric reset is released in step with fab_clk, as AHB systems do, so

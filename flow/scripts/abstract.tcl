@@ -7,10 +7,11 @@
 # would otherwise count into every arc from the clock port.
 set session_corners [list $::env(CORNER)]
 set timing_view 1
+set ::clock_tree_built 1
 
 source flow/scripts/open.tcl
-open_stage 5_place
-estimate_parasitics -placement
+open_stage 9_final
+read_spef $build_dir/9_final.spef
 
 set view_dir $build_dir/views
 file mkdir $view_dir

@@ -1,0 +1,181 @@
+# ============================================================================
+# cts.tcl : clock tree, SRAM clock pins and post-tree repair
+# ============================================================================
+
+source flow/scripts/open.tcl
+source flow/scripts/reports.tcl
+open_stage 6_scan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# The platform's clock wire estimate (51 ohm/um) is for thin layers; the
+# tree is routed on M4 to M6 and costed as M5.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+
+# The tree builder gives macros a tree of their own, balanced apart from the
+# flops, which clocked SRAMs far from their neighbouring registers. Their
+# clock pins are taken off here and hung on the register tree below.
+set sram_clocks {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set iterm [$inst findITerm clk]
+    set net   [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "SRAM [$inst getName] has no clock net"
+    }
+    lappend sram_clocks $inst [$net getName]
+    $iterm disconnect
+}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_buffers [lmap drive $clock_buffer_drives {format BUFx%s_ASAP7_75t_%s $drive $primary_vt}]
+
+clock_tree_synthesis \
+    -root_buf [lindex $clock_buffers end] \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+
+# Each SRAM takes the input net of the nearest leaf buffer of its own clock
+# net, one buffer stage ahead of the flops that this buffer drives. That
+# clocks the macro about one buffer delay early, which the read paths use.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+
+set handle [open $report_dir/7_cts_srams.rpt w]
+foreach {sram net_name} $sram_clocks {
+    set pin_box [[$sram findITerm clk] getBBox]
+    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set suffix  _$net_name
+    set nearest ""
+    set best    0
+    foreach leaf $leaves {
+        set name [$leaf getName]
+        if {[string range $name end-[expr {[string length $suffix] - 1}] end] ne $suffix} continue
+        set box [$leaf getBBox]
+        set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best    $distance
+        }
+    }
+    if {$nearest eq ""} {
+        set net [$block findNet $net_name]
+        set source "$net_name (no leaf buffer)"
+    } else {
+        set net [[$nearest findITerm A] getNet]
+        set source "[$net getName] ahead of [$nearest getName]"
+    }
+    [$sram findITerm clk] connect $net
+    puts $handle [format "%-40s %s" [$sram getName] $source]
+}
+close $handle
+
+# ============================================================================
+# Post-tree repair
+# ============================================================================
+
+# The SDC is read again with the tree in place, so that clocks propagate and
+# the port budgets count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+estimate_parasitics -placement
+
+# ============================================================================
+# SRAM clock offset
+# ============================================================================
+
+# The flops around an SRAM sit behind clock gates, a few stages below the
+# leaf that the SRAM hangs on. Buffers in front of the SRAM's clock pin
+# bring it to about 30 ps before the mean of those flops.
+set sram_clock_lead   30
+set sram_clock_step   10
+set sram_clock_buffer BUFx4_ASAP7_75t_$primary_vt
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set handle [open $report_dir/7_cts_srams.rpt a]
+foreach {sram net_name} $sram_clocks {
+    set sram_name [$sram getName]
+    set clock_pin [get_pins $sram_name/clk]
+    set neighbours {}
+    foreach pin [get_fanout -from [get_pins $sram_name/rd_out*] -endpoints_only -flat] {
+        set flop [get_cells -quiet -of_objects $pin]
+        if {![llength $flop]} continue
+        set flop_clock [get_pins -quiet -of_objects $flop -filter "is_register_clock==1"]
+        if {[llength $flop_clock]} {
+            lappend neighbours [get_property $flop_clock arrival_max_rise]
+        }
+    }
+    if {![llength $neighbours]} {
+        error "SRAM $sram_name: no register behind its read data"
+    }
+    set target [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours] - $sram_clock_lead}]
+    set box    [[$sram findITerm clk] getBBox]
+    set added  0
+    while {[get_property $clock_pin arrival_max_rise] < $target - $sram_clock_step && $added < 24} {
+        insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $clock_pin] \
+            -buffer_name sram_clock_buffer -net_name sram_clock_net \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        incr added
+    }
+    puts $handle [format "%-40s %2d buffers, clock %.1f ps, neighbours %.1f ps (%d flops)" $sram_name $added \
+        [get_property $clock_pin arrival_max_rise] [expr {$target + $sram_clock_lead}] [llength $neighbours]]
+}
+close $handle
+
+report_stage_timing 7_cts_unrepaired
+report_clock_skew -digits 1 > $report_dir/7_cts_skew.rpt
+
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 200
+
+# Hold is fixed with the kit's delay cells too; the synthesis list bars
+# every *xp* cell, which takes them out with the weak drives.
+set cells_before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
+
+global_connect
+check_supply_pins
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/7_cts_check.rpt
+check_macros
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage_timing 7_cts
+report_corner_timing 7_cts
+report_clock_skew -digits 1 >> $report_dir/7_cts_skew.rpt
+report_hold_buffers 7_cts
+report_design_area
+
+save_stage 7_cts

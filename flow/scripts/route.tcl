@@ -1,0 +1,105 @@
+# ============================================================================
+# route.tcl : global route, repair, detailed route and fill
+# ============================================================================
+
+source flow/scripts/open.tcl
+source flow/scripts/reports.tcl
+set ::clock_tree_built 1
+open_stage 7_cts
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# Overflow is reported and judged here, and routing goes on with it so that
+# every level reaches GDS. A level that overflows is recorded as a miss.
+set congestion_report $report_dir/8_route_congestion.rpt
+file delete -force $congestion_report
+
+pin_access
+global_route \
+    -congestion_iterations 10 \
+    -congestion_report_file $congestion_report \
+    -allow_congestion \
+    -verbose
+
+set overflow 0
+if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set overflow [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+}
+puts "8_route_global: $overflow congested global-route cells"
+if {$overflow > 0} {
+    puts "8_route_global: MISS global route overflows in $overflow cells (see $congestion_report)"
+}
+
+estimate_parasitics -global_routing
+report_stage_timing 8_route_global
+report_corner_timing 8_route_global
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 100
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_route_congestion_repair.rpt
+
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $report_dir/8_route_check.rpt
+
+estimate_parasitics -global_routing
+report_corner_timing 8_route_repaired
+report_hold_buffers 8_route_repaired
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set drc_report $report_dir/8_route_drc.rpt
+# The router is stopped after 20 passes, so that a congested level ends
+# with its violations counted instead of running for hours.
+set route_iterations 20
+detailed_route \
+    -output_drc $drc_report \
+    -droute_end_iter $route_iterations \
+    -drc_report_iter_step 8 \
+    -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "8_route: $violations routing violations"
+if {$violations > 0} {
+    puts "8_route: MISS detailed route left $violations violations (see $drc_report)"
+}
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# ASAP7 has no antenna rules, so no diodes. Fillers carry only the rails and
+# go in after routing.
+filler_placement $filler_cells
+global_connect
+check_supply_pins
+check_placement -verbose -report_file_name $report_dir/8_route_fill_check.rpt
+
+save_stage 8_route
