@@ -50,3 +50,10 @@ lib  = { slow = "build/vcp_packetizer/views/vcp_packetizer_slow.lib", typical = 
 name     = ["fab_rst_n"]
 modes    = ["func"]
 input_ns = [0.0, 1.0]
+
+# AHB-Lite slaves treat SEQ as NONSEQ and BUSY as IDLE, so bit 0 of HTRANS
+# is not read.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave needs only HTRANS[1] to tell a transfer from IDLE or BUSY"
