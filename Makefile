@@ -177,3 +177,27 @@ doc/images/%.png: %-final
 	@mkdir -p doc/images
 	@klayout -zz -rd gds=$(BUILD)/$*/9_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	    -rd png=$@ -rd width=800 -r flow/scripts/layout_image.py
+
+# ============================================================================
+# Target checks
+# ============================================================================
+
+.PHONY: targets targets-tests clock-report hold-buffers slvt-share flat-timing
+
+TARGET_CHECKS := clock-report hold-buffers slvt-share flat-timing
+
+# Each check reads the final stage of every level, prints one verdict line
+# and keeps its reports in build/targets.
+$(TARGET_CHECKS):
+	@THREADS=$(THREADS) bash scripts/run_target.sh $@
+
+# Every check runs even when an earlier one fails
+targets:
+	@failed=0; \
+	for check in $(TARGET_CHECKS); do \
+	    THREADS=$(THREADS) bash scripts/run_target.sh $$check || failed=1; \
+	done; \
+	exit $$failed
+
+targets-tests:
+	@THREADS=$(THREADS) bash tests/targets/run.sh
