@@ -201,3 +201,19 @@ targets:
 
 targets-tests:
 	@THREADS=$(THREADS) bash tests/targets/run.sh
+
+# ============================================================================
+# Early partition views
+# ============================================================================
+
+# Views of the stitched placement for CI's early run of the top, which
+# then needs neither a clock tree nor routing of the partitions
+early_views_INPUTS = $(SESSION) flow/scripts/abstract.tcl
+early_views_OUTPUT := views_early/done
+
+EARLY_VIEWS = (for corner in slow fast typical; do \
+                   VIEW_STAGE=6_scan CORNER=$$$$corner $(OPENROAD) flow/scripts/abstract.tcl || exit 1; \
+               done) && touch $(BUILD)/$(1)/views_early/done
+
+$(foreach level,vcp_lane vcp_packetizer,$(eval \
+    $(call STAGE,$(level),early_views,scan,views_early/done,$(call EARLY_VIEWS,$(level)))))

@@ -20,8 +20,7 @@ start() {
 # Flow steps in order, each stopping the rest on failure
 ci_flow() {
     make ci-flow THREADS=4 &&
-        make vcp_packetizer-abstract vcp_lane-abstract THREADS=4 &&
-        make vcp_top-synth THREADS=4
+        make vcp_packetizer-early_views vcp_lane-early_views vcp_top-synth THREADS=4
 }
 
 # Judge one finished check by its exit code and last line
@@ -46,7 +45,7 @@ start function_packetizer signoff run signoff/vcp_packetizer.toml --only lock,de
 start four_state          make four-state
 
 # Lane through global placement with the floorplan and scan check, then both
-# partitions placed with their views, which the top's synthesis reads
+# partitions placed and stitched with views for the top's early run
 start flow ci_flow
 wait
 
@@ -56,8 +55,8 @@ done
 
 # Constraints of every level before routing
 start early_lane       signoff run signoff/vcp_lane.toml       --early build/vcp_lane/4_global_place.odb --out "$out/early_lane"
-start early_packetizer signoff run signoff/vcp_packetizer.toml --early build/vcp_packetizer/5_place.odb   --out "$out/early_packetizer"
-start early_top        signoff run signoff/vcp_top.toml        --early build/vcp_top/1_synth.v           --out "$out/early_top"
+start early_packetizer signoff run signoff/vcp_packetizer.toml --early build/vcp_packetizer/6_scan.odb    --out "$out/early_packetizer"
+start early_top        signoff run signoff/vcp_top.toml        --early build/vcp_top/1_synth.v -D views=views_early --out "$out/early_top"
 
 # Each flow check fails on a bad input
 start flow_tests make flow-tests

@@ -1,6 +1,11 @@
 include = "signoff/vcp_top.limits.toml"
 design  = "designs/vcp_top.json"
 
+# Partition views: the routed ones, or -D views=views_early for the views
+# of the stitched placement that CI builds
+[vars]
+views = "views"
+
 [files]
 synth = "build/vcp_top/1_synth.v"
 odb   = "build/vcp_top/9_final.odb"
@@ -34,15 +39,15 @@ name = "fakeram_256x128"
 # Hardened partitions, from their own builds
 [[macro]]
 name = "vcp_lane"
-lef  = "build/vcp_lane/views/vcp_lane.lef"
+lef  = "build/vcp_lane/$views/vcp_lane.lef"
 gds  = "build/vcp_lane/9_final.gds"
-lib  = { slow = "build/vcp_lane/views/vcp_lane_slow.lib", typical = "build/vcp_lane/views/vcp_lane_typical.lib", fast = "build/vcp_lane/views/vcp_lane_fast.lib" }
+lib  = { slow = "build/vcp_lane/$views/vcp_lane_slow.lib", typical = "build/vcp_lane/$views/vcp_lane_typical.lib", fast = "build/vcp_lane/$views/vcp_lane_fast.lib" }
 
 [[macro]]
 name = "vcp_packetizer"
-lef  = "build/vcp_packetizer/views/vcp_packetizer.lef"
+lef  = "build/vcp_packetizer/$views/vcp_packetizer.lef"
 gds  = "build/vcp_packetizer/9_final.gds"
-lib  = { slow = "build/vcp_packetizer/views/vcp_packetizer_slow.lib", typical = "build/vcp_packetizer/views/vcp_packetizer_typical.lib", fast = "build/vcp_packetizer/views/vcp_packetizer_fast.lib" }
+lib  = { slow = "build/vcp_packetizer/$views/vcp_packetizer_slow.lib", typical = "build/vcp_packetizer/$views/vcp_packetizer_typical.lib", fast = "build/vcp_packetizer/$views/vcp_packetizer_fast.lib" }
 
 # The fabric reset is released in step with fab_clk, as AHB systems do, so
 # it takes the AHB port budget.
