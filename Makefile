@@ -217,3 +217,34 @@ EARLY_VIEWS = (for corner in slow fast typical; do \
 
 $(foreach level,vcp_lane vcp_packetizer,$(eval \
     $(call STAGE,$(level),early_views,scan,views_early/done,$(call EARLY_VIEWS,$(level)))))
+
+# ============================================================================
+# Scan, 16-baseline workload and sign-off
+# ============================================================================
+
+.PHONY: scan-flush scan-tests lane16 signoff
+
+# Every chain of every level flushed at gate level
+scan-flush: $(foreach level,$(LEVELS),$(level)-scan)
+	@for level in $(LEVELS); do bash tests/scan_flush/run.sh $$level || exit 1; done
+
+# The scan stage stops on each bad chain
+scan-tests: vcp_lane-scan
+	@bash tests/scan/run.sh
+
+# Latency at 16 baselines per lane, a known miss
+lane16:
+	@bash tests/lane16/run.sh
+
+# Every level rebuilt to GDS, then the whole sign-off of the partitions and
+# the top, and the project's own checks; each writes its report, and the
+# target fails if any does
+SIGNOFF_RUN = signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
+
+signoff: views
+	@status=0; \
+	for level in vcp_lane vcp_packetizer vcp_top; do \
+	    $(call SIGNOFF_RUN,$$level) || status=1; \
+	done; \
+	$(MAKE) targets scan-flush four-state lane16 || status=1; \
+	exit $$status
