@@ -21,15 +21,11 @@ foreach master $kit_srams {
     read_liberty -lib $lib_dir/$master.lib
 }
 
-# A partition without views yet is read from its RTL as a black box
+# Partitions are read from their RTL as black boxes, so that the netlist is
+# the same whether or not their views exist yet
 set slang_args {}
 foreach partition $partitions {
-    set view build/$partition/views/${partition}_slow.lib
-    if {[file exists $view]} {
-        read_liberty -lib $view
-    } else {
-        lappend slang_args --blackboxed-module $partition {*}[glob $partition_rtl($partition)]
-    }
+    lappend slang_args --blackboxed-module $partition {*}[glob $partition_rtl($partition)]
 }
 
 read_slang -D SYNTHESIS --top $design_top {*}$slang_args {*}$::env(RTL_FILES)
@@ -93,5 +89,16 @@ foreach master $sram_masters {
     lappend liberty_args -liberty $lib_dir/$master.lib
 }
 tee -o $report_dir/synth_stat.txt stat {*}$liberty_args
+
+# A black box keeps the parameters of its RTL, which the timers can not
+# read on a cell: drop every parameter that the partition's file declares.
+foreach partition $partitions {
+    set handle [open [lindex [glob rtl/*/$partition.sv] 0]]
+    set source [read $handle]
+    close $handle
+    foreach {match name} [regexp -all -inline {(?:local)?param(?:eter)?\s+int\s+(\w+)} $source] {
+        setparam -unset $name t:$partition
+    }
+}
 
 write_verilog -noattr -noexpr -nohex -nodec $netlist
