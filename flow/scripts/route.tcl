@@ -25,7 +25,7 @@ file delete -force $congestion_report
 
 pin_access
 global_route \
-    -congestion_iterations 10 \
+    -congestion_iterations 1 \
     -congestion_report_file $congestion_report \
     -allow_congestion \
     -verbose
@@ -49,14 +49,18 @@ report_corner_timing 8_route_global
 # Repair on global-route parasitics
 # ============================================================================
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_passes 100
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $dont_use_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/8_route_congestion_repair.rpt
+# A level that overflows goes to the router without this repair, since each
+# incremental global route there takes as long as the first.
+if {$overflow == 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -max_passes 100
+    unset_dont_use [get_lib_cells HB*]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use $dont_use_cells
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/8_route_congestion_repair.rpt
+}
 
 global_connect
 check_supply_pins
@@ -70,25 +74,31 @@ report_hold_buffers 8_route_repaired
 # Detailed route
 # ============================================================================
 
+# A level whose global route overflows is not detail-routed: on this
+# machine its router took over an hour for the first pass alone. Its
+# database goes on to GDS with global routes only, so that sign-off still
+# judges everything else, and the miss is recorded.
 set drc_report $report_dir/8_route_drc.rpt
-# The router is stopped after 20 passes, so that a congested level ends
-# with its violations counted instead of running for hours.
-set route_iterations 20
-detailed_route \
-    -output_drc $drc_report \
-    -droute_end_iter $route_iterations \
-    -drc_report_iter_step 8 \
-    -verbose 1
+file delete -force $drc_report
+if {$overflow == 0} {
+    detailed_route \
+        -output_drc $drc_report \
+        -droute_end_iter 20 \
+        -drc_report_iter_step 8 \
+        -verbose 1
 
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-puts "8_route: $violations routing violations"
-if {$violations > 0} {
-    puts "8_route: MISS detailed route left $violations violations (see $drc_report)"
+    set violations 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    puts "8_route: $violations routing violations"
+    if {$violations > 0} {
+        puts "8_route: MISS detailed route left $violations violations (see $drc_report)"
+    }
+} else {
+    puts "8_route: MISS not detail-routed, global route overflows in $overflow cells"
 }
 
 # ============================================================================
@@ -96,8 +106,13 @@ if {$violations > 0} {
 # ============================================================================
 
 # ASAP7 has no antenna rules, so no diodes. Fillers carry only the rails and
-# go in after routing.
-filler_placement $filler_cells
+# go in after routing, one set for each threshold flavour, since a gap
+# takes the implant of the cells beside it.
+set fillers {}
+foreach vt $vt_flavors {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_supply_pins
 check_placement -verbose -report_file_name $report_dir/8_route_fill_check.rpt
