@@ -38,14 +38,17 @@ The following table keeps the result. Runs are named as in the testbench
      - Writes take priority; a two-beat prefetch buffer per lane feeds
        the framer, which starts only with all eight payload beats
        buffered.
-     - ``+test=backpressure``
+     - ``+test=gaps`` (random dump gaps, delayed credits, small link
+       pools; the link partner model checks every packet for ten
+       consecutive beats)
    * - R3
      - With credits held back a queue fills, and beats already in the
        corridor are dropped when the full flag arrives.
      - medium
      - Each lane sends block beats only against queue credits
        (``blk_credit``).
-     - ``+test=long_backpressure``
+     - ``+test=backpressure`` (credits held for 1,100 cycles, then
+       shorter holds; every baseline checked afterwards)
    * - R4
      - During a core reset an AHB request is never acknowledged and the
        bus stalls; a stale request is replayed after the reset; an access
@@ -54,7 +57,8 @@ The following table keeps the result. Runs are named as in the testbench
      - Four-phase handshake, each domain sees the other's reset state,
        ERROR while the core is in reset, the core side acts only after
        seeing the request low once, ``fab_rst_n`` timed synchronous.
-     - ``+test=core_reset``, ``+test=fab_reset``, ``+test=reset_sweep``
+     - ``+test=core_reset``, ``+test=fab_reset``, ``+test=min_reset``
+       (each reset at each cycle of a gain access)
    * - R5
      - After a core reset alone the egress credit count is wrong in both
        directions, and a cut packet leaves the partner out of step.
@@ -75,28 +79,32 @@ The following table keeps the result. Runs are named as in the testbench
      - The row of partitions summed to 385 um against a 372 um outline.
      - medium
      - Floorplan recomputed with a west column, about 378 x 189 um.
-     - floorplan check in CI (``make check-floorplan``)
+     - the floorplan and scan check (``scripts/check_floorplan.tcl``) in
+       CI; die 348.04 x 171.32 um after the first synthesis
    * - R8
      - Early macro clocks do not remove the 55 ps macro hold at the fast
        corner, so every macro input misses by 5 to 15 ps.
      - medium
      - One or two hold buffers budgeted per macro input, a 5 um strip
        kept along each macro pin edge.
-     - fast-corner hold of each partition; hold-buffer area script
+     - fast-corner hold of each partition (``runs/clock_tree.rst``) and
+       ``make hold-buffers``
    * - R9
      - About 1,375 packetizer pins do not fit its north edge at two M5
        tracks a pin.
      - medium
      - Partition pins on M3 and M5, the edge divided among ``blk_`` and
        ``eg_``.
-     - packetizer pin placement and global-route overflow
+     - the packetizer's pin placement (``runs/packetizer_pin_spacing.rst``)
+       and global route (``runs/packetizer_congestion.rst``), which
+       overflows, so this finding is still open
    * - R10
      - About 300 west-edge pins can not reach the corridor past
        ``u_lane0``.
      - medium
      - A west column of the top holds the AHB slave and spreads the
        pins along the edge.
-     - top pin placement and global-route overflow
+     - the top's pin placement and the floorplan check
    * - R11
      - Beats 0 to 240 of a tile arrive, then a 40-cycle gap, then an
        early ``dump_last``. Pair 0 is complete, so its packet could leave
@@ -115,7 +123,8 @@ The following table keeps the result. Runs are named as in the testbench
      - Both edges of ``core_rst_n`` pass a two-flop synchronizer of plain
        flip-flops and a register before any logic, port gate or enable;
        the minimum reset length includes that delay.
-     - ``+test=core_reset``, ``+test=reset_sweep``; crossings check
+     - ``+test=core_reset``, ``+test=min_reset``; the crossings check
+       of the whole sign-off run
    * - R13
      - After an early ``dump_last`` the block discarded beats up to the
        next ``dump_last``, so the next complete tile was lost as well.
