@@ -95,9 +95,8 @@ The following table keeps the result. Runs are named as in the testbench
      - medium
      - Partition pins on M3 and M5, the edge divided among ``blk_`` and
        ``eg_``.
-     - the packetizer's pin placement (``runs/packetizer_pin_spacing.rst``)
-       and global route (``runs/packetizer_congestion.rst``), which
-       overflows, so this finding is still open
+     - the packetizer's pin placement and the floorplan check, which holds
+       same-layer pins two tracks apart (``runs/packetizer_pin_spacing.rst``)
    * - R10
      - About 300 west-edge pins can not reach the corridor past
        ``u_lane0``.
