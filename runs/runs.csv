@@ -14,3 +14,13 @@ placement,vcp_packetizer,detailed placement,11.2,0.0,-15.1,,,9723,placement.rst
 placement,vcp_top,detailed placement,-0.5,-0.5,-12.1,,,43517,placement.rst
 packetizer_pin_spacing,vcp_packetizer,detailed placement (floorplan check failed),,,,,,,packetizer_pin_spacing.rst
 reset_budget,vcp_packetizer,detailed placement,-145.4,-281.7,-14.8,,,9722,placement.rst
+clock_tree_first,vcp_packetizer,clock tree (failed RSZ-0060),,,-29.6,,,,clock_tree.rst
+clock_tree_margin12,vcp_packetizer,clock tree,4.2,0.0,14.9,,,,clock_tree.rst
+clock_tree,vcp_packetizer,clock tree,6.7,0.0,0.2,,,10143,clock_tree.rst
+clock_tree,vcp_lane,clock tree,-2.1,-26.7,4.7,,,4376,clock_tree.rst
+packetizer_congestion,vcp_packetizer,global route (overflow),,,,103221,,,packetizer_congestion.rst
+detailed_route,vcp_lane,detailed route (stopped after 2 passes),-16.3,-88.1,8.0,0,496,4387,detailed_route.rst
+top_clock_tree_first,vcp_top,clock tree (failed RSZ-0060),-1455.4,,,,,,top_clock_tree.rst
+top_clock_tree,vcp_top,clock tree,-209.2,-2392.3,6.1,,,43693,top_clock_tree.rst
+global_route,vcp_packetizer,global route only (GDS),-14.5,-26.0,-18.5,11756,,10143,detailed_route.rst
+global_route,vcp_top,global route only (GDS),-83.2,-1262.9,-48.8,754,,43693,detailed_route.rst

@@ -24,10 +24,31 @@ write_verilog $build_dir/9_final.v
 
 # The kit has one set of extraction rules, so every corner reads the same
 # SPEF. Each corner reads it on its own, as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
 set spef $build_dir/9_final.spef
-write_spef $spef
+file delete -force $spef
+set routed_nets 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr routed_nets
+    }
+}
+
+if {$routed_nets > 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+} else {
+    # A level that was not detail-routed has no wires to extract, so its
+    # SPEF holds the placement estimate, and the views are estimates too.
+    puts "9_final: MISS no routed wires, parasitics estimated from placement"
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement -spef_file $spef
+    set corner_spef $build_dir/9_final_[lindex $session_corners 0].spef
+    file rename -force $corner_spef $spef
+    foreach corner [lrange $session_corners 1 end] {
+        file delete $build_dir/9_final_$corner.spef
+    }
+}
 foreach corner $session_corners {
     read_spef -corner $corner $spef
 }

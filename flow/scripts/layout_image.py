@@ -14,7 +14,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 pixels_wide = int(width)
 pixels_high = max(1, int(pixels_wide * box.height() / box.width()))
 view.save_image(png, pixels_wide, pixels_high)
