@@ -180,6 +180,16 @@ if {[llength $warnings]} {
     error "$sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
 }
 
+# scan_en holds still through shift, so its paths to the gates' test
+# enables, which the case above leaves free, are not timed.
+if {$mode eq "shift"} {
+    set gate_enables {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        lappend gate_enables [$gate find_pin SE]
+    }
+    set_false_path -to $gate_enables
+}
+
 # Every SRAM has a typical view only. Each partition's SDC derates its own
 # macros by 10%, which the top's SDC can not name, so the same derates are
 # set here on every SRAM of the assembly.

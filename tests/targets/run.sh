@@ -71,7 +71,7 @@ build_input() {
 
 if build_input hold_over_limit env SOURCE_DB=$lane_db OUTPUT_DB=$scratch/hold_injected.odb \
         $openroad tests/targets/inject_hold_buffers.tcl; then
-    expect_failure hold_over_limit "hold buffers at or over 10.0% of cell area: vcp_lane" \
+    expect_failure hold_over_limit "hold buffers at or over 10.0% of cell area: .*vcp_lane" \
         env LANE_DB=$scratch/hold_injected.odb $openroad scripts/hold_buffers.tcl
 fi
 
