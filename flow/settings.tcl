@@ -101,6 +101,7 @@ set m6_strap_pitch  5.400
 set clock_buffer_drives    {4 8 12}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
+
 # Hold is repaired to 8 ps, which covers the 4 to 6 ps by which a block's
 # hold reads worse in the flat assembly than alone. At 12 ps the
 # packetizer's hold buffers took 11.7% of its cell area.
@@ -115,11 +116,6 @@ set hold_buffer_percent    40
 # ============================================================================
 
 set routing_adjustment     0.25
-set route_iterations       64
-set filler_cells {
-    FILLER_ASAP7_75t_R
-    FILLERxp5_ASAP7_75t_R
-}
 set rcx_rules              $platform_dir/rcx_patterns.rules
 set klayout_tech           $platform_dir/KLayout/asap7.lyt
 set cell_gds {}

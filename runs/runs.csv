@@ -24,3 +24,6 @@ top_clock_tree_first,vcp_top,clock tree (failed RSZ-0060),-1455.4,,,,,,top_clock
 top_clock_tree,vcp_top,clock tree,-209.2,-2392.3,6.1,,,43693,top_clock_tree.rst
 global_route,vcp_packetizer,global route only (GDS),-14.5,-26.0,-18.5,11756,,10143,detailed_route.rst
 global_route,vcp_top,global route only (GDS),-83.2,-1262.9,-48.8,754,,43693,detailed_route.rst
+first_signoff,vcp_lane,GDS (global routes only),8.4,0.0,4.0,0,0,4387,first_signoff.rst
+first_signoff,vcp_packetizer,GDS (global routes only),6.7,0.0,0.2,11756,0,10143,first_signoff.rst
+first_signoff,vcp_top,GDS (global routes only),-177.5,-1653.5,-2.1,754,15528,43693,first_signoff.rst

@@ -1,4 +1,13 @@
 name,figure,value
+vcp_lane,bench_cycles_per_packet,15.92
+vcp_lane,bench_egress_load_pct,62.8
+vcp_lane,bench_tile_latency_cycles,14
+vcp_lane,bench_visibilities_per_cycle,8
+vcp_lane,cell_area_um2,2948.16
+vcp_lane,core_area_um2,6428.96
+vcp_lane,die_area_um2,6831.14
+vcp_lane,synth_cells,18148
+vcp_lane,wire_length_um,0
 vcp_packetizer,bench_cycles_per_packet,15.92
 vcp_packetizer,bench_egress_load_pct,62.8
 vcp_packetizer,bench_tile_latency_cycles,14
@@ -8,3 +17,12 @@ vcp_packetizer,core_area_um2,12309.8
 vcp_packetizer,die_area_um2,12804.6
 vcp_packetizer,synth_cells,18631
 vcp_packetizer,wire_length_um,0
+vcp_top,bench_cycles_per_packet,15.92
+vcp_top,bench_egress_load_pct,62.8
+vcp_top,bench_tile_latency_cycles,14
+vcp_top,bench_visibilities_per_cycle,8
+vcp_top,cell_area_um2,2093.56
+vcp_top,core_area_um2,57489.4
+vcp_top,die_area_um2,59625.5
+vcp_top,synth_cells,9113
+vcp_top,wire_length_um,0
