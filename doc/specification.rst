@@ -450,16 +450,21 @@ assumes 3 mW for each 256 x 64 macro and 4 mW for each 256 x 128 and
 partition clock pins, the top's own flip-flops and the gain table. Each
 partition gets an insertion-delay budget at its clock pin that covers its
 flip-flops and SRAM clock pins, and the top tree is balanced to meet
-those budgets. The planned split is given in the following table.
+those budgets. The planned split is given in the following table. Only
+the two flat figures are requirements; the others are the budgets from
+which the trees are built. Insertion is the late arrival at a sink with
+the 5 % derate, from the ``core_clk`` pin, and skew is the spread of
+those arrivals over every core flip-flop and SRAM clock pin of the
+assembly.
 
 ==========================================  ==========  ========================
-Segment                                     Plan        Limit
+Segment                                     Plan        Bound
 ==========================================  ==========  ========================
 ``core_clk`` pin to partition clock pins    200 ps      all within 20 ps
 partition clock pin to its sinks            220 ps      spread at most 50 ps
 SRAM clock pins, ahead of their flops       30 ps       --
-flat insertion, all core sinks              420 ps      595 ps
-flat skew, all flip-flops and SRAM pins     70 ps       100 ps
+flat insertion, all core sinks              420 ps      595 ps (requirement)
+flat skew, all flip-flops and SRAM pins     70 ps       100 ps (requirement)
 ==========================================  ==========  ========================
 
 8.2 Port budgets
