@@ -62,3 +62,36 @@ input_ns = [0.0, 1.0]
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave needs only HTRANS[1] to tell a transfer from IDLE or BUSY"
+
+# ============================================================================
+# Clock-domain crossings of the AHB bridge
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acknowledge", "request"]
+reason = "four-phase handshake: the request enters the core domain and the acknowledge the fabric domain, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset.u_reset_sync.meta"]
+modes  = ["func"]
+reason = "the core reset is asserted at any time and passes a two-flop synchronizer of plain flip-flops before it reaches any logic"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_reset_state", "gen_visibility[0].u_station.reset"]
+reason = "each domain sees the other's reset state through a two-flop synchronizer, which clears its half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_write_data", "access_write", "access_address"]
+to     = ["command_write_data", "command_write", "command_address"]
+reason = "the fabric side holds the command from request until acknowledge, and the core side loads it only once its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["response_data"]
+to     = ["ahb_hrdata"]
+reason = "the core side holds the response while acknowledge is high, and the slave loads it only once its synchronized acknowledge rises"
