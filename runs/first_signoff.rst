@@ -37,8 +37,8 @@ RTL, structure, size, placement, grid and macros passed at every level,
 and the top's goals passed (8.00 visibilities per cycle, 15.92 cycles per
 packet, 62.8% egress load, 14 cycles of tile latency).
 
-With the misses listed, the repeated runs of the lane and the packetizer
-gave SIGNOFF OPEN.
+With the misses listed, the repeated runs of all three levels gave SIGNOFF
+OPEN.
 
 Not run or not judged: timing, clocks, power and IR drop on extracted
 wires at any level, and flat timing of the assembly. The slack figures in
