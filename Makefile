@@ -166,7 +166,10 @@ HANDOFF = handoff=$(BUILD)/$(1)/handoff && rm -rf $$handoff && mkdir -p $$handof
                done; \
            done)
 
-$(addsuffix -views,$(LEVELS)): %-views: %-abstract %-check
+# The views need no passing floorplan check: a level whose check misses
+# a listed target still hands off its views, and the check's own verdict
+# counts in make signoff.
+$(addsuffix -views,$(LEVELS)): %-views: %-abstract
 	@$(call RUN,$*,views,$(call HANDOFF,$*))
 
 # Every view read back: LEFs and models in OpenROAD and OpenSTA, and the top
@@ -197,10 +200,14 @@ flow-tests:
 # Four-state reset test
 # ============================================================================
 
-.PHONY: four-state
+.PHONY: four-state four-state-routed
 
 four-state:
 	@bash tests/four_state/run.sh
+
+# The same test on the routed netlists of the top and both partitions
+four-state-routed: $(foreach level,$(LEVELS),$(level)-final)
+	@bash tests/four_state/run.sh routed
 
 # ============================================================================
 # Layout pictures
@@ -318,7 +325,9 @@ freeze-tests:
 
 # Every chain of every level flushed on its routed netlist
 scan-flush: $(foreach level,$(LEVELS),$(level)-final)
-	@for level in $(LEVELS); do bash tests/scan_flush/run.sh $$level || exit 1; done
+	@status=0; \
+	for level in $(LEVELS); do bash tests/scan_flush/run.sh $$level || status=1; done; \
+	exit $$status
 
 # The scan stage stops on each bad chain, the lane's own and the top's
 # through partitions
@@ -332,13 +341,18 @@ lane16:
 # Every level rebuilt to GDS, then the whole sign-off of the partitions and
 # the top, and the project's own checks; each writes its report, and the
 # target fails if any does
-SIGNOFF_RUN = signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1)
+SIGNOFF_RUN = signoff run signoff/$(1).toml --record --out $(BUILD)/signoff/$(1)
+SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) targets scan-flush four-state four-state-routed \
+                  lane16 freeze-check views-check
 
+# The partitions' runs come before the top's, whose power reads theirs.
+# Every check runs even when an earlier one fails.
 signoff: views
 	@status=0; \
 	for level in vcp_lane vcp_packetizer vcp_top; do \
 	    $(call SIGNOFF_RUN,$$level) || status=1; \
 	done; \
-	$(MAKE) targets scan-flush four-state lane16 || status=1; \
-	$(MAKE) freeze-check || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status

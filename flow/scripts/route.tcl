@@ -60,7 +60,11 @@ report_corner_timing 8_route_global
 # repair's own reroutes stopped the top on GRT-0232.
 if {$overflow <= $overflow_allowed} {
     global_route -start_incremental -allow_congestion
-    repair_design
+    # The detailed route lengthens some nets over their global routes: the
+    # packetizer's last run left 25 pins over the 320 ps limit at SS (worst
+    # 507 ps) and the top's scan-out wires 36, after a repair to the limit
+    # itself. The margins leave the detailed route a fifth of each limit.
+    repair_design -slew_margin 20 -cap_margin 20
     # A margin over the flow's extraction covers the 6 ps by which sign-off's
     # own extraction read the lane's first routed paths slower
     repair_timing -setup -setup_margin 10 -max_passes 100
