@@ -341,18 +341,11 @@ lane16:
 # Every level rebuilt to GDS, then the whole sign-off of the partitions and
 # the top, and the project's own checks; each writes its report, and the
 # target fails if any does
-SIGNOFF_RUN = signoff run signoff/$(1).toml --record --out $(BUILD)/signoff/$(1)
 SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) targets scan-flush four-state four-state-routed \
                   lane16 freeze-check views-check
 
-# The partitions' runs come before the top's, whose power reads theirs.
-# Every check runs even when an earlier one fails.
+# The partitions' runs, then the top's beside the own checks
+# (scripts/signoff_all.sh); each run is recorded in runs/signoff.csv, and
+# every run and check goes to its end.
 signoff: views
-	@status=0; \
-	for level in vcp_lane vcp_packetizer vcp_top; do \
-	    $(call SIGNOFF_RUN,$$level) || status=1; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	@THREADS=$(THREADS) bash scripts/signoff_all.sh $(SIGNOFF_CHECKS)

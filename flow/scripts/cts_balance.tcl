@@ -178,10 +178,16 @@ foreach {partition net_name} $partition_clocks {
 set port_net [get_nets $port_net_name]
 walk_tree $port_net
 
+# A leaf takes moved registers only up to the tree builder's cluster
+# size. Without that bound, the first routed top had 95 registers of one
+# dump station on a single leaf, which the long-net split below then gave
+# one BUFx4 (170.8 ps of clock-pin slew at TT, and the station's clock up to
+# 90 ps after the beat registers that feed it, which was its hold miss).
 set leaves {}
 foreach name $tree_cells {
     if {[llength $tree_sinks($name)] && ![is_repeater $name]} {
         lappend leaves $name [cell_centre [get_cells $name]]
+        set leaf_load($name) [llength $tree_sinks($name)]
     }
 }
 
@@ -200,6 +206,7 @@ foreach name $tree_cells {
         set best    $clock_cluster_diameter
         foreach {other other_centre} $leaves {
             if {$other eq $leaf || $tree_family($other) ne $tree_family($name)} continue
+            if {$leaf_load($other) >= $clock_cluster_size} continue
             set gap [distance $sink_centre $other_centre]
             if {$gap <= $best} {
                 set nearest $other
@@ -210,6 +217,10 @@ foreach name $tree_cells {
         set terminal [sta::sta_to_db_pin $sink]
         $terminal disconnect
         $terminal connect [sta::sta_to_db_net [get_nets -of_objects [clock_output [get_cells $nearest]]]]
+        incr leaf_load($nearest)
+        if {[info exists leaf_load($name)]} {
+            incr leaf_load($name) -1
+        }
         incr moved
     }
 }
@@ -249,11 +260,12 @@ while {$changed} {
 # lie far apart (the bridge's command registers, across 115 um) the wire
 # alone gave 134 ps of clock-pin slew at the typical corner, against 60,
 # where the estimate here read 128 ps at the slow corner. The registers of
-# each net over 60 ps are grouped in 30 um squares, and each group gets a
-# buffer of its own at its centre.
+# each net over 60 ps are grouped in 30 um squares, each square in runs of
+# at most the cluster size from west to east, and each run gets a buffer of
+# its own at its centre, of the tree's leaf size.
 set clock_slew_limit 60.0
 set split_pitch      30.0
-set split_buffer     BUFx4_ASAP7_75t_$primary_vt
+set split_buffer     BUFx8_ASAP7_75t_$primary_vt
 set split            0
 
 set_propagated_clock [all_clocks]
@@ -276,17 +288,26 @@ foreach clock [all_clocks] {
             lassign [cell_centre [get_cells -of_objects $sink]] x y
             lappend group([expr {int($x / $split_pitch)}],[expr {int($y / $split_pitch)}]) $sink
         }
+        set runs 0
         foreach key [lsort [array names group]] {
-            set xs [lmap sink $group($key) {lindex [cell_centre [get_cells -of_objects $sink]] 0}]
-            set ys [lmap sink $group($key) {lindex [cell_centre [get_cells -of_objects $sink]] 1}]
-            set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                               [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-            insert_buffer -buffer_cell $split_buffer -load_pins $group($key) -location $location \
-                -buffer_name clock_split_buffer -net_name clock_split_net
-            incr split
+            set ordered [lsort -real -index 1 [lmap sink $group($key) \
+                {list $sink [lindex [cell_centre [get_cells -of_objects $sink]] 0]}]]
+            set count [expr {int(ceil([llength $ordered] / double($clock_cluster_size)))}]
+            set size  [expr {int(ceil([llength $ordered] / double($count)))}]
+            for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+                set run [lmap item [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $item 0}]
+                set xs [lmap sink $run {lindex [cell_centre [get_cells -of_objects $sink]] 0}]
+                set ys [lmap sink $run {lindex [cell_centre [get_cells -of_objects $sink]] 1}]
+                set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                   [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+                insert_buffer -buffer_cell $split_buffer -load_pins $run -location $location \
+                    -buffer_name clock_split_buffer -net_name clock_split_net
+                incr split
+                incr runs
+            }
         }
-        puts [format "clock balance: %s split into %d groups, %.1f ps of slew before" \
-            $name [array size group] $worst]
+        puts [format "clock balance: %s (%d registers) split into %d groups, %.1f ps of slew before" \
+            $name [llength $sinks] $runs $worst]
     }
 }
 estimate_parasitics -placement
