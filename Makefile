@@ -47,7 +47,8 @@ scan_INPUTS         = $(SESSION) flow/scripts/scan_stitch.tcl flow/scripts/scan_
 cts_INPUTS          = $(SESSION) flow/scripts/cts.tcl flow/scripts/reports.tcl \
                       $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl)
 route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl
-eco_INPUTS          = $(SESSION) flow/scripts/eco.tcl flow/scripts/reports.tcl
+eco_INPUTS          = $(SESSION) flow/scripts/eco.tcl flow/scripts/reports.tcl \
+                      $(if $($(1)_PARTITIONS),flow/scripts/eco_buffer.tcl)
 final_INPUTS        = $(SESSION) flow/scripts/final.tcl flow/scripts/reports.tcl
 abstract_INPUTS     = $(SESSION) flow/scripts/abstract.tcl
 

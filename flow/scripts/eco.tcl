@@ -211,6 +211,12 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "8_eco: $faster cells faster for setup, $slower cells slower for hold"
 
+# A level with partitions goes on with delay cells where the swaps left
+# hold misses (eco_buffer.tcl)
+if {$level_kind eq "top"} {
+    source flow/scripts/eco_buffer.tcl
+}
+
 # ============================================================================
 # Reports
 # ============================================================================
