@@ -347,6 +347,8 @@ SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) targets scan-flush four-state fo
 
 # The partitions' runs, then the top's beside the own checks
 # (scripts/signoff_all.sh); each run is recorded in runs/signoff.csv, and
-# every run and check goes to its end.
+# every run and check goes to its end. SIGNOFF_LEVELS limits the runs to
+# the levels named.
+SIGNOFF_LEVELS ?= vcp_lane vcp_packetizer vcp_top
 signoff: views
-	@THREADS=$(THREADS) bash scripts/signoff_all.sh $(SIGNOFF_CHECKS)
+	@THREADS=$(THREADS) SIGNOFF_LEVELS="$(SIGNOFF_LEVELS)" bash scripts/signoff_all.sh $(SIGNOFF_CHECKS)

@@ -41,14 +41,31 @@ own_checks() {
     return $failed
 }
 
-# One run at a time writes runs/signoff.csv
-run_level vcp_lane || status=1
-run_level vcp_packetizer || status=1
+# SIGNOFF_LEVELS names the levels whose runs are made (all three unless
+# set), so that a level whose build has not changed since its last
+# recorded run need not be run again. One run at a time writes
+# runs/signoff.csv.
+levels=${SIGNOFF_LEVELS:-vcp_lane vcp_packetizer vcp_top}
+for level in $levels; do
+    case $level in
+        vcp_lane|vcp_packetizer|vcp_top) ;;
+        *) echo "signoff: unknown level $level"; exit 2 ;;
+    esac
+done
+for level in vcp_lane vcp_packetizer; do
+    if [[ " $levels " == *" $level "* ]]; then
+        run_level $level || status=1
+    fi
+done
 
-run_level vcp_top > $out/top.verdict &
-top=$!
+if [[ " $levels " == *" vcp_top "* ]]; then
+    run_level vcp_top > $out/top.verdict &
+    top=$!
+fi
 own_checks "$@" || status=1
-wait $top || status=1
-cat $out/top.verdict
+if [[ -n ${top:-} ]]; then
+    wait $top || status=1
+    cat $out/top.verdict
+fi
 
 exit $status

@@ -137,12 +137,18 @@ puts "8_eco: [llength $unrouted] nets to route again"
 set eco_drc $report_dir/8_eco_drc.rpt
 for {set attempt 0} {1} {incr attempt} {
     file delete -force $eco_drc
-    if {![catch {detailed_route -output_drc $eco_drc -droute_end_iter 20 -verbose 1} message]} break
-    if {$attempt >= $eco_max_retries || ![regexp {Pin (\S+) does not have access point} $message -> bad_pin]} {
+    # The router's own lines name the pin; the error carries only its code
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $eco_drc -droute_end_iter 20 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= $eco_max_retries || ![regexp {Pin (\S+) does not have access point} $output -> bad_pin]} {
         error "8_eco: detailed route stopped: $message"
     }
-    set bad_pin [string map {\\ {}} $bad_pin]
     set iterm [$block findITerm $bad_pin]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $bad_pin]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "8_eco: detailed route stopped on $bad_pin, whose net is not found"
     }
