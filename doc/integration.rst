@@ -107,13 +107,13 @@ fab_clk     SS      122.7 to 156.6      116.4 to 134.5
 fab_clk     FF      70.3 to 92.4        68.3 to 81.6
 ==========  ======  ==================  ==================
 
-These figures are from the build of 946a170. In the build of
-runs/closure.rst, ``make clock-report`` gives a flat insertion of
-480.8 ps at SS and 295.9 ps at FF, and a skew across every core
-flip-flop and SRAM clock pin of 114.2 ps at SS and 82.2 ps at FF,
-against 100 ps. The model's maximum lies 51.5 ps below the flat figure,
-and the cause of that was not found, so the chip tree should be balanced
-to the flat figures.
+These figures are from the build of 946a170. In the release build
+(runs/release.rst), ``make clock-report`` gives a flat insertion of
+467.0 ps at SS and 284.9 ps at FF, and a skew across every core
+flip-flop and SRAM clock pin of 97.0 ps at SS and 68.4 ps at FF, against
+100 ps. In the build of 946a170 the model's maximum lay 51.5 ps below
+the flat figure, and the cause of that was not found, so the chip tree
+should be balanced to the flat figures.
 
 4. Power
 ========
@@ -319,24 +319,23 @@ bear on integration.
 ==============================  ==============================================
 Item                            Figure
 ==============================  ==============================================
-``vcp_top:slack``               hold -16.3 ps at FF on 4 endpoints, the dump
-                                stations in the corridor, setup +5.5 ps at SS
-``flat_timing``                 setup -4.6 ps (func, SS), hold -16.3 ps at FF
-``clock_skew``                  114.2 ps flat at SS against 100 ps
-``vcp_top:clocks``              clock-pin slew 170.8 ps at TT against 60 on
-                                95 station registers; port-register skew
-                                48.5 ps at FF against 47.05
-``vcp_top:electrical``          slew over 320 ps on 36 pins at SS, the wires
-                                from the partitions' scan outputs
-``vcp_packetizer:electrical``   slew over 320 ps on 25 pins at SS
-``scan_flush``                  chain *k* does not run from ``scan_in[k]`` to
-                                ``scan_out[k]`` on 13, 20 and 88 chains
+``vcp_top:routing``, ``lvs``    one short of VSS to ``_05345_`` on M3 at
+                                (121.725, 156.600) um
+``vcp_top:slack``               hold -16.2 ps at SS, -1.1 ps at FF on the
+                                paths from ``scan_in[88]`` and
+                                ``scan_in[98]`` to their chains' first flops
+``flat_timing``                 setup -42.0 ps (func, SS) from
+                                ``scan_in[49]`` into ``u_lane3``; hold
+                                -15.2 ps at SS on the paths above
+``vcp_top:electrical``          slew over 320 ps on 28 pins, the wires from
+                                the partitions' scan outputs to the
+                                retiming flops
+``vcp_packetizer:electrical``   slew over 320 ps on 6 pins at SS, 24 at FF
 ``floorplan_utilization``       packetizer at 45.5 % against 54 %
 ==============================  ==============================================
 
 Two items concern the views themselves. The partition models leave out
 the derates (section 8.2), which makes the top's hierarchical sign-off
-optimistic across the partition pins. The views of the build in
-runs/closure.rst were written by ``make views`` for the lane and the top;
-the packetizer's stops on its floorplan check (the utilization miss), and
-the read-back of runs/views.rst ran on the earlier build of 946a170.
+optimistic across the partition pins. The views of the release build were
+written by ``make views`` for every level and read back by ``make
+views-check`` as part of ``make signoff`` (runs/release.rst).

@@ -44,3 +44,8 @@ eco_swaps,vcp_lane,GDS (routed; eco by flavour swaps; SIGNOFF PASS),3.7,0.0,8.0,
 eco_swaps,vcp_packetizer,GDS (routed; eco by flavour swaps; SIGNOFF OPEN),24.3,0.0,6.6,3,0,13859,closure.rst
 top_make,vcp_top,GDS (make on final partition views; SIGNOFF OPEN),5.5,0.0,-16.3,0,0,66397,closure.rst
 flat_make,vcp_top,flat timing of the assembly,-4.6,-7.2,-16.3,,,,closure.rst
+release_1_0,vcp_lane,GDS (clean clone; make signoff at ab4a752; SIGNOFF PASS),6.2,0.0,8.0,0,0,6831,release.rst
+release_1_0,vcp_packetizer,GDS (clean clone; make signoff at ab4a752; SIGNOFF OPEN),17.2,0.0,8.1,0,0,13859,release.rst
+release_1_0,vcp_top,GDS (clean clone; make signoff at ab4a752; SIGNOFF FAIL),14.8,0.0,-16.2,0,1,66397,release.rst
+release_1_0_flat,vcp_top,flat timing of the assembly,-42.0,-81.5,-15.2,,,,release.rst
+eco_slew_trial,vcp_packetizer,eco detailed route of repeaters (stopped after pass 0),,,,,2105,,release.rst

@@ -1,0 +1,164 @@
+==============================
+Release 1.0 run
+==============================
+
+This record covers the rebuild of every level on the committed flow and
+the whole sign-off of the result, from which the figures of the README
+come. The block is not signed off: the lane passes, the packetizer is
+open, and the top's run failed on the misses listed at the end.
+
+How the run was made
+====================
+
+1. A clean clone of 3a9a8d3 with an empty ``build/``: ``make
+   vcp_lane-abstract`` and ``make vcp_packetizer-abstract`` side by side at
+   six threads each, from synthesis to the partitions' final views.
+2. A clean clone of a7f2434 on the same ``build/``: ``make signoff``. It ran
+   the partitions' ``eco``, ``final`` and ``abstract`` stages again
+   (``eco.tcl`` had gained the top's delay-cell step), their views, and the
+   top from synthesis, and stopped in the top's ``eco`` stage on DRT-1231
+   (below).
+3. The same clone at ab4a752: ``make vcp_top-views`` (the top's ``eco``,
+   ``final``, ``abstract`` and views), and beside it the partitions' whole
+   sign-off runs, made with the command that ``make signoff`` uses
+   (``signoff run signoff/LEVEL.toml --record``).
+4. ``make signoff SIGNOFF_LEVELS=vcp_top`` at ab4a752: the views again, the
+   top's whole sign-off and, beside it, every own check of ``make
+   signoff``.
+
+Every stage stamp is a hash of its inputs' content, so every database of
+the run is the one that the committed files of ab4a752 give; the commits
+between 3a9a8d3 and ab4a752 change no input of the partitions' stages up
+to ``route``. The whole build took about four hours on 15 cores.
+
+Stage times (s) at six threads:
+
+==================  =====  =========  ===  ============  =====  ====  ====  =====  =====  ========
+Level               synth  floorplan  pdn  global_place  place  scan  cts   route  eco    final
+==================  =====  =========  ===  ============  =====  ====  ====  =====  =====  ========
+``vcp_lane``        21     14         21   60            107    27    127   2512   83     40
+``vcp_packetizer``  19     16         26   80            30     38    60    7956   132    57
+``vcp_top``         5      12         43   52            21     26    65    3100   2006   54
+==================  =====  =========  ===  ============  =====  ====  ====  =====  =====  ========
+
+What changed in the flow for this run
+=====================================
+
+**Slew margin at the route stage.** ``repair_design`` at global route now
+keeps 20 % of each slew and capacitance limit free (``route.tcl``). It
+did not serve: the packetizer ended with 29 pins over 320 ps at SS after
+the swaps (25 in the previous build), and the top with 28. The worst are
+nets that the detailed router took far round: ``net2883`` of the
+packetizer runs 132 um from its BUFx2 (``place2883``, in the pin strip)
+to its one load, and was routed over 262 um of wire (469 ps);
+``net3017`` 241 um; the flop output ``_06594_`` 177 um to two loads. A
+net of one BUFx10 with 99 loads within 10 um reads 303 to 332 ps. These
+need repeaters after the detailed route.
+
+**Dump station clocks.** The routed top of the previous build had one
+BUFx4 (``clock_split_buffer7122``) driving 95 registers of
+``gen_visibility[1].u_station`` at 147.6 to 170.8 ps of clock-pin slew
+at TT. ``cts_balance.tcl`` had moved far registers to the nearest leaf
+of their gated clock with no bound on its load (184 moves), so one leaf
+of station 1 collected them, and the long-net split then gave every
+register of its 30 um square one BUFx4. A leaf now takes moved
+registers only up to the cluster size (20), and the split cuts each
+square into runs of at most 20 on BUFx8. In this build the clock tree
+stage moved 9 registers and split 34 nets.
+
+**Delay cells in the top's eco stage.** Where the flavour swaps leave
+hold misses, ``eco_buffer.tcl`` puts delay cells in front of each
+endpoint under the hold margin (the smallest HB cell that meets it and
+keeps the setup guard), legalizes them with every other cell locked,
+takes the wires off the nets whose pins changed and routes those again
+(incremental global route, then detailed route). A trial on the routed
+top of 19358a4 placed 23 cells; its detailed route ended with 0
+violations, and the final stage's extraction read hold +5.0 ps at FF
+(from -24.1 ps) and setup +5.3 ps at SS. In this run the detailed route
+stopped on ``[ERROR DRT-1231] Pin queue_data\[225\]$_DFF_P_/SE does not
+have access point``, a scan-enable pin beside a new cell on a net that
+the step had not touched. The step now reads the failing pin from the
+router's lines, takes the wires off its net as well and routes again
+(ab4a752).
+
+**Trial not taken.** The same repeater step for slew at every level
+(a repeater halfway between the driver and each far group of loads over
+the limit) was tried on the packetizer of 19358a4: 19 repeaters on 14
+nets, and the first detailed-route pass read 2,105 violations after about
+50 minutes at three threads. It was stopped and is not in the flow.
+
+Results
+=======
+
+Whole sign-off runs (``--record``, ``runs/signoff.csv``) and the flow's
+own final-stage figures:
+
+==========================  ===============  ===============  ==================
+Figure                      vcp_lane         vcp_packetizer   vcp_top
+==========================  ===============  ===============  ==================
+verdict                     SIGNOFF PASS     SIGNOFF OPEN     SIGNOFF FAIL (1)
+setup, SS                   +6.2 ps          +17.2 ps         +14.8 ps
+hold, worst corner          +8.0 ps (FF)     +8.1 ps (FF)     -16.2 ps (SS)
+slew misses, SS             0                6 (24 at FF)     28
+routing, shorts             0                0                1 (VSS)
+static IR drop              0.35 %           0.59 %           1.44 %
+power                       17.7 mW          31.9 mW          116.7 mW
+placed cells, final stage   23,294           23,819           13,764
+hold buffers                4.67 %           4.56 %           7.61 %
+eco stage                   32 slower        56 slower, 8 SL  197 slower, 20 SL,
+                                                              29 delay cells
+==========================  ===============  ===============  ==================
+
+(1) The top's run failed on routing and LVS (the short, not yet listed)
+and on its clock check, whose only failure was the pending row
+``vcp_top:clocks`` of the earlier build, which nothing failed under any
+more: clock-pin slew 51.9 ps at TT, port skew 37.5 ps. DRC passed.
+Its open checks were slack, electrical and levels. The pending file was
+rewritten after the run.
+
+Own checks of ``make signoff`` at ab4a752:
+
+============================  ===========================================================
+Check                         Result
+============================  ===========================================================
+floorplan and scan targets    lane and top pass; packetizer fails on utilization
+                              (45.5 % against 54 %), a listed miss
+clock-report                  pass: flat insertion 467.0 ps (SS) and 284.9 ps (FF),
+                              skew 97.0 ps (SS) and 68.4 ps (FF), both modes, every
+                              partition within its budget
+hold-buffers                  pass: top 7.61 %, lane 4.67 %, packetizer 4.56 %
+slvt-share                    pass: assembly 15.01 %
+flat-timing                   fail: setup -42.0 ps (func, SS), hold -15.2 ps (SS)
+scan-flush                    pass: 16, 24 and 108 chains, chain *k* from
+                              ``scan_in[k]`` to ``scan_out[k]``, longest 202 flops
+four-state (RTL, routed)      pass
+lane16                        pass (records the known 22-cycle latency of review R1)
+freeze-check                  pass
+views-check                   pass: every view of the three levels read back
+============================  ===========================================================
+
+Open after this run
+===================
+
+Each stands in ``signoff/pending`` with its figure.
+
+- **Top short.** The top's detailed route ended with two shorts to VSS on
+  M3 near (121.8, 155.8) um after 20 iterations; the eco stage's route of
+  the changed nets left one, of VSS to ``_05345_``, and with it the top's
+  routing and LVS checks fail. The eco stage's router had itself ended
+  with 136 violations, 130 of them spacing on clock nets whose
+  non-default rule asks for double spacing, which sign-off holds to the
+  LEF's spacing.
+- **Top hold at the scan inputs.** ``scan_in[88]`` and ``scan_in[98]``
+  reach the first flops of their chains (``queue_data[632]``,
+  ``queue_data[625]``) 62 ps after the register that sets the ports'
+  reference arrival; -16.2 ps at SS, -1.1 ps at FF. The flow's own
+  timing read every hold path 5.5 ps or more over zero, so no stage saw
+  them.
+- **Slew** on the top's scan-out wires (28 pins) and on the packetizer's
+  detoured nets (6 at SS, 24 at FF): repeaters after the detailed route.
+- **Flat setup** -42.0 ps at SS on ``scan_in[49]`` into ``u_lane3``: the
+  top's wire from the west edge and the lane's own HB4xp67 hold cell on
+  its scan input (431 ps at SS behind a 185 ps slew). The top's run,
+  on the lane's derate-free timing view, reads it as met.
+- **Packetizer outline** and the top's ``levels`` row.
