@@ -9,11 +9,29 @@ set ::clock_tree_built 1
 # The stage runs in two sessions, extract and repair. A cell changes only
 # to another threshold flavour of the same layout, so no wire moves.
 set step $::env(ECO_STEP)
-open_stage 8_route
+set spef $build_dir/8_eco_input.spef
+
+# The repair session reads the routed parasitics before the SDC, as
+# sign-off does: the SDC's port budgets count from the register nearest
+# the mean clock arrival (at_mean_arrival), and with the SDC read first
+# that register was chosen on clock nets without wire delay. At the routed
+# top of ab4a752 it then stood about 20 ps later at SS than sign-off's,
+# and hold at scan_in[88] read +5.5 ps here and -16.2 ps at sign-off. The
+# SDC's set_load asks for the parasitics to be read once more after it.
+if {$step eq "extract"} {
+    open_stage 8_route
+} else {
+    read_db $build_dir/8_route.odb
+    set_dont_use $dont_use_cells
+    foreach corner $session_corners {
+        read_spef -corner $corner $spef
+    }
+    read_constraints constraints/$level.func.sdc
+    source $::platform_dir/setRC.tcl
+}
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-set spef  $build_dir/8_eco_input.spef
 
 # ============================================================================
 # Routed parasitics

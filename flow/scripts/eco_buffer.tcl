@@ -1,15 +1,19 @@
 # ============================================================================
-# eco_buffer.tcl : delay cells at the hold misses that the swaps left
+# eco_buffer.tcl : repeaters, delay cells and shorts left at the routed top
 # ============================================================================
 
 # Sourced by eco.tcl's repair session at a level with partitions, after its
-# swap rounds, with the routed parasitics read. A hold miss that no
-# flavour of its path could mend gets delay cells in front
-# of its endpoint; the new cells are legalized with every other cell
+# swap rounds, with the routed parasitics read. A pin over its slew or
+# capacitance limit that the SL flavour did not mend, and a partition's
+# input pin over the partitions' input slew, get a repeater on their net;
+# a hold miss that no flavour of its path could mend gets delay cells in
+# front of its endpoint. The new cells are legalized with every other cell
 # locked, the wires of the nets whose pins changed are taken off, and the
 # router works only on those (global route incremental, then detailed
-# route). A detailed route that stops on a pin without an access point
-# (DRT-1231) has that pin's net unrouted as well and is run again.
+# route). A signal net in a short that the route stage's detailed route
+# left is unrouted too. A detailed route that stops on a pin without an
+# access point (DRT-1231) has that pin's net unrouted as well and is run
+# again, and so does one that leaves a short on a signal net.
 
 set eco_hold_target  $hold_margin
 set eco_setup_guard  [expr {$setup_margin + $guard}]
@@ -21,6 +25,7 @@ foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
 }
 set eco_max_cells    4
 set eco_max_retries  6
+set eco_max_shorts   3
 
 # Hold endpoints under the target at any corner, worst first
 proc hold_endpoints {target} {
@@ -32,14 +37,77 @@ proc hold_endpoints {target} {
     return $endpoints
 }
 
-set misses [hold_endpoints 0]
-puts "8_eco: [llength $misses] hold endpoints under 0 ps after the swaps"
-if {![llength $misses]} {
+# Signal nets in the shorts of a detailed route's report
+proc shorted_nets {report} {
+    global block
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    foreach {-> srcs} [regexp -all -inline -line {violation type: Short\s*\n\s*srcs:(.*)$} $text] {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $srcs] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "8_eco: net $name of a short in $report is not found"
+            }
+            if {[$net getSigType] eq "SIGNAL"} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Partitions' input pins whose slew at the slow corner is over the budget.
+# A partition was timed with a BUFx4 at each input; its delay cells at the
+# scan inputs grow with the slew at their pin (the routed top of ab4a752:
+# 185 ps at u_lane3/scan_in from a BUFx3 on 57 fF, the lane's HB4 cell
+# 431 ps, and flat setup -42.0 ps from scan_in[49]).
+set partition_pin_slew_ns 0.080
+proc signal_net {net} {
+    global block
+    set db_net [$block findNet [get_full_name $net]]
+    return [expr {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"}]
+}
+proc partition_slow_pins {limit_ns} {
+    global partitions
+    set limit [sta::time_sta_ui [expr {$limit_ns * 1e-9}]]
+    set pins {}
+    foreach partition $partitions {
+        foreach inst [get_cells -quiet -filter "ref_name==$partition" *] {
+            foreach pin [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {![llength $net] || ![signal_net $net]} continue
+                set slew [get_property $pin slew_max]
+                if {$slew eq ""} {
+                    error "8_eco: no slew at [get_full_name $pin]"
+                }
+                if {$slew > $limit} {
+                    lappend pins [get_full_name $pin]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+set misses      [hold_endpoints 0]
+set slew_pins   [limit_violators]
+set input_pins  [partition_slow_pins $partition_pin_slew_ns]
+set route_shorts [shorted_nets $report_dir/8_route_drc.rpt]
+puts "8_eco: [llength $misses] hold endpoints under 0 ps, [llength $slew_pins] pins over their slew or capacitance limit, [llength $input_pins] partition inputs over [expr {$partition_pin_slew_ns * 1e3}] ps, [llength $route_shorts] signal nets in the route stage's shorts"
+if {![llength $misses] && ![llength $slew_pins] && ![llength $input_pins] && ![llength $route_shorts]} {
     return
 }
 
 # ============================================================================
-# Delay cells
+# Incremental route of the changes
 # ============================================================================
 
 # The router must see every change, so the incremental global route starts
@@ -53,8 +121,96 @@ foreach inst [$block getInsts] {
     dict set old_insts [$inst getName] [$inst getPlacementStatus]
 }
 
-set touched_nets {}
+set touched_nets $route_shorts
+
+# ============================================================================
+# Repeaters on nets over their slew or capacitance limit
+# ============================================================================
+
+# The router takes some nets far round their global routes, and the
+# partitions' scan outputs run long to the west-edge retiming flops (the
+# routed top of ab4a752: 28 pins over 320 ps, scan_out_retime_80 445 ps).
+# Each such net gets a repeater halfway between its driver and each group
+# of its loads over the limit; a group larger than the cluster size is
+# split into runs of that size.
+set slew_buffer   BUFx4_ASAP7_75t_SL
+set slew_group_um 10.0
+set slew_run      20
+set repeaters     0
+
+proc pin_centre {pin} {
+    global dbu
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set over_nets [dict create]
+foreach name [concat $slew_pins $input_pins] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "8_eco: pin $name over its limit is not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        error "8_eco: pin $name over its limit has no net"
+    }
+    set key [get_full_name $net]
+    if {![signal_net $net]} {
+        puts "8_eco: $name over its limit is on [get_full_name $net], not a signal net; left alone"
+        continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+        dict lappend over_nets $key $pin
+    } else {
+        # A driver over its capacitance limit: every load counts
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            dict lappend over_nets $key $load
+        }
+    }
+}
+
+dict for {name loads} $over_nets {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        error "8_eco: net $name over its limit has [llength $driver] drivers"
+    }
+    lappend touched_nets $name
+    lassign [pin_centre $driver] dx dy
+    array unset group
+    foreach load [lsort -unique $loads] {
+        lassign [pin_centre $load] x y
+        lappend group([expr {int($x / $slew_group_um)}],[expr {int($y / $slew_group_um)}]) $load
+    }
+    foreach key [lsort [array names group]] {
+        set members $group($key)
+        for {set first 0} {$first < [llength $members]} {incr first $slew_run} {
+            set run [lrange $members $first [expr {$first + $slew_run - 1}]]
+            set xs [lmap load $run {lindex [pin_centre $load] 0}]
+            set ys [lmap load $run {lindex [pin_centre $load] 1}]
+            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            # Halfway for a far group, at the group for a near one
+            if {abs($cx - $dx) + abs($cy - $dy) > 2 * $slew_group_um} {
+                set location [list [expr {($cx + $dx) / 2}] [expr {($cy + $dy) / 2}]]
+            } else {
+                set location [list $cx $cy]
+            }
+            insert_buffer -buffer_cell $slew_buffer -load_pins $run -location $location \
+                -buffer_name eco_slew -net_name eco_slew_net
+            incr repeaters
+        }
+    }
+}
+puts "8_eco: $repeaters repeaters on [dict size $over_nets] nets over their slew or capacitance limit or the partitions' input slew"
+
+# ============================================================================
+# Delay cells at hold misses
+# ============================================================================
+
 set added 0
+set delayed 0
 set skipped {}
 foreach entry [hold_endpoints $eco_hold_target] {
     lassign $entry endpoint slack
@@ -68,6 +224,7 @@ foreach entry [hold_endpoints $eco_hold_target] {
         continue
     }
     lappend touched_nets [get_full_name [get_nets -of_objects $pin]]
+    incr delayed
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     for {set count 0} {$count < $eco_max_cells} {incr count} {
@@ -88,7 +245,7 @@ foreach entry [hold_endpoints $eco_hold_target] {
         }
     }
 }
-puts "8_eco: $added delay cells at [llength [lsort -unique $touched_nets]] endpoints, [llength $skipped] skipped"
+puts "8_eco: $added delay cells for $delayed endpoints under $eco_hold_target ps, [llength $skipped] skipped"
 foreach item $skipped {
     puts "8_eco: skipped $item"
 }
@@ -135,13 +292,28 @@ puts "8_eco: [llength $unrouted] nets to route again"
 # ============================================================================
 
 set eco_drc $report_dir/8_eco_drc.rpt
+set short_retries 0
 for {set attempt 0} {1} {incr attempt} {
     file delete -force $eco_drc
     # The router's own lines name the pin; the error carries only its code
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $eco_drc -droute_end_iter 20 -verbose 1} message]
     set output [utl::teeStringEnd]
-    if {!$failed} break
+    if {!$failed} {
+        # A short on a signal net: its wires are taken off and the router
+        # runs again, up to eco_max_shorts times
+        set shorts [shorted_nets $eco_drc]
+        if {![llength $shorts] || $short_retries >= $eco_max_shorts} break
+        incr short_retries
+        puts "8_eco: detailed route left shorts on [llength $shorts] signal nets ([join $shorts {, }]), unrouted and routed again"
+        foreach name $shorts {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        continue
+    }
     if {$attempt >= $eco_max_retries || ![regexp {Pin (\S+) does not have access point} $output -> bad_pin]} {
         error "8_eco: detailed route stopped: $message"
     }
