@@ -4,9 +4,8 @@
 
 # Sourced by eco.tcl's repair session at a level with partitions, after its
 # swap rounds, with the routed parasitics read. A pin over its slew or
-# capacitance limit that the SL flavour did not mend, and a partition's
-# input pin over the partitions' input slew, get a repeater on their net;
-# a hold miss that no flavour of its path could mend gets delay cells in
+# capacitance limit that the SL flavour did not mend gets a repeater on
+# its net; a hold miss that no flavour of its path could mend gets delay cells in
 # front of its endpoint. The new cells are legalized with every other cell
 # locked, the wires of the nets whose pins changed are taken off, and the
 # router works only on those (global route incremental, then detailed
@@ -26,6 +25,7 @@ foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
 set eco_max_cells    4
 set eco_max_retries  6
 set eco_max_shorts   3
+set eco_max_short_nets 40
 
 # Hold endpoints under the target at any corner, worst first
 proc hold_endpoints {target} {
@@ -64,45 +64,17 @@ proc shorted_nets {report} {
     return [lsort -unique $names]
 }
 
-# Partitions' input pins whose slew at the slow corner is over the budget.
-# A partition was timed with a BUFx4 at each input; its delay cells at the
-# scan inputs grow with the slew at their pin (the routed top of ab4a752:
-# 185 ps at u_lane3/scan_in from a BUFx3 on 57 fF, the lane's HB4 cell
-# 431 ps, and flat setup -42.0 ps from scan_in[49]).
-set partition_pin_slew_ns 0.080
 proc signal_net {net} {
     global block
     set db_net [$block findNet [get_full_name $net]]
     return [expr {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"}]
 }
-proc partition_slow_pins {limit_ns} {
-    global partitions
-    set limit [sta::time_sta_ui [expr {$limit_ns * 1e-9}]]
-    set pins {}
-    foreach partition $partitions {
-        foreach inst [get_cells -quiet -filter "ref_name==$partition" *] {
-            foreach pin [get_pins -quiet -of_objects $inst -filter "direction==input"] {
-                set net [get_nets -quiet -of_objects $pin]
-                if {![llength $net] || ![signal_net $net]} continue
-                set slew [get_property $pin slew_max]
-                if {$slew eq ""} {
-                    error "8_eco: no slew at [get_full_name $pin]"
-                }
-                if {$slew > $limit} {
-                    lappend pins [get_full_name $pin]
-                }
-            }
-        }
-    }
-    return $pins
-}
 
 set misses      [hold_endpoints 0]
 set slew_pins   [limit_violators]
-set input_pins  [partition_slow_pins $partition_pin_slew_ns]
 set route_shorts [shorted_nets $report_dir/8_route_drc.rpt]
-puts "8_eco: [llength $misses] hold endpoints under 0 ps, [llength $slew_pins] pins over their slew or capacitance limit, [llength $input_pins] partition inputs over [expr {$partition_pin_slew_ns * 1e3}] ps, [llength $route_shorts] signal nets in the route stage's shorts"
-if {![llength $misses] && ![llength $slew_pins] && ![llength $input_pins] && ![llength $route_shorts]} {
+puts "8_eco: [llength $misses] hold endpoints under 0 ps, [llength $slew_pins] pins over their slew or capacitance limit, [llength $route_shorts] signal nets in the route stage's shorts"
+if {![llength $misses] && ![llength $slew_pins] && ![llength $route_shorts]} {
     return
 }
 
@@ -146,7 +118,7 @@ proc pin_centre {pin} {
 }
 
 set over_nets [dict create]
-foreach name [concat $slew_pins $input_pins] {
+foreach name $slew_pins {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
         error "8_eco: pin $name over its limit is not found"
@@ -203,7 +175,7 @@ dict for {name loads} $over_nets {
         }
     }
 }
-puts "8_eco: $repeaters repeaters on [dict size $over_nets] nets over their slew or capacitance limit or the partitions' input slew"
+puts "8_eco: $repeaters repeaters on [dict size $over_nets] nets over their slew or capacitance limit"
 
 # ============================================================================
 # Delay cells at hold misses
@@ -304,6 +276,10 @@ for {set attempt 0} {1} {incr attempt} {
         # runs again, up to eco_max_shorts times
         set shorts [shorted_nets $eco_drc]
         if {![llength $shorts] || $short_retries >= $eco_max_shorts} break
+        if {[llength $shorts] > $eco_max_short_nets} {
+            puts "8_eco: detailed route left shorts on [llength $shorts] signal nets, more than $eco_max_short_nets to route again"
+            break
+        }
         incr short_retries
         puts "8_eco: detailed route left shorts on [llength $shorts] signal nets ([join $shorts {, }]), unrouted and routed again"
         foreach name $shorts {
