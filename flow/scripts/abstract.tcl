@@ -24,8 +24,31 @@ if {[info exists ::env(VIEW_STAGE)]} {
 }
 file mkdir $view_dir
 
-write_timing_model -library_name ${design_top}_$::env(CORNER) -cell_name $design_top \
-    $view_dir/${design_top}_$::env(CORNER).lib
+set view_lib $view_dir/${design_top}_$::env(CORNER).lib
+write_timing_model -library_name ${design_top}_$::env(CORNER) -cell_name $design_top $view_lib
+
+# The model's inputs carry no slew limit, so the top left the wires into
+# the partitions unrepaired: on the routed top of ab4a752, 54 partition
+# inputs read over 320 ps at SS (u_lane2/scan_in[15] 609 ps from a BUFx3),
+# and the lanes' delay cells at their scan inputs slowed by up to 150 ps,
+# past what the model's scalar setup checks show (flat setup -42.0 ps).
+# Every data input takes the limit that the kit's cells have and that
+# sign-off holds every other pin to.
+set input_slew_ps 320
+set handle [open $view_lib]
+set text [read $handle]
+close $handle
+set inputs [regexp -all {\n\s*direction : input;\n} $text]
+set clocks [regexp -all {\n\s*direction : input;\n\s*clock : true;} $text]
+set limited [regsub -all {(\n(\s*)direction : input;\n)(?!\s*clock : true;)} $text \
+                 "\\1\\2max_transition : $input_slew_ps;\n" text]
+if {$limited == 0 || $limited != $inputs - $clocks} {
+    error "abstract: $limited of $inputs inputs ($clocks clocks) of $view_lib took the slew limit"
+}
+set handle [open $view_lib w]
+puts -nonewline $handle $text
+close $handle
+puts "abstract: slew limit $input_slew_ps ps on $limited inputs of $view_lib"
 
 if {$::env(CORNER) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
