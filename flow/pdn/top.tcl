@@ -27,8 +27,14 @@ add_pdn_stripe -grid core_grid -layer M9 -width $m89_strap_width -spacing 0.800 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 
 # The cut pitch holds for every cut layer of the M2 to M7 stack. Without
-# it the V6 cuts stand 34 nm apart, against the deck's 45 nm.
-add_pdn_connect -grid core_grid -layers {M2 M7} -cut_pitch 0.078
+# it the V6 cuts stand 34 nm apart, against the deck's 45 nm. Two cuts a
+# layer, as under the partitions' 120 nm M5 straps: with the strap's full
+# seven, each rail crossing put a 0.5 um pad on M3 to M6, so the cells
+# under an M7 strap had no M3 track across their rails, and the routed
+# top of ab4a752 kept two shorts of VSS on M3 there (_05345_ and net2107
+# at x 121.7 to 122.0 um) through the route stage's 20 iterations and
+# the eco stage's reroutes of those nets.
+add_pdn_connect -grid core_grid -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core_grid -layers {M7 M8}
 
 # pdngen's default via arrays break the deck's cut spacing between M8 and M9
