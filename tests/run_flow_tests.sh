@@ -62,5 +62,9 @@ else
     failed=$((failed + 1))
 fi
 
+# Slew limit on the hand-off models' inputs
+expect_failure liberty_slew_ns "is not in ps" tclsh tests/cases/liberty_slew_ns.tcl
+expect_failure liberty_slew_no_inputs "0 of 0 inputs" tclsh tests/cases/liberty_slew_no_inputs.tcl
+
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

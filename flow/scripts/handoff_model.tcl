@@ -88,3 +88,5 @@ read_spef $build_dir/9_final.spef
 set library ${design_top}_${mode}_$corner
 write_timing_model -library_name $library -cell_name $design_top $handoff_dir/$library.lib
 puts "handoff: $handoff_dir/$library.lib written"
+source flow/scripts/liberty_input_slew.tcl
+limit_input_slew $handoff_dir/$library.lib 320

@@ -24,3 +24,5 @@ file mkdir $handoff_dir
 set library vcp_top_${mode}_$corner
 write_timing_model -library_name $library -cell_name vcp_top $handoff_dir/$library.lib
 puts "handoff: $handoff_dir/$library.lib written"
+source flow/scripts/liberty_input_slew.tcl
+limit_input_slew $handoff_dir/$library.lib 320
