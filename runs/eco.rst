@@ -114,3 +114,88 @@ What the swaps can not do: the packetizer's worst slews (534 ps against
 and more need delay that no flavour of a two-cell path gives. Both need
 the buffered design above and a detailed route that keeps pin access,
 which is open.
+
+Fifth design: routed parasitics first, repeaters and shorts at the top
+=======================================================================
+
+Three faults of the release build of ab4a752 (``runs/release.rst``)
+were traced to the stage and the views it reads:
+
+- **Port reference.** The repair session read the SDC before the SPEF.
+  The SDC's port budgets count from the register nearest the mean clock
+  arrival (``at_mean_arrival``), which was then chosen on clock nets
+  without wire delay. Sign-off reads the SPEF first. On the routed top of
+  ab4a752, ``scan_in[88]`` to ``queue_data[632]`` read hold +5.5 ps in the
+  stage and -16.2 ps at sign-off; with the SPEF read first the stage
+  reads -17.0 ps (SS) and -0.8 ps (FF), as sign-off does. The session
+  now reads the SPEF, then the SDC, then the SPEF again (the SDC's
+  ``set_load``).
+- **Partition inputs.** The partitions' timing views had no slew limit on
+  their inputs, so no stage of the top repaired the wires into them: 54
+  partition inputs read over 320 ps at SS on that top (``u_lane2/scan_in[15]``
+  609 ps from a BUFx3), and the lanes' HB4xp67 delay cells at their scan
+  inputs slowed to 431 ps, which the views' scalar setup checks do not
+  show (flat setup -42.0 ps). ``abstract.tcl`` now gives every data input
+  of a view the kit's 320 ps limit, and the hand-off models get the same
+  (``flow/scripts/liberty_input_slew.tcl``).
+- **Shorts under the M7 straps.** The top's M2-to-M7 via stacks had seven
+  cuts a layer and a 0.5 um pad on M3 to M6 at every rail crossing, so a
+  cell under an M7 strap had no M3 track across its rails. The route
+  stage left two shorts of VSS on M3 at x 121.7 to 122.0 um, one of which
+  reached sign-off (``_05345_``). The stacks now take two cuts a layer
+  (``flow/pdn/top.tcl``), as the partitions' stacks under their 120 nm M5
+  straps do.
+
+The top's ``eco_buffer.tcl`` also gained a repeater step for pins over
+their slew or capacitance limit after the SL swaps (a repeater halfway
+between the driver and each group of far loads, groups of at most 20),
+unroutes the signal nets in the route stage's shorts, and routes again
+while the router leaves shorts on at most 40 signal nets (three times at
+most).
+
+Trials on the routed top of ab4a752 (old grid and views), six threads:
+
+===========================  ===================================  ==========================================
+Trial                        Changes                              Detailed route of the changed nets
+===========================  ===================================  ==========================================
+repeaters also on partition  162 repeaters on 159 nets (28 slew   6,101 violations after pass 0, then held
+inputs over 80 ps            pins, 148 partition inputs),         at 1,247 (845 shorts on M2 to M6); stopped
+                             31 delay cells, 411 nets
+slew pins only               14 repeaters, 31 delay cells,        one DRT-1231 retry (``queue_data[225]/SE``),
+                             118 nets                             then held at 192 (54 shorts on M2 to M4,
+                                                                  among them ``_05345_`` and ``net2107``);
+                                                                  the 26 shorted nets routed again: 191;
+                                                                  stopped
+===========================  ===================================  ==========================================
+
+The first trial's partition-input step was dropped; the second showed
+that routing the shorted nets again does not clear the shorts under the
+seven-cut stacks, which led to the grid change above.
+
+Run on the top of 4cf3449 (release build, ``runs/release.rst``): the
+route stage's detailed route ended with 0 violations. The eco stage took
+22 drivers to SL and 261 cells a flavour slower, put 19 repeaters on 19
+nets and 89 delay cells at 89 endpoints under the 6 ps margin, took the
+wires off 300 nets, and its detailed route ended with 0 violations after
+about 20 minutes, with no DRT-1231 stop. The stage's own figures: setup
++6.0 ps (SS), hold +11.3 ps (SS) and +6.0 ps (FF).
+
+Not reached: the halfway points of the scan-out nets lie over the
+partitions, where no row is, and the legalizer put those repeaters beside
+the retiming flops at the west edge (x 11.5 um). The 110 um of wire from
+the corridor's BUFx16f to each of them still reads up to 410 ps at SS
+(15 pins over 320 ps in the final stage). They need their wires on the
+upper layers or rows on their way.
+
+Packetizer trial (the same step at every level, on the routed packetizer
+of this build): 7 repeaters on 5 nets and 3 delay cells, 19 nets
+rerouted. The detailed route read 1,662 violations after pass 0 and
+1,473 after pass 1 (572 spacing on M1 and 897 on M2), about 22 minutes a
+pass, and was stopped; the step stays at the top only. The cause of the
+spacing violations was not traced.
+
+The final stage still reads the SDC before the SPEF for its corner
+report, so its hold figure differs from the eco stage's and sign-off's:
+-0.4 ps at FF on the top of 4cf3449, where a session that reads the SPEF
+first reads +5.7 ps. It changes no database; it was left for the next
+change of ``final.tcl``, which rebuilds every level's views.

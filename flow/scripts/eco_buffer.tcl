@@ -70,6 +70,131 @@ proc signal_net {net} {
     return [expr {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"}]
 }
 
+# ============================================================================
+# Late registers of the top's clock tree
+# ============================================================================
+
+# The top's registers are balanced at the clock tree stage into a window
+# below the partitions' latest flops, on estimated wires. Routed, some
+# gated trees come out later than every partition flop: on the top of
+# 4cf3449 station 1's registers, the gain table's words and response_data
+# read up to 496.8 ps at SS against the partitions' latest 464.5 ps, so
+# the flat skew was 127.1 ps and station 1's port register stood 76.9 ps
+# from the mean. Every clock cell whose registers are all later than the
+# partitions' latest flop (its pin's arrival and its own insertion from
+# the slow view, as the clock tree stage counts it) and that drives no
+# partition takes the next faster flavour; the flavours share one layout,
+# so no wire moves. Then the swap rounds run again for setup and hold.
+set eco_clock_tolerance 2.0
+set eco_clock_rounds    3
+
+foreach master $partitions {
+    set handle [open build/$master/views/${master}_slow.lib]
+    set view   [read $handle]
+    close $handle
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $view -> insertion]} {
+        error "8_eco: $master has no max_clock_tree_path in its slow view"
+    }
+    set eco_own_insertion($master) $insertion
+}
+
+proc eco_partition_target {} {
+    global partitions eco_own_insertion
+    set latest {}
+    foreach master $partitions {
+        foreach inst [get_cells -quiet -filter "ref_name==$master" *] {
+            lappend latest [expr {[get_property [get_pins [get_full_name $inst]/core_clk] arrival_max_rise] \
+                                  + $eco_own_insertion($master)}]
+        }
+    }
+    if {![llength $latest]} {
+        error "8_eco: no partition instance found for the clock target"
+    }
+    return [tcl::mathfunc::max {*}$latest]
+}
+
+# Register and macro clock pins below a clock cell, the clock cells below
+# it, and whether a partition hangs below it
+proc eco_clock_cone {cell} {
+    global partitions sram_masters
+    set sinks {}
+    set cells {}
+    set blocked 0
+    set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
+    if {![llength $output]} {
+        return [list {} {} 0]
+    }
+    set net [get_nets -quiet -of_objects $output]
+    if {![llength $net]} {
+        return [list {} {} 0]
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set load [get_cells -of_objects $pin]
+        set ref  [get_property $load ref_name]
+        if {$ref in $partitions} {
+            set blocked 1
+        } elseif {$ref in $sram_masters || [get_property $pin is_register_clock]} {
+            lappend sinks $pin
+        } else {
+            # A clock cell: a buffer, inverter or clock gate on the clock
+            # net; anything else there is left alone
+            if {![regexp {^(BUFx|INVx|ICGx)} $ref]} continue
+            lassign [eco_clock_cone $load] below_sinks below_cells below_blocked
+            lappend sinks {*}$below_sinks
+            lappend cells [get_full_name $load] {*}$below_cells
+            set blocked [expr {$blocked || $below_blocked}]
+        }
+    }
+    return [list $sinks $cells $blocked]
+}
+
+set clock_port_net [get_nets [[[$block findBTerm core_clk] getNet] getName]]
+set clock_cells {}
+foreach pin [get_pins -quiet -of_objects $clock_port_net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    lassign [eco_clock_cone $cell] sinks cells blocked
+    lappend clock_cells [get_full_name $cell] {*}$cells
+}
+set clock_cells [lsort -unique $clock_cells]
+
+set clock_swaps 0
+for {set round 0} {$round < $eco_clock_rounds} {incr round} {
+    set target [expr {[eco_partition_target] + $eco_clock_tolerance}]
+    set chosen {}
+    set latest 0
+    foreach name $clock_cells {
+        set cell [get_cells $name]
+        lassign [eco_clock_cone $cell] sinks cells blocked
+        if {$blocked || ![llength $sinks]} continue
+        set arrivals [lmap sink $sinks {get_property $sink arrival_max_rise}]
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+        if {[tcl::mathfunc::min {*}$arrivals] <= $target} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set vt [step_flavour [flavour $inst] 1]
+        if {$vt eq ""} continue
+        lappend chosen [list $inst $vt]
+    }
+    puts [format "8_eco: clock round %d, latest top register %.1f ps against %.1f ps, %d clock cells a flavour faster" \
+              $round $latest $target [llength $chosen]]
+    if {![llength $chosen]} break
+    foreach entry $chosen {
+        lassign $entry inst vt
+        swap $inst $vt
+    }
+    incr clock_swaps [llength $chosen]
+    read_parasitics
+}
+puts "8_eco: $clock_swaps clock cells a flavour faster for the top's late registers"
+
+if {$clock_swaps} {
+    for {set round 0} {$round < 4} {incr round} {
+        set setup_swaps [repair_round max $setup_margin 1 $hold_margin]
+        set hold_swaps  [repair_round min $hold_margin -1 $setup_margin]
+        puts "8_eco: after the clock swaps, round $round, $setup_swaps cells faster for setup, $hold_swaps slower for hold"
+        if {$setup_swaps + $hold_swaps == 0} break
+    }
+}
+
 set misses      [hold_endpoints 0]
 set slew_pins   [limit_violators]
 set route_shorts [shorted_nets $report_dir/8_route_drc.rpt]
