@@ -6,11 +6,12 @@ source scripts/level_databases.tcl
 
 set limit_pct 10.0
 
-# repair_timing -hold names every buffer that it inserts hold<N>. The kit's
-# delay cells (HB*) are listed apart, since repair_design also takes them
-# for long wires.
+# repair_timing -hold names every buffer that it inserts hold<N>, and the
+# top's eco stage names its delay cells eco_hold<N>. The kit's other delay
+# cells (HB*) are listed apart, since repair_design also takes them for
+# long wires.
 proc is_hold_buffer {instance} {
-    return [regexp {^hold\d+$} [$instance getName]]
+    return [regexp {^(eco_)?hold\d+$} [$instance getName]]
 }
 
 # ============================================================================

@@ -2,8 +2,10 @@
 # inject_hold_buffers.tcl : database with hold buffers over the limit
 # ============================================================================
 
-# Delay cells named as repair_timing -hold names them are added, placed,
-# until they take 12% of the standard-cell area.
+# Delay cells named as repair_timing -hold names them (or as HOLD_PREFIX
+# gives, eco_hold for the eco stage's) are added, placed, until they take
+# 12% of the standard-cell area.
+set prefix [expr {[info exists ::env(HOLD_PREFIX)] ? $::env(HOLD_PREFIX) : "hold"}]
 read_db $::env(SOURCE_DB)
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -23,7 +25,7 @@ set count [expr {int(ceil(0.12 * $cell_area / (0.88 * $buffer_area)))}]
 
 set core [$block getCoreArea]
 for {set index 0} {$index < $count} {incr index} {
-    set instance [odb::dbInst_create $block $buffer hold[expr {900000 + $index}]]
+    set instance [odb::dbInst_create $block $buffer $prefix[expr {900000 + $index}]]
     $instance setLocation [$core xMin] [$core yMin]
     $instance setPlacementStatus PLACED
 }

@@ -75,6 +75,12 @@ if build_input hold_over_limit env SOURCE_DB=$lane_db OUTPUT_DB=$scratch/hold_in
         env LANE_DB=$scratch/hold_injected.odb $openroad scripts/hold_buffers.tcl
 fi
 
+if build_input eco_hold_over_limit env SOURCE_DB=$lane_db OUTPUT_DB=$scratch/eco_hold_injected.odb \
+        HOLD_PREFIX=eco_hold $openroad tests/targets/inject_hold_buffers.tcl; then
+    expect_failure eco_hold_over_limit "hold buffers at or over 10.0% of cell area: .*vcp_lane" \
+        env LANE_DB=$scratch/eco_hold_injected.odb $openroad scripts/hold_buffers.tcl
+fi
+
 if build_input slvt_over_limit env SOURCE_DB=$packetizer_db OUTPUT_DB=$scratch/slvt_swapped.odb \
         $openroad tests/targets/swap_to_slvt.tcl; then
     expect_failure slvt_over_limit "SLVT over 35.0% of cells: .*vcp_packetizer" \
