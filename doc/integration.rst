@@ -109,8 +109,8 @@ fab_clk     FF      70.3 to 92.4        68.3 to 81.6
 
 These figures are from the build of 946a170. In the release build
 (runs/release.rst), ``make clock-report`` gives a flat insertion of
-467.0 ps at SS and 284.9 ps at FF, and a skew across every core
-flip-flop and SRAM clock pin of 97.0 ps at SS and 68.4 ps at FF, against
+464.5 ps at SS and 283.3 ps at FF, and a skew across every core
+flip-flop and SRAM clock pin of 94.8 ps at SS and 67.9 ps at FF, against
 100 ps. In the build of 946a170 the model's maximum lay 51.5 ps below
 the flat figure, and the cause of that was not found, so the chip tree
 should be balanced to the flat figures.
@@ -309,6 +309,12 @@ The following limits apply to the views.
 * The SDC files source the sign-off command's ``sdc.tcl`` for the mean
   clock arrival and read only where that command is installed.
 * No model is handed over at TT.
+* Every data input of a model carries ``max_transition : 320`` (ps), the
+  limit of the kit's cells, which ``write_timing_model`` does not write
+  (``flow/scripts/liberty_input_slew.tcl``). The partitions' views for
+  the top's build carry the same, so the top buffers its wires into the
+  partitions; a slower edge into a partition's scan input slows its
+  delay cells far past what the model's scalar checks show.
 
 9. Open items
 =============
@@ -319,17 +325,10 @@ bear on integration.
 ==============================  ==============================================
 Item                            Figure
 ==============================  ==============================================
-``vcp_top:routing``, ``lvs``    one short of VSS to ``_05345_`` on M3 at
-                                (121.725, 156.600) um
-``vcp_top:slack``               hold -16.2 ps at SS, -1.1 ps at FF on the
-                                paths from ``scan_in[88]`` and
-                                ``scan_in[98]`` to their chains' first flops
-``flat_timing``                 setup -42.0 ps (func, SS) from
-                                ``scan_in[49]`` into ``u_lane3``; hold
-                                -15.2 ps at SS on the paths above
-``vcp_top:electrical``          slew over 320 ps on 28 pins, the wires from
-                                the partitions' scan outputs to the
-                                retiming flops
+``vcp_top:electrical``          slew over 320 ps on 15 pins at SS (worst
+                                410 ps), the wires from the corridor's
+                                buffers to the west-edge scan-out retiming
+                                flops
 ``vcp_packetizer:electrical``   slew over 320 ps on 6 pins at SS, 24 at FF
 ``floorplan_utilization``       packetizer at 45.5 % against 54 %
 ==============================  ==============================================

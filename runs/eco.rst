@@ -180,6 +180,26 @@ wires off 300 nets, and its detailed route ended with 0 violations after
 about 20 minutes, with no DRT-1231 stop. The stage's own figures: setup
 +6.0 ps (SS), hold +11.3 ps (SS) and +6.0 ps (FF).
 
+Late clocks of the top: the preview of the top of 4cf3449 (sign-off
+``--only`` and ``make targets``) found station 1's registers, the gain
+table's words and ``response_data`` at up to 496.8 ps at SS against the
+partitions' latest flop at 464.5 ps. The flat skew read 127.1 ps, the
+port-register skew 76.9 ps at ``gen_visibility[1].u_station.vis_gain[14]``,
+and the flat setup -40.3 ps from those registers into ``u_lane1``. The
+clock tree stage had put them into its window on estimated wires (416.9
+to 466.9 ps); routed, the top's registers spread from 374.2 to 496.8 ps.
+At 58e12dc the stage takes each clock cell whose registers all come out
+later than the partitions' latest flop, and that drives no partition, a
+flavour faster (the flavours share one layout, so no wire moves), and
+runs the swap rounds again. On the same routed top it moved 60 clock
+cells in one round (latest top register 496.1 to 447.4 ps in the stage),
+no setup swap was needed after it, and it put 77 delay cells at 77
+endpoints (89 before) and 19 repeaters, took the wires off 264 nets and
+routed them with 0 violations. Sign-off at 4c1b961: clocks pass (port
+skew 38.5 ps, clock-pin slew 55.3 ps at TT), slack passes (setup +5.8 ps,
+hold +5.7 ps), flat skew 94.8 ps and flat timing passes
+(``runs/release.rst``).
+
 Not reached: the halfway points of the scan-out nets lie over the
 partitions, where no row is, and the legalizer put those repeaters beside
 the retiming flops at the west edge (x 11.5 um). The 110 um of wire from

@@ -2,13 +2,166 @@
 Release 1.0 run
 ==============================
 
-This record covers the rebuild of every level on the committed flow and
-the whole sign-off of the result, from which the figures of the README
-come. The block is not signed off: the lane passes, the packetizer is
-open, and the top's run failed on the misses listed at the end.
+This record covers the release build of 1.0 and the whole sign-off of
+the result, from which the figures of the README come. The block is not
+signed off. The build was made twice: first at ab4a752 (the second part
+of this record), then at 4c1b961 on the same partitions' routed
+databases, with the fixes that the first build's misses called for.
+
+Second build: 4c1b961
+=====================
 
 How the run was made
+--------------------
+
+1. A clone of the repository beside the project, with ``build/`` on the
+   first build's folder. The partitions' stages up to ``route`` are those
+   of the first build (3a9a8d3); no later commit changes their inputs.
+2. At a074312 (``eco.tcl`` reads the routed parasitics before the SDC):
+   ``make vcp_top-final`` ran the partitions' ``eco``, ``final`` and
+   ``abstract`` stages again, and the partitions' whole sign-off runs
+   were made with the command that ``make signoff`` uses (``signoff run
+   signoff/LEVEL.toml --record``). Their runs read the final databases,
+   GDS, netlists, SDC and RTL, which no later commit changes; the views,
+   which 86684f3 changed, are not among their inputs.
+3. The top was started at a074312 and at 86684f3 and stopped in its route
+   stage each time, since the next commit changed its inputs (the
+   partitions' views, then the top's grid).
+4. At 05bf8ab: ``make vcp_top-final`` from the partitions' ``abstract``
+   stage and the top's ``pdn`` stage to ``final``. A sign-off preview of
+   the top (``--only slack,clocks,electrical,routing,lvs`` into a folder
+   of its own) and ``make targets`` then found the top's late registers
+   (clocks and flat skew, below).
+5. At 58e12dc: ``make vcp_top-final`` ran the top's ``eco`` and ``final``
+   stages again on the same routed database.
+6. At 4c1b961 (the pending rows of the top rewritten from a preview of
+   its timing checks): ``make signoff SIGNOFF_LEVELS=vcp_top``, that is
+   the views of every level, the top's whole sign-off with ``--record``
+   and, beside it, every own check.
+7. At 7109ac2: ``make hold-buffers`` again, once the count took in the
+   eco stage's delay cells.
+
+Stage times (s) at six threads in this build:
+
+==================  ===  ============  =====  ====  ====  =====  =====  =====  ========
+Level               pdn  global_place  place  scan  cts   route  eco    final  abstract
+==================  ===  ============  =====  ====  ====  =====  =====  =====  ========
+``vcp_lane``        -    -             -      -     -     -      85     37     67
+``vcp_packetizer``  -    -             -      -     -     -      160    60     64
+``vcp_top``         54   83            24     23    65    1979   1371   56     53
+==================  ===  ============  =====  ====  ====  =====  =====  =====  ========
+
+What changed in the flow
+------------------------
+
+Each change answers a miss of the first build; ``runs/eco.rst`` has the
+tool's lines, the trials and the figures.
+
+- **Port reference in the eco stage.** The repair session reads the SPEF
+  before the SDC, as sign-off does, so that the ports' reference
+  register is chosen on routed clock nets. The first build's hold misses
+  at ``scan_in[88]`` and ``scan_in[98]`` (-16.2 ps at SS) had read
+  +5.5 ps in the stage.
+- **Slew limit on the partitions' inputs.** The partitions' timing views
+  and the hand-off models give every data input the kit's 320 ps limit.
+  The top's placement and route stages now repair the wires into the
+  partitions (160 buffers on 112 nets at the route stage's global route),
+  and the flat setup miss of the lanes' scan inputs is gone.
+- **Two cuts a layer in the top's M2-to-M7 via stacks.** The seven-cut
+  stacks left no M3 track across the rails under an M7 strap. The top's
+  detailed route ended with 0 violations (2 shorts of VSS before), and
+  the top's IR drop stays at 1.44 %.
+- **Top eco: repeaters, shorts and late clocks.** Repeaters on the pins
+  that the swaps leave over their limits (19 nets), the signal nets of
+  the route stage's shorts routed again, and clock cells whose registers
+  are all later than the partitions' latest flop taken a flavour faster
+  (60 cells: the latest top register from 496.1 ps to 447.4 ps at SS in
+  the stage). The eco stage's detailed route ended with 0 violations.
+- **Hold-buffer count.** ``make hold-buffers`` counts the eco stage's
+  delay cells (``eco_hold<N>``) too.
+
+Results
+-------
+
+Whole sign-off runs (``--record``, ``runs/signoff.csv``); the partitions'
+runs at a074312, the top's at 4c1b961:
+
+==========================  ===============  ===============  ==================
+Figure                      vcp_lane         vcp_packetizer   vcp_top
+==========================  ===============  ===============  ==================
+verdict                     SIGNOFF PASS     SIGNOFF OPEN     SIGNOFF OPEN
+open checks                 none             electrical,      electrical, levels
+                                             goals
+setup, SS                   +6.2 ps          +17.2 ps         +5.8 ps
+hold, worst corner          +8.0 ps (FF)     +8.1 ps (FF)     +5.7 ps (FF)
+slew misses, SS             0                6 (24 at FF)     15 (13 at TT, FF)
+clock-pin slew, TT          passes           passes           55.3 ps
+port-register skew, worst   30.1 ps          19.4 ps          38.5 ps
+routing, DRC, LVS           pass             pass             pass
+static IR drop              0.35 %           0.59 %           1.44 %
+power                       17.7 mW          31.9 mW          116.9 mW
+placed cells, final stage   23,294           23,819           14,208
+==========================  ===============  ===============  ==================
+
+The partitions' figures are those of the first build: their ``eco``
+stage, run again with the new order of SPEF and SDC, gave the same
+databases' figures (lane hold +8.0 ps at FF, setup +6.2 ps; packetizer
+unchanged), and the recorded figures did not change.
+
+Own checks of ``make signoff`` at 4c1b961:
+
+============================  ===========================================================
+Check                         Result
+============================  ===========================================================
+floorplan and scan targets    lane and top pass; packetizer fails on utilization
+                              (45.5 % against 54 %), a listed miss
+clock-report                  pass: flat insertion 464.5 ps (SS) and 283.3 ps (FF),
+                              skew 94.8 ps (SS) and 67.9 ps (FF), both modes, every
+                              partition within its budget; the top's registers from
+                              374.2 to 447.7 ps at SS
+hold-buffers                  pass: top 7.61 %, lane 4.67 %, packetizer 4.56 %,
+                              assembly 5.01 %; at 7109ac2, with the eco stage's 77
+                              delay cells counted, top 7.80 % and assembly 5.04 %
+slvt-share                    pass: assembly 15.05 % (top 2.16 %)
+flat-timing                   pass: setup +5.8 ps (func, SS), hold +1.7 ps (SS) and
+                              +2.4 ps (FF), both modes
+scan-flush                    pass: 16, 24 and 108 chains, chain *k* from
+                              ``scan_in[k]`` to ``scan_out[k]``
+four-state (RTL, routed)      pass
+lane16                        pass (records the known 22-cycle latency of review R1)
+freeze-check                  pass
+views-check                   pass: every view of the three levels read back
+============================  ===========================================================
+
+``make signoff`` exits with an error, since the packetizer's floorplan
+check fails on its listed utilization.
+
+Open after this run
+-------------------
+
+Each stands in ``signoff/pending`` with its figure.
+
+- **Top slew**, 15 pins at SS: the wires from the corridor's buffers to
+  the west-edge scan-out retiming flops. The eco stage's repeaters on
+  them stand beside the flops, since the halfway points lie over the
+  partitions, where no row is, so about 110 um of wire is left before
+  each (410 ps at worst). They need the upper metal layers or rows on
+  their way.
+- **Packetizer slew**, 6 pins at SS and 24 at FF, on nets that the
+  detailed router took far round. The top's repeater step, tried on the
+  packetizer, left 1,473 spacing violations after two passes of its
+  detailed route (``runs/eco.rst``), so the step stays at the top.
+- **Packetizer outline** (45.5 %, 13,859 um2) and the top's ``levels``
+  row that follows from the packetizer's run.
+
+First build: ab4a752
 ====================
+
+The figures of this part are those of the first build, superseded by the
+second.
+
+How the run was made
+--------------------
 
 1. A clean clone of 3a9a8d3 with an empty ``build/``: ``make
    vcp_lane-abstract`` and ``make vcp_packetizer-abstract`` side by side at
@@ -42,7 +195,7 @@ Level               synth  floorplan  pdn  global_place  place  scan  cts   rout
 ==================  =====  =========  ===  ============  =====  ====  ====  =====  =====  ========
 
 What changed in the flow for this run
-=====================================
+-------------------------------------
 
 **Slew margin at the route stage.** ``repair_design`` at global route now
 keeps 20 % of each slew and capacitance limit free (``route.tcl``). It
@@ -88,7 +241,7 @@ nets, and the first detailed-route pass read 2,105 violations after about
 50 minutes at three threads. It was stopped and is not in the flow.
 
 Results
-=======
+-------
 
 Whole sign-off runs (``--record``, ``runs/signoff.csv``) and the flow's
 own final-stage figures:
@@ -138,7 +291,7 @@ views-check                   pass: every view of the three levels read back
 ============================  ===========================================================
 
 Open after this run
-===================
+-------------------
 
 Each stands in ``signoff/pending`` with its figure.
 

@@ -49,3 +49,10 @@ release_1_0,vcp_packetizer,GDS (clean clone; make signoff at ab4a752; SIGNOFF OP
 release_1_0,vcp_top,GDS (clean clone; make signoff at ab4a752; SIGNOFF FAIL),14.8,0.0,-16.2,0,1,66397,release.rst
 release_1_0_flat,vcp_top,flat timing of the assembly,-42.0,-81.5,-15.2,,,,release.rst
 eco_slew_trial,vcp_packetizer,eco detailed route of repeaters (stopped after pass 0),,,,,2105,,release.rst
+eco_top_trial_inputs,vcp_top,eco detailed route with repeaters on 159 nets (stopped),,,,,1247,,eco.rst
+eco_top_trial_slew,vcp_top,eco detailed route with repeaters on 14 nets (stopped; seven-cut via stacks),,,,,191,,eco.rst
+eco_packetizer_trial,vcp_packetizer,eco detailed route with 7 repeaters (stopped after pass 1),,,,,1473,,eco.rst
+release_1_0_second,vcp_lane,GDS (same build; signoff --record at a074312; SIGNOFF PASS),6.2,0.0,8.0,0,0,6831,release.rst
+release_1_0_second,vcp_packetizer,GDS (same build; signoff --record at a074312; SIGNOFF OPEN),17.2,0.0,8.1,0,0,13859,release.rst
+release_1_0_second,vcp_top,GDS (make at 58e12dc; make signoff at 4c1b961; SIGNOFF OPEN),5.8,0.0,5.7,0,0,66397,release.rst
+release_1_0_second_flat,vcp_top,flat timing of the assembly,5.8,0.0,1.7,,,,release.rst

@@ -35,16 +35,16 @@ vcp_top,bench_cycles_per_packet,15.92
 vcp_top,bench_egress_load_pct,62.8
 vcp_top,bench_tile_latency_cycles,14
 vcp_top,bench_visibilities_per_cycle,8
-vcp_top,cell_area_um2,2338.82
+vcp_top,cell_area_um2,2382.05
 vcp_top,core_area_um2,64102.7
 vcp_top,die_area_um2,66397.1
 vcp_top,excepted_endpoints,322
 vcp_top,exceptions,13
-vcp_top,hold_slack_ns,-0.016249
+vcp_top,hold_slack_ns,0.005694
 vcp_top,max_delays_ns,0.941
 vcp_top,period_ns,0.941
-vcp_top,power_mw,116.664
-vcp_top,setup_slack_ns,0.014791
+vcp_top,power_mw,116.872
+vcp_top,setup_slack_ns,0.005841
 vcp_top,synth_cells,9113
 vcp_top,timed_endpoints,20188
-vcp_top,wire_length_um,315549
+vcp_top,wire_length_um,320644

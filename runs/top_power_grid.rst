@@ -77,3 +77,19 @@ macros at the specified powers), read 5.3 % on VDD and 5.2 % on VSS at
 those points and 2.9 % with every M9 strap fed, the worst node in the
 packetizer, whose current PSM draws at one node. It is an estimate only;
 sign-off's own IR check has not run on a routed top.
+
+Via stacks under the M7 straps
+==============================
+
+The M2-to-M7 stacks at every rail crossing took the strap's full width,
+seven cuts a layer, and so put a 0.5 um pad on M3 to M6 across every rail
+under an M7 strap. Cells there had no M3 track across their rails, and
+the routed top of ab4a752 kept two shorts of VSS on M3 under the strap
+at x 121.6 to 122.1 um (``_05345_`` and ``net2107``) through 20 router
+iterations and two reroutes of those nets in the eco stage (``runs/eco.rst``).
+From 05bf8ab the stacks take two cuts a layer (``-max_columns 2``), as
+the partitions' stacks under their 120 nm M5 straps do; the via names
+(``VIA23_1_2_78_78`` and up) stay apart from the partitions'. The next
+top routed with 0 violations, DRC and LVS passed, and sign-off read the
+same static IR drop as before, 1.35 % on VDD and 1.44 % on VSS, both at
+the packetizer (release run, 4c1b961).
