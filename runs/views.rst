@@ -237,3 +237,21 @@ typical-only Liberty, with the SDC's 10 % SRAM derates also left out by
 the GDS of every level holds the fakeram macros as empty cells. The SDC
 files source the sign-off command's ``sdc.tcl`` for the mean clock
 arrival, so they read only where that command is installed.
+
+Input slew limit (release build)
+================================
+
+From 86684f3 the partitions' timing views (``abstract.tcl``) and from
+4cf3449 every hand-off model (``flow/scripts/liberty_input_slew.tcl``)
+give each data input ``max_transition : 320`` (ps), the kit's cells'
+limit; ``write_timing_model`` writes none. Without it no stage of the top
+saw the slew at the partitions' inputs: on the routed top of ab4a752, 54
+partition inputs read over 320 ps at SS (609 ps at ``u_lane2/scan_in[15]``),
+and the lanes' HB4xp67 delay cells at their scan inputs slowed to 431 ps,
+which the views' scalar setup checks did not show: the top read
+``u_lane3/scan_in[1]`` with 142 ps of setup slack where the flat assembly
+read -42.0 ps. In the release build the top's route stage buffered those
+wires and the flat timing passes. ``make views-check`` read every view
+of that build back and passed (release run, 4c1b961). The helper stops
+on a model not in ps and on one whose inputs it can't find, each seen in
+the flow tests (``tests/cases/liberty_slew_*.tcl``).
