@@ -72,6 +72,33 @@ proc shorted_nets {report} {
     return [lsort -unique $names]
 }
 
+# Signal nets in any violation of a detailed route's report
+proc violation_nets {report} {
+    global block
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    foreach {-> srcs} [regexp -all -inline -line {^\s*violation type:.*\n\s*srcs:(.*)$} $text] {
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $srcs] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "8_eco: net $name of a violation in $report is not found"
+            }
+            if {[$net getSigType] eq "SIGNAL"} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
 proc signal_net {net} {
     global block
     set db_net [$block findNet [get_full_name $net]]
@@ -200,6 +227,61 @@ for {set round 0} {$round < $eco_clock_rounds} {incr round} {
 }
 puts "8_eco: $clock_swaps clock cells a flavour faster for the top's late registers"
 
+# Sign-off holds the slew at register and SRAM clock pins to 60 ps at the
+# typical corner, which this session does not load; at the slow corner
+# the same pins read about 6 % more. In the release build's top (db3f42e)
+# gen_visibility[2].u_station.vis_gain[2] read 64.6 ps at slow and 61.1 ps
+# at typical, behind a BUFx12 of the L flavour. A clock cell that drives a
+# clock pin over 58 ps at slow takes the next faster flavour, where it has
+# one; the flavours share one layout, so no wire moves.
+set eco_clock_slew 58.0
+set slew_swaps 0
+if {[llength $partitions]} {
+    set slew_drivers {}
+    set clock_pins [all_registers -clock_pins]
+    foreach master $sram_masters {
+        lappend clock_pins {*}[get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name==$master" *] -filter "lib_pin_name==clk"]
+    }
+    foreach pin $clock_pins {
+        if {[get_property $pin slew_max] <= $eco_clock_slew} continue
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts "8_eco: [get_full_name $pin] reads [format %.1f [get_property $pin slew_max]] ps at slow and has no single cell driver; left alone"
+            continue
+        }
+        # A partition's clock pin keeps the insertion that its budget counts
+        set partition_load 0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {[get_property [get_cells -of_objects $load] ref_name] in $partitions} {
+                set partition_load 1
+            }
+        }
+        if {$partition_load} {
+            puts "8_eco: [get_full_name $pin] reads [format %.1f [get_property $pin slew_max]] ps at slow behind a cell that drives a partition; left alone"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst ni $slew_drivers} {
+            lappend slew_drivers $inst
+        }
+    }
+    foreach inst $slew_drivers {
+        set vt [step_flavour [flavour $inst] 1]
+        if {$vt eq ""} {
+            puts "8_eco: [$inst getName] drives a clock pin over $eco_clock_slew ps at slow and has no faster flavour"
+            continue
+        }
+        swap $inst $vt
+        incr slew_swaps
+    }
+    if {$slew_swaps} {
+        read_parasitics
+    }
+}
+puts "8_eco: $slew_swaps clock cells a flavour faster for clock-pin slew over $eco_clock_slew ps at slow"
+incr clock_swaps $slew_swaps
+
 if {$clock_swaps} {
     for {set round 0} {$round < 4} {incr round} {
         set setup_swaps [repair_round max $setup_margin 1 $hold_margin]
@@ -221,8 +303,92 @@ set slew_pins   [limit_violators]
 set_max_transition $eco_slew_limit [current_design]
 puts "8_eco: [llength $slew_pins] pins within [expr {round($eco_slew_margin * 100)}] % of their slew limit or over their capacitance limit"
 set route_shorts [shorted_nets $report_dir/8_route_drc.rpt]
-puts "8_eco: [llength $misses] hold endpoints under 0 ps, [llength $slew_pins] pins over their slew or capacitance limit, [llength $route_shorts] signal nets in the route stage's shorts"
-if {![llength $misses] && ![llength $slew_pins] && ![llength $route_shorts]} {
+
+# ============================================================================
+# Nets drawn across a partition
+# ============================================================================
+
+# No top route crosses a partition east-west (the partitions take M1 to
+# M6, and M7 runs north-south), so a net between the west column and the
+# strip beside the gain table goes up to the corridor and back, up to
+# about 50 um each way. The route stage's global route does not always
+# find that way: in the release build's top (db3f42e, clean checkout) it
+# drew six such nets straight across u_lane0 and u_lane1, through 1,008
+# gcells of no capacity on M2 and M4, and every one of the detailed
+# route's 436 violations was on those six nets (shorts into the lanes and
+# the grid on M6). The second build's top, from the same commit, had
+# found the corridor for every net. Taking the wires off does not help,
+# since the incremental global route plans only new and changed nets
+# (runs/eco.rst).
+#
+# A net in the route stage's violations whose driver and a load have a
+# partition between them, east-west, that spans both their heights gets
+# a repeater in the corridor above its driver, which takes every such
+# load. The driver's net and the repeater's are then new to the router,
+# each with the corridor inside its box, and go with the far repeaters
+# below on the two highest signal layers.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc pin_centre {pin} {
+    global dbu
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    set box [$inst getBBox]
+    lappend partition_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+                                 {expr {$value / double($dbu)}}]
+}
+
+proc across_partition {from to} {
+    global partition_boxes
+    lassign $from x0 y0
+    lassign $to x1 y1
+    foreach box $partition_boxes {
+        lassign $box west south east north
+        if {$west >= min($x0, $x1) && $east <= max($x0, $x1) &&
+            $south <= min($y0, $y1) && $north >= max($y0, $y1)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set cross_runs {}
+if {[llength $partition_boxes]} {
+    set corridor_y [expr {[tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 3}]] + 1.0}]
+    foreach name [violation_nets $report_dir/8_route_drc.rpt] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts "8_eco: $name in the route stage's violations has [llength $driver] cell drivers; not checked for a partition crossing"
+            continue
+        }
+        set from [pin_centre $driver]
+        set loads {}
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {[across_partition $from [pin_centre $load]]} {
+                lappend loads [get_full_name $load]
+            }
+        }
+        if {[llength $loads]} {
+            lappend cross_runs [list $name $loads [list [lindex $from 0] $corridor_y]]
+        }
+    }
+}
+set cross_nets [lmap entry $cross_runs {lindex $entry 0}]
+set route_shorts [lmap name $route_shorts {
+    if {$name in $cross_nets} continue
+    set name
+}]
+puts "8_eco: [llength $cross_runs] nets in the route stage's violations cross a partition: [join $cross_nets {, }]"
+
+puts "8_eco: [llength $misses] hold endpoints under 0 ps, [llength $slew_pins] pins over their slew or capacitance limit, [llength $route_shorts] other signal nets in the route stage's shorts"
+if {![llength $misses] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs]} {
     return
 }
 
@@ -315,13 +481,6 @@ if {![regexp {^M(\d+)-M(\d+)$} $signal_layers -> lowest highest]} {
 set upper_layers M[expr {$highest - 1}]-M$highest
 set far_buffer   BUFx8_ASAP7_75t_SL
 
-proc pin_centre {pin} {
-    global dbu
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
 set over_nets [dict create]
 foreach name $slew_pins {
     set pin [get_pins -quiet $name]
@@ -337,6 +496,10 @@ foreach name $slew_pins {
         error "8_eco: pin $name over its limit has no net"
     }
     set key [get_full_name $net]
+    if {$key in $cross_nets} {
+        puts "8_eco: $name is on $key, which crosses a partition; its repeater in the corridor comes first"
+        continue
+    }
     if {![signal_net $net]} {
         puts "8_eco: $name over its limit is on [get_full_name $net], not a signal net; left alone"
         continue
@@ -383,29 +546,29 @@ dict for {name loads} $over_nets {
     }
 }
 
-proc eco_repeaters {runs buffer} {
+proc eco_repeaters {runs buffer {prefix eco_slew}} {
     set nets {}
     foreach entry $runs {
         lassign $entry name run location
         lappend nets $name
         insert_buffer -buffer_cell $buffer -load_pins [get_pins $run] -location $location \
-            -buffer_name eco_slew -net_name eco_slew_net
+            -buffer_name $prefix -net_name ${prefix}_net
     }
     return $nets
 }
 
 set upper_unrouted {}
-if {[llength $far_runs]} {
+if {[llength $far_runs] || [llength $cross_runs]} {
     global_route -start_incremental -allow_congestion
     set old_insts [eco_placement_status]
-    set far_nets [eco_repeaters $far_runs $far_buffer]
+    set far_nets [concat [eco_repeaters $cross_runs $far_buffer eco_cross] [eco_repeaters $far_runs $far_buffer]]
     eco_legalize $old_insts
     set upper_unrouted [eco_unroute $old_insts $far_nets]
     set_routing_layers -signal $upper_layers -clock $clock_layers
     global_route -end_incremental -allow_congestion
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
-puts "8_eco: [llength $far_runs] repeaters beside their drivers on $upper_layers, [llength $near_runs] at their loads, on [dict size $over_nets] nets over their slew or capacitance limit"
+puts "8_eco: [llength $cross_runs] repeaters in the corridor, [llength $far_runs] beside their drivers on $upper_layers, [llength $near_runs] at their loads, on [dict size $over_nets] nets over their slew or capacitance limit"
 
 global_route -start_incremental -allow_congestion
 set old_insts [eco_placement_status]
