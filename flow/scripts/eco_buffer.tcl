@@ -514,9 +514,17 @@ foreach name $slew_pins {
     }
 }
 
-# The plan: each run of loads with its repeater's place, far or near
-set far_runs  {}
-set near_runs {}
+# The plan: each run of loads with its repeater's place, far or near.
+# A far run that a partition separates from its driver, east-west over
+# both their heights, goes by the corridor with two repeaters, one in the
+# corridor above the driver and one above the loads: on the clean build's
+# top (db3f42e) the single repeater beside the driver of
+# scan_out_retime_86, in the gain strip at y 52.7 um, left about 220 um of
+# wire round u_lane0 and u_lane1 to the flop at the west edge, 321.5 ps
+# at SS in the final stage.
+set far_runs      {}
+set near_runs     {}
+set corridor_runs {}
 dict for {name loads} $over_nets {
     set net [get_nets $name]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -537,7 +545,9 @@ dict for {name loads} $over_nets {
             set ys [lmap load $run {lindex [pin_centre [get_pins $load]] 1}]
             set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            if {abs($cx - $dx) + abs($cy - $dy) > 2 * $slew_group_um} {
+            if {[across_partition [list $dx $dy] [list $cx $cy]]} {
+                lappend corridor_runs [list $name $run $dx $cx]
+            } elseif {abs($cx - $dx) + abs($cy - $dy) > 2 * $slew_group_um} {
                 lappend far_runs [list $name $run [list $dx $dy]]
             } else {
                 lappend near_runs [list $name $run [list $cx $cy]]
@@ -557,18 +567,37 @@ proc eco_repeaters {runs buffer {prefix eco_slew}} {
     return $nets
 }
 
+# Two repeaters in the corridor: the one above the loads first, then the
+# one above the driver in front of it
+proc eco_corridor {runs buffer} {
+    global corridor_y
+    set nets {}
+    foreach entry $runs {
+        lassign $entry name run dx cx
+        lappend nets $name
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $run] -location [list $cx $corridor_y] \
+            -buffer_name eco_corridor -net_name eco_corridor_net
+        set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $run 0]]] \
+                                                 -filter "direction==output"]]
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins -of_objects $repeater -filter "direction==input"] \
+            -location [list $dx $corridor_y] -buffer_name eco_corridor -net_name eco_corridor_net
+    }
+    return $nets
+}
+
 set upper_unrouted {}
-if {[llength $far_runs] || [llength $cross_runs]} {
+if {[llength $far_runs] || [llength $cross_runs] || [llength $corridor_runs]} {
     global_route -start_incremental -allow_congestion
     set old_insts [eco_placement_status]
-    set far_nets [concat [eco_repeaters $cross_runs $far_buffer eco_cross] [eco_repeaters $far_runs $far_buffer]]
+    set far_nets [concat [eco_repeaters $cross_runs $far_buffer eco_cross] \
+                      [eco_corridor $corridor_runs $far_buffer] [eco_repeaters $far_runs $far_buffer]]
     eco_legalize $old_insts
     set upper_unrouted [eco_unroute $old_insts $far_nets]
     set_routing_layers -signal $upper_layers -clock $clock_layers
     global_route -end_incremental -allow_congestion
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
-puts "8_eco: [llength $cross_runs] repeaters in the corridor, [llength $far_runs] beside their drivers on $upper_layers, [llength $near_runs] at their loads, on [dict size $over_nets] nets over their slew or capacitance limit"
+puts "8_eco: [llength $cross_runs] repeaters in the corridor for crossing nets, [llength $corridor_runs] pairs in the corridor and [llength $far_runs] beside their drivers on $upper_layers, [llength $near_runs] at their loads, on [dict size $over_nets] nets over their slew or capacitance limit"
 
 global_route -start_incremental -allow_congestion
 set old_insts [eco_placement_status]
