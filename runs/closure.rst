@@ -93,17 +93,17 @@ resistances, the partitions' and the gain table's powers and sign-off's
 feed points on VSS) showed that the drop at the packetizer was set by
 the thin, widely spaced M8 and M9:
 
-================================  ===========
-Top grid variant                  VSS drop
-================================  ===========
-as built (M7 10.8 um, M8/M9 21.6)  2.41 %
-M7 pitch 5.4 um                    2.05 %
-M7 straps 1.088 um wide            2.12 %
-M8 and M9 pitch 10.8 um            1.74 %
-M8 and M9 pitch 7.2 um             1.47 %
-M8 and M9 pitch 5.4 um             1.36 %
-M8/M9 10.8 and M7 5.4 um           1.43 %
-================================  ===========
+=================================  ===========
+Top grid variant                   VSS drop
+=================================  ===========
+as built (M7 10.8 um, M8/M9 21.6)   2.41 %
+M7 pitch 5.4 um                     2.05 %
+M7 straps 1.088 um wide             2.12 %
+M8 and M9 pitch 10.8 um             1.74 %
+M8 and M9 pitch 7.2 um              1.47 %
+M8 and M9 pitch 5.4 um              1.36 %
+M8/M9 10.8 and M7 5.4 um            1.43 %
+=================================  ===========
 
 M8 and M9 carry no signals at any level, so their pairs now stand every
 7.2 um, three to each 21.6 um of the bump plan, and every pad feeds the

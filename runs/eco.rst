@@ -31,25 +31,25 @@ cells with every other cell locked, took the wires off the nets of those
 cells and of the cells abutting them in their row, routed them globally
 and saved the database for a route session.
 
-=================  =================  ==================================
-Level              Repair             Detailed route
-=================  =================  ==================================
-``vcp_packetizer`` 30 slew buffers,   first trial (no neighbour nets):
-                   56 hold buffers,   2,619, 1,535 and 1,512 violations
-                   169 nets rerouted  after passes 0 to 2, about 20
-                                      minutes a pass at 13 GB, stopped
-``vcp_packetizer`` 125 cells, 229     5,109 violations after pass 0,
-                   nets and 344       stopped
-                   beside them
-``vcp_lane``       26 hold buffers,   951 and 506 violations after
-                   52 nets and 123    passes 0 and 1, then in pass 2
-                   beside them        ``[ERROR DRT-1231] Pin
-                                      u_peak.g_entry\[4\].stored\[7\]$_DFF_P_/D
-                                      does not have access point``; run
-                                      again with that net's wires off,
-                                      it stopped in pass 2 on
-                                      ``u_tail.entry\[279\]$_DFF_P_/D``
-=================  =================  ==================================
+==================  =================  ==================================
+Level               Repair             Detailed route
+==================  =================  ==================================
+``vcp_packetizer``  30 slew buffers,   first trial (no neighbour nets):
+                    56 hold buffers,   2,619, 1,535 and 1,512 violations
+                    169 nets rerouted  after passes 0 to 2, about 20
+                                       minutes a pass at 13 GB, stopped
+``vcp_packetizer``  125 cells, 229     5,109 violations after pass 0,
+                    nets and 344       stopped
+                    beside them
+``vcp_lane``        26 hold buffers,   951 and 506 violations after
+                    52 nets and 123    passes 0 and 1, then in pass 2
+                    beside them        ``[ERROR DRT-1231] Pin
+                                       u_peak.g_entry\[4\].stored\[7\]$_DFF_P_/D
+                                       does not have access point``; run
+                                       again with that net's wires off,
+                                       it stopped in pass 2 on
+                                       ``u_tail.entry\[279\]$_DFF_P_/D``
+==================  =================  ==================================
 
 Neither failing pin was on a touched net or beside a new cell. In both
 lane runs the error came in the second repair pass, which rips up every
@@ -96,15 +96,15 @@ Trial runs of the repair step on the routed databases of 946a170
 (``8_eco_input`` is the extraction, ``8_eco`` the result, both read by
 the flow):
 
-=================  ================  ===========  ===========  ==========
-Level              Figure            8_eco_input  8_eco        Cells
-=================  ================  ===========  ===========  ==========
-``vcp_packetizer`` hold, FF          -6.5 ps      +6.6 ps      86 slower
-``vcp_packetizer`` setup, SS         +24.3 ps     +24.3 ps
-``vcp_packetizer`` slew/cap misses   29 nets (1)  25 pins      27 to SL
-``vcp_lane``       hold, FF          +5.3 ps      +8.0 ps      26 slower
-``vcp_lane``       setup, SS         +8.3 ps      +8.3 ps
-=================  ================  ===========  ===========  ==========
+==================  ================  ===========  ===========  ==========
+Level               Figure            8_eco_input  8_eco        Cells
+==================  ================  ===========  ===========  ==========
+``vcp_packetizer``  hold, FF          -6.5 ps      +6.6 ps      86 slower
+``vcp_packetizer``  setup, SS         +24.3 ps     +24.3 ps
+``vcp_packetizer``  slew/cap misses   29 nets (1)  25 pins      27 to SL
+``vcp_lane``        hold, FF          +5.3 ps      +8.0 ps      26 slower
+``vcp_lane``        setup, SS         +8.3 ps      +8.3 ps
+==================  ================  ===========  ===========  ==========
 
 (1) as ``repair_design`` counted them in the third design; the repair
 step counts pins, and did not count them before its swaps.
@@ -304,13 +304,117 @@ fillers removed, the level's routing layers, one pass) read the same
 are in the routed packetizer as the router reads it back in a new
 session, not in the repair, and the router does not clear them in the
 passes seen; the route stage's own detailed route had ended with 0, and
-sign-off's DRC passes on the same layout. Their cause was not traced
-further (the marker report of that probe was not written, since the run
-was stopped in its second pass), so the repeater step still runs at the
-top only, and the packetizer's slew misses stay open.
+sign-off's DRC passes on the same layout. The marker report of that
+probe was not written, since the run was stopped in its second pass; a
+later probe wrote it (next section).
 
 The final stage still reads the SDC before the SPEF for its corner
 report, so its hold figure differs from the eco stage's and sign-off's:
 -0.4 ps at FF on the top of 4cf3449, where a session that reads the SPEF
 first reads +5.7 ps. It changes no database; it was left for the next
 change of ``final.tcl``, which rebuilds every level's views.
+
+
+Nets across the partitions, corridor pairs and clock-pin slew (after release 1.0)
+===================================================================================
+
+Release 1.0 (db3f42e, the clean build of ``runs/release.rst``) failed at
+the top on six signal nets that its global route drew straight across
+``u_lane0`` and ``u_lane1``. Read on that build's routed top
+(``7_cts.odb`` and ``8_route.odb``, with a scratch script that was not
+committed): each of the six runs from the west column (x 6.9 to 10.3 um)
+to the strip beside the gain table (x 120.6 to 122.9 um), both ends at
+y 91 to 104 um, halfway down the lanes. Five are driven by a BUFx3 that
+the placement's repair put in the west column, four of them into a BUFx2
+in the strip and ``net2259`` into four gates there; ``net1587`` runs the
+other way, from a BUFx2 in the strip to ``response_data[18]``. No top route
+crosses a partition east-west (the partitions take M1 to M6, and M7 runs
+north-south), so each has to go up to the corridor and back, about
+50 um each way. The global route's congestion report gives all 1,008 of
+its cells on those six nets (capacity 0, usage 1, on M2 and M4), and
+every one of the detailed route's 436 violations was on them (373
+shorts, into the lanes' obstructions and the grid on M6 and M7).
+
+Probes of the global route alone on the same ``7_cts.odb`` (six threads,
+the route stage's settings, in sessions of their own): with 30 and with
+100 congestion rounds instead of the stage's 10, the overflow stayed;
+the 100-round probe took a non-default rule off a clock net and started
+its rounds again after round 51, which the router does only while
+overflow is left (GRT-0273). The probes were stopped after 32 and
+42 minutes. More rounds are therefore no fix, and the route stage was
+not changed (it is shared with the partitions, whose routes it would
+have made again).
+
+The eco stage now mends such nets at the top. A net in the route
+stage's violations whose driver and a load have a partition between
+them, east-west, that spans both their heights gets a BUFx8 (SL) in the
+corridor above its driver, which takes every such load. The driver's net
+and the repeater's net are then new to the incremental global route,
+with the corridor inside each one's box, and are planned with the far
+repeaters on M6 and M7. The same test moves a far slew run: where a
+partition separates the loads from their driver, the run goes by the
+corridor with two repeaters, one above the driver and one above the
+loads, instead of one beside the driver. And a clock cell that drives a
+register or SRAM clock pin over 58 ps at slow takes the next faster
+flavour (sign-off holds clock-pin slew to 60 ps at typical, which the
+stage does not load; ``vis_gain[2]`` of station 2 read 64.6 ps at slow
+and 61.1 ps at typical in release 1.0), unless it drives a partition.
+
+Runs on release 1.0's routed top (``8_route.odb`` of the clean build,
+six threads):
+
+=====================================  ===========================  ==============================  =======
+Eco stage                              Detailed route, passes 0-4   Final stage                     Time
+=====================================  ===========================  ==============================  =======
+release 1.0 (db3f42e), with three      434, then 858, 1,282, 1,706  shorts on the six nets          7,660 s
+retries of the shorts                  after the retries
+corridor repeaters and clock-pin       1,043, 320, 314, 6, 0        2 slew pins at SS:              1,384 s
+slew (ebed2db, ``make vcp_top-eco``)                                ``scan_out_retime_86`` D and
+                                                                    SI 321.5 ps
+the same and corridor pairs for far    1,565, 373, 351, 2, 0        no slew miss at the kit's
+runs (b26b306, scratch copy)                                        320 ps                          1,483 s
+=====================================  ===========================  ==============================  =======
+
+The second run put 6 repeaters in the corridor for the six nets, 24
+beside their drivers and 4 at their loads, 114 delay cells, and
+swapped 7 clock cells for clock-pin slew; the third put 22 of the far
+runs into corridor pairs (2 stayed beside their drivers). Both read
+setup +5.6 ps (SS), hold +7.1 ps (SS) and +6.0 ps (FF) in the stage.
+A whole sign-off of the second (``signoff run`` without ``--record``,
+stopped before its routing and DRC checks when the third was committed)
+read LVS, slack, electrical but for ``scan_out_retime_86`` (321.5 ps),
+and the clock-pin slew passing; its clocks check failed only on the
+port-register skew of ``u_block_station3.lane_credit``, as in release
+1.0 (``runs/release.rst``).
+
+``scan_out_retime_86`` had been driven by one repeater beside its driver
+in the gain strip (x 122.7 um, y 52.7 um), with about 220 um of wire
+round the lanes to the flop at the west edge (x 2.2 um, y 51.0 um).
+
+Noticed on the way: the stage's clock cone reads about 1,000
+``STA-0101 object 'NULL' not found`` warnings. They come from the clock
+tree's dummy loads, whose outputs are unconnected: ``get_nets -quiet``
+returns ``NULL`` for such a pin and the next ``get_pins`` warns and
+returns nothing, so those cells add no sinks, which is the right
+outcome. The guard was left as it is, since any edit of the stage's
+script makes the top's eco stage run again.
+
+Packetizer: cause of the read-back markers
+==========================================
+
+A detailed route of release 1.0's routed packetizer (``8_route.odb``,
+fillers removed, the level's routing layers, six threads, passes 0 and
+1, with the marker report written) read 1,500 violations after each
+pass, all of them metal spacing on M1 and M2, and every one names a
+clock net (1,398 between two nets, 92 between a net and a cell, 10 one
+net), for example ``u_queue0.g_side[16].even_clk`` against VSS on M1.
+The clock tree's non-default rules (``CTS_NDR_0`` and the like) ask for
+twice the LEF spacing on every layer (36 nm on M1 to M3 against 18).
+Read back into a new session, the clock nets' wires are checked against
+those rules at the cells' pins, where the route stage's own run had
+passed them; sign-off holds every net to the LEF's rules and passes the
+same layout. So the markers are the non-default rule, not the repairs,
+and an eco route at the packetizer would need that rule set aside for
+the clock nets that it does not touch. Not tried: it changes the shared
+``eco.tcl`` and so every level's eco stage and the top's whole build.
+

@@ -45,19 +45,19 @@ lane, which routes, 0.67). The post-tree legalizer then moved every cell
 and grew the wire length by 20 to 42 %, which undid the tree stage's
 timing repair and overflowed global routing.
 
-==============  ===========  ========  =======  ===========  ==============  =====================
-Outline (um)    Channel      Strip     Check    Placer min   Post-tree       Global route after
-                                                density      legalizer       the tree
-==============  ===========  ========  =======  ===========  ==============  =====================
-91.91 x 139.32  23.0         44.4      53.3 %   --           --              103,221 overflow
-112.32 x 113.40 43.7         16.6      53.8 %   0.76         +34 % HPWL      110,009 overflow
- same, 2 um     43.7         16.6      53.8 %   0.67         +20 % HPWL      11,667 overflow
- strips                                                                      (over the west column)
-103.25 x 123.39 34.6         26.6      53.8 %   0.67         +42 % HPWL,     not run
-                                                             -174 ps setup
-112.32 x 123.39 43.7         26.6      45.5 %   0.55         +6 % HPWL,      see runs/runs.csv
-                                                             +26 ps setup
-==============  ===========  ========  =======  ===========  ==============  =====================
+===============  ===========  ========  =======  ===========  ==============  =====================
+Outline (um)     Channel      Strip     Check    Placer min   Post-tree       Global route after
+                                                 density      legalizer       the tree
+===============  ===========  ========  =======  ===========  ==============  =====================
+91.91 x 139.32   23.0         44.4      53.3 %   --           --              103,221 overflow
+112.32 x 113.40  43.7         16.6      53.8 %   0.76         +34 % HPWL      110,009 overflow
+ same, 2 um      43.7         16.6      53.8 %   0.67         +20 % HPWL      11,667 overflow
+ strips                                                                       (over the west column)
+103.25 x 123.39  34.6         26.6      53.8 %   0.67         +42 % HPWL,     not run
+                                                              -174 ps setup
+112.32 x 123.39  43.7         26.6      45.5 %   0.55         +6 % HPWL,      see runs/runs.csv
+                                                              +26 ps setup
+===============  ===========  ========  =======  ===========  ==============  =====================
 
 The last outline is the packetizer's floorplan. It starts at 45.5 % by the
 floorplan check against the 54 % target, which four floorplans at 54 %

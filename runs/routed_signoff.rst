@@ -35,13 +35,13 @@ Global routing left 1,176 congested cells on M2 over u_lane0 and u_lane1
 Results
 =======
 
-=================  ==========  ==========  =========  ==========  ========  ===============
-Level              Verdict     Setup, SS   Hold, FF   IR drop     Power     Routing, DRC
-=================  ==========  ==========  =========  ==========  ========  ===============
-``vcp_lane``       PASS        +3.7 ps     +5.7 ps    0.35 % (1)  17.7 mW   0, 0
-``vcp_packetizer`` FAIL        +24.3 ps    -6.5 ps    0.59 % (1)  31.9 mW   0, 0
-``vcp_top``        FAIL        +10.3 ps    -23.3 ps   2.55 % (2)  see below 0, see below
-=================  ==========  ==========  =========  ==========  ========  ===============
+==================  ==========  ==========  =========  ==========  =========  ===============
+Level               Verdict     Setup, SS   Hold, FF   IR drop     Power      Routing, DRC
+==================  ==========  ==========  =========  ==========  =========  ===============
+``vcp_lane``        PASS        +3.7 ps     +5.7 ps    0.35 % (1)  17.7 mW    0, 0
+``vcp_packetizer``  FAIL        +24.3 ps    -6.5 ps    0.59 % (1)  31.9 mW    0, 0
+``vcp_top``         FAIL        +10.3 ps    -23.3 ps   2.55 % (2)  see below  0, see below
+==================  ==========  ==========  =========  ==========  =========  ===============
 
 The packetizer's misses are hold at FF on 13 SRAM write-data pins
 (-6.5 ps, -45.5 ps in all) and slew over 320 ps on 74 pins at SS, both on
