@@ -48,7 +48,7 @@ cts_INPUTS          = $(SESSION) flow/scripts/cts.tcl flow/scripts/reports.tcl \
                       $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl)
 route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl
 eco_INPUTS          = $(SESSION) flow/scripts/eco.tcl flow/scripts/reports.tcl \
-                      $(if $($(1)_PARTITIONS),flow/scripts/eco_buffer.tcl)
+                      flow/scripts/eco_buffer.tcl
 final_INPUTS        = $(SESSION) flow/scripts/final.tcl flow/scripts/reports.tcl
 abstract_INPUTS     = $(SESSION) flow/scripts/abstract.tcl
 

@@ -229,11 +229,11 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "8_eco: $faster cells faster for setup, $slower cells slower for hold"
 
-# A level with partitions goes on with delay cells where the swaps left
-# hold misses (eco_buffer.tcl)
-if {$level_kind eq "top"} {
-    source flow/scripts/eco_buffer.tcl
-}
+# Repeaters and delay cells where the swaps left slew, capacitance and
+# hold misses, at every level (eco_buffer.tcl). Until the packetizer's
+# read-back markers were traced to the clock nets' non-default rules, this
+# ran at the top only (runs/eco.rst).
+source flow/scripts/eco_buffer.tcl
 
 # ============================================================================
 # Reports

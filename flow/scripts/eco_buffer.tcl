@@ -1,18 +1,24 @@
 # ============================================================================
-# eco_buffer.tcl : repeaters, delay cells and shorts left at the routed top
+# eco_buffer.tcl : repeaters, delay cells and shorts left at a routed level
 # ============================================================================
 
-# Sourced by eco.tcl's repair session at a level with partitions, after its
-# swap rounds, with the routed parasitics read. A pin over its capacitance
-# limit, or within a tenth of its slew limit, that the SL flavour did not
-# mend gets a repeater on its net: at its loads when they are near the
-# driver, else beside the driver with the new wire on the two highest
-# signal layers. A hold miss that no flavour of its path could mend gets
-# delay cells in front of its endpoint. The new cells are legalized with
-# every other cell locked, the wires of the nets whose pins changed are
-# taken off, and the router works only on those (global route
-# incremental, then detailed route). A signal net in a short that the
-# route stage's detailed route left is unrouted too. A detailed route that
+# Sourced by eco.tcl's repair session at every level, after its swap
+# rounds, with the routed parasitics read; the steps on the clock tree and
+# across partitions act only at a level with partitions. Clock cells whose
+# registers all come out late, or that drive a clock pin over 58 ps at
+# slow, take a faster flavour. A net of the route stage's violations that
+# a partition separates from its driver gets a repeater in the corridor.
+# A pin over its capacitance limit, or within a tenth of its slew limit,
+# that the SL flavour did not mend gets a repeater on its net: at its
+# loads when they are near the driver, a pair in the corridor when a
+# partition lies between, else beside the driver with the new wire on the
+# two highest signal layers. A hold miss that no flavour of its path
+# could mend gets delay cells in front of its endpoint. The new cells are
+# legalized with every other cell locked, the wires of the nets whose pins
+# changed are taken off, and the router works only on those (global
+# route incremental, then detailed route, with the clock tree's
+# non-default rules set aside). A signal net in a short that the route
+# stage's detailed route left is unrouted too. A detailed route that
 # stops on a pin without an access point (DRT-1231) has that pin's net
 # unrouted as well and is run again; one that leaves a short is not run
 # again (eco_max_shorts below).
@@ -99,9 +105,11 @@ proc violation_nets {report} {
     return [lsort -unique $names]
 }
 
+# The timer's name of a net in a bus leaves out the escapes of the
+# database's (u_queue0.input_data[37] against u_queue0.input_data\[37\]),
+# so the net is looked up through the timer's own object
 proc signal_net {net} {
-    global block
-    set db_net [$block findNet [get_full_name $net]]
+    set db_net [sta::sta_to_db_net $net]
     return [expr {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"}]
 }
 
@@ -661,6 +669,23 @@ puts "8_eco: [llength $unrouted] nets to route again"
 # ============================================================================
 # Detailed route of the changed nets
 # ============================================================================
+
+# The clock tree's non-default rules ask for twice the LEF spacing on
+# every layer. Read back into this session, the routed clock nets' wires
+# at the cells' pins break them: a detailed route of the packetizer of
+# release 1.0 with no change at all read 1,500 spacing markers on M1 and
+# M2, every one on a clock net, and its passes did not clear them, while
+# the route stage's own run had ended with 0 and sign-off, which holds
+# every net to the LEF's rules, passes the same layout (runs/eco.rst).
+# No clock net is routed here, so the rules are set aside for this route.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "8_eco: non-default rules set aside on $ndr_nets nets for the detailed route"
 
 set eco_drc $report_dir/8_eco_drc.rpt
 set short_retries 0
