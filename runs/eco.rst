@@ -414,7 +414,33 @@ Read back into a new session, the clock nets' wires are checked against
 those rules at the cells' pins, where the route stage's own run had
 passed them; sign-off holds every net to the LEF's rules and passes the
 same layout. So the markers are the non-default rule, not the repairs,
-and an eco route at the packetizer would need that rule set aside for
-the clock nets that it does not touch. Not tried: it changes the shared
-``eco.tcl`` and so every level's eco stage and the top's whole build.
+and an eco route at the packetizer needs that rule set aside for the
+clock nets that it does not touch.
+
+Since 24efdc2 the eco stage sources ``eco_buffer.tcl`` at every level
+and sets the non-default rules aside before its detailed route (no
+clock net is routed there). The same commit finds a net in a bus through
+the timer's own object: the timer names ``u_queue0.input_data[37]``
+without the database's escapes, so the earlier lookup had left that net
+out as "not a signal net". Trials of that commit's stage on release 1.0's
+routed partitions (``8_route.odb``, four threads, scratch copies, then
+the final stage):
+
+==================  ============================  ==========================  ===============================
+Level               Repair                        Detailed route, passes      Result
+==================  ============================  ==========================  ===============================
+``vcp_packetizer``  17 repeaters beside their     597, 30, 2, 0 violations    final stage: no slew or
+                    drivers (M5, M6) and 1 at                                 capacitance miss; ``signoff
+                    its loads on 12 nets, 5                                   run --only electrical``: passes
+                    delay cells, 42 nets                                      (the pending row then fails as
+                    rerouted, rules set aside                                 "nothing fails under it");
+                    on 573 nets                                               setup +25.5 ps, hold +7.6 ps (FF)
+``vcp_lane``        none needed (no pin within    not run                     as before: setup +4.2 ps, hold
+                    the margin, no hold miss)                                 +8.0 ps (FF)
+==================  ============================  ==========================  ===============================
+
+A first packetizer trial without the bus lookup (11 nets, 16 + 1
+repeaters) read 1, 1, 0 violations. The change alters every level's eco
+stage, so the top is built again from its floorplan; no build of it has
+been made.
 

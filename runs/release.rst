@@ -1,17 +1,130 @@
-==============================
-Release 1.0 run
-==============================
+==================================
+Release 1.0 and 1.0.1 runs
+==================================
 
-This record covers the builds of release 1.0 and the whole sign-off of
-their results. The block is not signed off. Two builds were made in
-steps on one build folder (at ab4a752, then at 4c1b961 on the same
-partitions' routed databases, with the fixes that the first build's
-misses called for; the second and third parts of this record). Release
-1.0 itself is commit db3f42e, built by one ``make signoff`` from a clean
-checkout with an empty ``build/`` (the first part).
+This record covers the builds of release 1.0 and 1.0.1 and the whole
+sign-off of their results. The block is not signed off. Two builds were
+made in steps on one build folder (at ab4a752, then at 4c1b961 on the
+same partitions' routed databases, with the fixes that the first build's
+misses called for; the last two parts of this record). Release 1.0 is
+commit db3f42e, built by one ``make signoff`` from a clean checkout with
+an empty ``build/`` (the second part); its top failed on its route.
+Release 1.0.1 is commit b26b306, whose ``make signoff`` ran on that
+clean build's folder and made the top's eco stage and what follows it
+again (the first part).
 
-Clean build: db3f42e
-====================
+Release 1.0.1: b26b306 on the clean build
+=========================================
+
+How the run was made
+--------------------
+
+Release 1.0's top failed on its route (next part). The eco stage was
+changed at the top only (``flow/scripts/eco_buffer.tcl``, runs in
+``runs/eco.rst``): a net of the route stage's violations that a
+partition separates from its driver gets a repeater in the corridor,
+far slew runs across a partition go by the corridor with two repeaters,
+and clock cells driving a clock pin over 58 ps at slow take a faster
+flavour. The clone of the clean build was moved to b26b306 with a
+fast-forward pull (its working tree clean), and one command, ``make -j2
+signoff``, started at 20:03 on that clone's build folder. The stage
+stamps are content hashes of each stage's inputs, and no input of the
+partitions' stages or of the top's stages up to ``route`` differs
+between db3f42e and b26b306, so ``make`` kept those outputs of the
+clean build (their stamps still carry the dates of the clean run, 11:08
+to 13:34). It ran the top's ``eco``, ``final``, ``abstract`` and
+``views`` stages again, every level's hand-off views, the three whole
+sign-off runs with ``--record`` (lane, packetizer, then the top) and,
+beside the top's run, every own check. This is therefore not a build
+from an empty ``build/``: the partitions and the top up to its route are
+release 1.0's clean build, and the top's later stages were made at
+b26b306.
+
+Stage times (s) at six threads: top ``eco`` 1,395, ``final`` 45,
+``abstract`` 45, ``views`` 371; the partitions' ``views`` 92 (lane) and
+121 (packetizer).
+
+The top's eco stage put 6 repeaters in the corridor for the six crossing
+nets, 22 corridor pairs and 2 repeaters beside their drivers for far
+slew runs and 4 at their loads (25 nets), 114 delay cells at 114 hold
+endpoints, and took 15 clock cells a flavour faster (8 for late
+registers, 7 for clock-pin slew); its detailed route of 428 nets read
+1,565, 373, 351, 2 and 0 violations after passes 0 to 4, as in the
+scratch trial of the same commit. Its own reading: setup +5.6 ps (SS),
+hold +7.1 ps (SS) and +6.0 ps (FF), 14,591 cells, hold buffers 8.89 %.
+The final stage reads setup +7.1 ps at SS and no slew or capacitance
+miss.
+
+Sign-off of this run
+--------------------
+
+The run ended at 21:45 (about 1 h 42 min), and ``make signoff`` exited
+with an error, since two own checks fail. Whole sign-off runs
+(``--record``; ``runs/signoff.csv`` now holds these figures):
+
+==========================  ===============  ===============  ==================
+Figure                      vcp_lane         vcp_packetizer   vcp_top
+==========================  ===============  ===============  ==================
+verdict                     SIGNOFF PASS     SIGNOFF OPEN     SIGNOFF OPEN
+failed checks               none             none             none
+open checks                 none             electrical,      clocks, levels
+                                             goals
+setup, SS                   +4.2 ps          +25.4 ps         +6.1 ps
+hold, worst corner          +8.0 ps          +6.9 ps          +5.7 ps (FF)
+slew misses                 0                2 at SS (worst   0
+                                             361.6 ps), 1 TT
+clock-pin slew, TT          passes           passes           59.99 ps (60)
+IR drop                     passes           passes           1.44 %
+power                       17.74 mW         31.91 mW         116.79 mW
+placed cells (sign-off)     23,296           23,865           14,591
+==========================  ===============  ===============  ==================
+
+The partitions' runs read the same figures as release 1.0's, as their
+inputs are the same. The top passes routing, DRC (0 violations), LVS,
+electrical, slack, IR and the rest. Its clocks check is open on the
+port-register skew alone, on the row of ``signoff/pending``: of 1,155
+port registers, ``u_block_station3.lane_credit`` stands 47.5 ps from the
+mean at SS (against 47.05 ps, 5 % of the period), 55.2 ps at TT and
+60.1 ps at FF, as in release 1.0. Its leaf clock buffer
+``clkbuf_leaf_15_core_clk_regs`` (x 322.8 um) hangs on 137 um of clock
+wire from its parent ``wire7670`` (x 186.3 um), about 104 ps at SS, and
+both are of the SL flavour already. The clock-pin slew passes by 0.014
+ps at TT, after the eco stage's seven swaps (release 1.0: 61.1 ps on 4
+pins). The top's ``levels`` row follows from the packetizer's run.
+
+Own checks of ``make signoff``:
+
+============================  ===========================================================
+Check                         Result
+============================  ===========================================================
+floorplan and scan targets    lane and top pass; packetizer fails on utilization
+                              (45.5 % against 54 %), a listed miss
+clock-report                  fails: flat skew 113.3 ps at SS (insertion 467.8 ps) and
+                              98.9 ps at FF (312.2 ps), both modes, every partition
+                              within its budget
+hold-buffers                  pass: top 9.15 %, lane 4.67 %, packetizer 4.61 %,
+                              assembly 5.22 %
+slvt-share                    pass: assembly 14.99 % (top 2.04 %)
+flat-timing                   fails: hold -1.6 ps (SS) and -0.2 ps (FF), both modes;
+                              setup +3.7 ps (func, SS)
+scan-flush                    pass
+four-state (RTL, routed)      pass
+lane16                        pass (records the known 22-cycle latency of review R1)
+freeze-check                  pass
+views-check                   pass: every view of the three levels read back
+============================  ===========================================================
+
+The flat hold misses are the lanes' ``blk_data`` registers into the
+top's ``queue_data`` registers: ``u_lane3/blk_data[82]`` clocked at
+344.6 ps and ``queue_data[82]`` at 438.6 ps (SS), -1.6 ps; at FF
+``u_lane0/blk_data[86]`` into ``queue_data[854]``, -0.2 ps. The top's
+own stages time these paths on the lanes' views, which leave out the
+derates and read them as met. The flat skew of 113.3 ps is set by the
+same late top registers against the lanes' earliest flops. Both stand in
+``signoff/pending`` as rows of the own checks.
+
+Clean build: db3f42e (release 1.0)
+==================================
 
 How the run was made
 --------------------

@@ -61,3 +61,7 @@ release_1_0_clean,vcp_lane,GDS (make -j2 signoff from a clean checkout at db3f42
 release_1_0_clean,vcp_packetizer,GDS (same run; SIGNOFF OPEN: slew on 2 pins; die-area goal),25.4,0.0,6.9,0,0,13859,release.rst
 release_1_0_clean,vcp_top,GDS (same run; SIGNOFF FAIL: routing/DRC/LVS from 6 nets shorted across the lanes; clocks; 1008 congested global-route cells; 1706 router violations after eco),6.0,0.0,5.7,1008,1706,66397,release.rst
 release_1_0_clean_flat,vcp_top,flat timing of the assembly (same run),2.4,0.0,-1.6,,,,release.rst
+release_1_0_1,vcp_lane,GDS (make -j2 signoff at b26b306 on the build folder of release 1.0's clean build; stages kept; SIGNOFF PASS),4.2,0.0,8.0,0,0,6831,release.rst
+release_1_0_1,vcp_packetizer,GDS (same run; stages kept; SIGNOFF OPEN: slew on 2 pins; die-area goal),25.4,0.0,6.9,0,0,13859,release.rst
+release_1_0_1,vcp_top,GDS (same run; eco/final/views made at b26b306; SIGNOFF OPEN: clocks (port-register skew on 1 register); levels; the route stage's 1008 congested global-route cells mended by the eco stage),6.1,0.0,5.7,1008,0,66397,release.rst
+release_1_0_1_flat,vcp_top,flat timing of the assembly (same run),3.7,0.0,-1.6,,,,release.rst

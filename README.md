@@ -13,82 +13,89 @@ macros.
 <img src="doc/images/vcp_top_labelled.png" width="700"
      alt="vcp_top, routed: the four lanes and the packetizer under the corridor, the gain table SRAM in its column, and the top's standard-cell rows">
 
-The picture shows the routed top of the second build of the release run
-(top built at 58e12dc). It is drawn by `make images` from the routed DEF
-of the top and of both partitions (`flow/scripts/layout_labels.py`). The
-full layout, with the partitions merged from their GDS, is
+The picture shows the floorplan of the routed top (the labelled picture
+is the same for every build of this outline; its last drawing is from
+release 1.0.1). It is drawn by `make images` from the routed DEF of the
+top and of both partitions (`flow/scripts/layout_labels.py`). The full
+layout of release 1.0.1, with the partitions merged from their GDS, is
 `doc/images/vcp_top.png`.
 
-**Release 1.0 is commit db3f42e, and the block is not signed off.** The
-release was built by one `make -j2 signoff` from a clean checkout with
-an empty `build/` (`runs/release.rst`, first part). In that build the
-top's global route left 1,008 congested cells over `u_lane0` and
-`u_lane1`, where the second build's had none, and its detailed route
-left six signal nets shorted across the lanes (436 violations), which
-the eco stage's retries made worse. Its sign-off: `vcp_lane` SIGNOFF PASS
-(setup +4.2 ps, hold +8.0 ps); `vcp_packetizer` SIGNOFF OPEN (slew on 2
-pins at SS, worst 361.6 ps, and its die-area goal; setup +25.4 ps, hold
-+6.9 ps); `vcp_top` SIGNOFF FAIL on routing, DRC and LVS (the six shorted
-nets), on clocks (port-register skew 47.4 ps against 47.05 at SS,
-clock-pin slew 61.1 ps at TT on 4 pins) and open on slew (7 pins, worst
-401 ps) and levels; setup +6.0 ps, hold +5.7 ps. Of the own checks, the
-flat timing (hold -1.6 ps) and the clock report (flat skew 113.4 ps at
-SS) fail, with the packetizer's listed utilization; the others pass.
+**Release 1.0.1 is commit b26b306, and the block is not signed off.**
+Its `make -j2 signoff` ran on the build folder of release 1.0 (db3f42e),
+which one `make -j2 signoff` had built from a clean checkout with an
+empty `build/`. Every stage whose inputs did not change between the two
+commits was kept (all stages of both partitions, and the top's up to its
+route); the top's eco, final and view stages were made again at
+b26b306 (`runs/release.rst`, first part). Its sign-off:
 
-The figures below come from the second build of the release run (the top
-made at 58e12dc, `make signoff` at 4c1b961), which was made in steps on
-one build folder and is the best build so far: the lane passes its whole
-sign-off (SIGNOFF PASS); the packetizer and the top are SIGNOFF OPEN,
-every failing check on the pending list. That top passes slack, clocks,
-routing, DRC, LVS and IR, and is open on slew (15 pins) and on the
-packetizer's run. The project's own checks pass on it, the flat timing
-of the assembly among them, but for the packetizer's listed floorplan
-utilization. After the release, the top's eco stage puts the far slew
-repeaters beside their drivers on M6 and M7: a sign-off run of that
-stage on the second build's routed top left one slew pin (325 ps), with
-DRC, LVS and routing passing (`runs/eco.rst`). Every miss is listed
-below and in `signoff/pending` with its figure and cause.
+- `vcp_lane`: SIGNOFF PASS (setup +4.2 ps, hold +8.0 ps).
+- `vcp_packetizer`: SIGNOFF OPEN on slew (2 pins at SS, worst 361.6 ps,
+  and 1 at TT) and on its die-area goal; setup +25.4 ps, hold +6.9 ps.
+- `vcp_top`: SIGNOFF OPEN on clocks (the port-register skew of one of
+  1,155 registers, 47.5 ps against 47.05 at SS) and on the packetizer's
+  run (`levels`); routing, DRC, LVS, electrical, slack (setup +6.1 ps,
+  hold +5.7 ps), IR (1.44 %) and the rest pass.
+- Own checks: the flat timing (hold -1.6 ps at SS, -0.2 ps at FF, the
+  lanes' `blk_data` into the top's `queue_data`) and the clock report
+  (flat skew 113.3 ps at SS against 100) fail, with the packetizer's
+  listed utilization; the others pass.
+
+Release 1.0 (db3f42e) itself failed at the top: its global route drew
+six signal nets straight across `u_lane0` and `u_lane1`, and the
+detailed route left them shorted. The eco stage of b26b306 puts a
+repeater in the corridor on such a net, so that both halves are planned
+again round the partition (`runs/eco.rst`).
+
+After release 1.0.1 the eco stage runs its repeaters at every level,
+with the clock tree's non-default rules set aside for its detailed
+route (24efdc2). The packetizer's slew misses had waited on that: the
+rules, which ask twice the LEF spacing, flagged 1,500 markers on the
+routed clock nets once read back. A trial on the release's routed
+packetizer routed its 18 repeaters with 0 violations and passed
+sign-off's electrical check (`runs/eco.rst`). That commit changes every
+level's eco stage and so the whole top, and has not yet been built in
+full. Every miss is listed below and in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
-Every figure comes from the second build of the release run
-(`runs/release.rst`): every level built by `make` on the committed flow
-(the partitions' stages up to `route` in a clean clone at 3a9a8d3, their
-later stages at a074312, the top at 05bf8ab and its eco stage at
-58e12dc), the partitions' whole sign-off with `--record` at a074312,
-and `make signoff SIGNOFF_LEVELS=vcp_top` at 4c1b961 for the top's run
-and every own check. It is the best build so far; the release build's
-figures (db3f42e) are in `runs/release.rst`, and `runs/signoff.csv` holds
-that build's recorded figures. Figures on the fakeram macros rest on
+Every figure comes from release 1.0.1 (`runs/release.rst`, first part):
+`make -j2 signoff` at b26b306 on the build folder of release 1.0's clean
+build (db3f42e), which kept the partitions and the top up to its route
+and made the top's eco, final and view stages again. The whole sign-off
+of every level ran with `--record` (`runs/signoff.csv`), and every own
+check ran in the same command. Figures on the fakeram macros rest on
 their typical view only and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (4c1b961) |
+| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (b26b306) |
 | Cycles per packet | at most 16 | 15.92 | same |
 | Egress load | at least 62.5 % | 62.8 % | same |
 | Latency, last beat to header | at most 18 cycles | 14 | same |
-| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (4c1b961) |
-| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (4c1b961) |
+| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (b26b306) |
+| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (b26b306) |
 | Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 % | same (`runs/mutants.rst`) |
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +6.2 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` (a074312) |
-| Packetizer, whole sign-off | SIGNOFF PASS | OPEN: setup +17.2 ps, hold +8.1 ps pass; slew over 320 ps on 6 pins at SS, 2 at TT and 24 at FF (worst 469 ps); die-area goal | `signoff run signoff/vcp_packetizer.toml --record` (a074312) |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +4.2 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (b26b306) |
+| Packetizer, whole sign-off | SIGNOFF PASS | OPEN: setup +25.4 ps, hold +6.9 ps pass; slew over 320 ps on 2 pins at SS (worst 361.6 ps) and 1 at TT; die-area goal | `signoff run signoff/vcp_packetizer.toml --record`, same |
 | Packetizer static IR drop | at most 1 % | 0.59 % (31.9 mW) | same |
 | Packetizer outline | at most 12,800 um2, 54 % at the floorplan | 13,859 um2, 45.5 %, misses (four floorplans at 54 % did not route) | `runs/packetizer_floorplan.rst` |
-| Top, whole sign-off | SIGNOFF PASS | OPEN: slew over 320 ps on 15 pins at SS (worst 410 ps), the packetizer's level row; setup +5.8 ps (SS), hold +5.7 ps (FF), clock-pin slew 55.3 ps (TT), port skew 38.5 ps, routing, DRC and LVS pass | `make signoff SIGNOFF_LEVELS=vcp_top` (4c1b961) |
-| Top static IR drop | at most 2 % | 1.44 % (116.9 mW) | same |
+| Top, whole sign-off | SIGNOFF PASS | OPEN: port-register skew 47.5 ps at SS (60.1 ps at FF) against 47.05 on 1 of 1,155 registers; the packetizer's level row; setup +6.1 ps (SS), hold +5.7 ps (FF), clock-pin slew 59.99 ps (TT), routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
+| Top static IR drop | at most 2 % | 1.44 % (116.8 mW) | same |
 | Top outline | at most 66,400 um2 | 66,397 um2 | same |
-| Flat timing, both modes, SS and FF | 0 | setup +5.8 ps (func, SS), hold +1.7 ps (SS) and +2.4 ps (FF) | `make flat-timing` in `make signoff` (4c1b961) |
-| Core insertion delay, flat | at most 595 ps | 464.5 ps (SS), 283.3 ps (FF) | `make clock-report`, same |
-| Core skew, flops and SRAM clock pins | at most 100 ps | 94.8 ps (SS), 67.9 ps (FF), both modes | same |
+| Flat timing, both modes, SS and FF | 0 | misses: hold -1.6 ps (SS) and -0.2 ps (FF), the lanes' `blk_data` into the top's `queue_data`; setup +3.7 ps (func, SS) | `make flat-timing` in `make signoff` (b26b306) |
+| Core insertion delay, flat | at most 595 ps | 467.8 ps (SS), 312.2 ps (FF) | `make clock-report`, same |
+| Core skew, flops and SRAM clock pins | at most 100 ps | misses: 113.3 ps (SS); 98.9 ps (FF), both modes | same |
 | Partition clock budgets | lane 210 to 290 ps, packetizer 260 to 370 ps at SS (`doc/budgets.rst`) | every instance within its budget at SS and FF, both modes | same |
-| Hold buffers | under 10 % of cell area | top 7.80 %, lane 4.67 %, packetizer 4.56 %, assembly 5.04 %, the eco stage's delay cells counted | `make hold-buffers` (7109ac2, same build) |
-| SLVT cells | at most 35 % | assembly 15.05 %, lane 20.68 %, packetizer 0.68 %, top 2.16 % | `make slvt-share` in `make signoff` (4c1b961) |
-| Top global-route overflow | none | 0 | route stage of the top |
+| Hold buffers | under 10 % of cell area | top 9.15 %, lane 4.67 %, packetizer 4.61 %, assembly 5.22 %, the eco stage's delay cells counted | `make hold-buffers`, same |
+| SLVT cells | at most 35 % | assembly 14.99 %, lane 20.69 %, packetizer 0.65 %, top 2.04 % | `make slvt-share`, same |
+| Top global-route overflow | none | 1,008 congested cells on six nets drawn across the lanes (the route stage of release 1.0's clean build); the eco stage routes them round through the corridor | route stage of the top (db3f42e), eco stage (b26b306) |
 | Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass: every chain at every level runs from `scan_in[k]` to `scan_out[k]` (16, 24 and 108 chains), longest 202 flops | `make scan-flush`, same |
 | Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level | `make four-state`, `make four-state-routed`, same |
 
-The cell counts of the same build are given in the next table. The
+The cell counts of the second build of release 1.0 (top built at
+58e12dc) are given in the next table; release 1.0.1 places 23,296 cells
+in the lane, 23,865 in the packetizer and 14,591 in the top. The
 lane synthesizes to about 18,000 cells at 32 baselines per lane, the top
 of its parameter range, against the estimate of 25,000.
 
@@ -150,61 +157,59 @@ of the partitions' SDC files) and the north-edge pin order in
 part of `make signoff`, holds the build to them. No run called for an RTL
 change.
 
-Closed in the second build of the release run (`runs/release.rst`, `runs/eco.rst`,
-`runs/closure.rst`):
+Closed in release 1.0.1 and the builds before it (`runs/release.rst`,
+`runs/eco.rst`, `runs/closure.rst`):
 
 - Every level is built by `make` on the committed flow. The lane passes
-  its whole sign-off. The packetizer passes slack (setup +17.2 ps, hold
-  +8.1 ps), routing, DRC, LVS and IR. The top passes slack (setup
-  +5.8 ps, hold +5.7 ps), clocks, routing, DRC, LVS and IR (1.44 %).
-- Flat timing of the assembly passes in both modes at SS and FF (setup
-  +5.8 ps, hold +1.7 ps). The partitions' timing views now give every
-  data input the kit's 320 ps slew limit, so the top repairs the wires
-  into the partitions; the lanes' scan-input delay cells had been slowed
-  by 400 to 600 ps slews, which the views' scalar checks did not show.
-- The top's eco stage reads the routed parasitics before the SDC, as
-  sign-off does, and so sees the ports' reference register where
-  sign-off does; the scan-input hold misses (-16.2 ps) are gone.
-- The top's M2-to-M7 via stacks take two cuts a layer. With seven, cells
-  under an M7 strap had no M3 track across their rails, and the route
-  left shorts of VSS there; the top now routes with 0 violations.
-- The top's eco stage takes clock cells whose registers all come out
-  later than the partitions' latest flop a flavour faster (60 cells).
-  Flat skew is 94.8 ps at SS against 100, and the top's clock check
-  passes (clock-pin slew 55.3 ps at TT, port skew 38.5 ps).
+  its whole sign-off. The packetizer passes slack (setup +25.4 ps, hold
+  +6.9 ps), routing, DRC, LVS and IR. The top passes slack (setup
+  +6.1 ps, hold +5.7 ps), routing, DRC, LVS, electrical and IR (1.44 %).
+- Nets that the top's global route draws across a partition: the eco
+  stage gives each a repeater in the corridor above its driver, and far
+  slew runs across a partition go by the corridor with two repeaters;
+  the incremental global route then plans both halves round the
+  partition. Release 1.0's six shorted nets route with 0 violations, and
+  the top has no slew miss.
+- Top clock-pin slew: clock cells that drive a clock pin over 58 ps at
+  slow take a faster flavour (59.99 ps at TT against 60; release 1.0:
+  61.1 ps on 4 pins).
+- The top's M2-to-M7 via stacks take two cuts a layer, the eco stage
+  reads the routed parasitics before the SDC as sign-off does, and takes
+  clock cells whose registers all come out late a flavour faster.
 - Scan chain *k* runs from `scan_in[k]` to `scan_out[k]` at every level
   in the routed databases; `make scan-flush` shifts every chain of every
   level on its final netlist (16, 24 and 108 chains, longest 202 flops).
 
 Open, with the cause of each:
 
-- **Release top's route** (clean build at db3f42e): the global route
-  left 1,008 congested cells over `u_lane0` and `u_lane1` and went on
-  under the top's overflow allowance, and six signal nets from it were
-  drawn across the lanes' obstructions; the eco stage cannot plan a net
-  again once its wires are taken off, so its retries redrew the same
-  shorts (now switched off). The second build, from the same committed
-  flow but a scan stage that is not byte-identical between runs, routed
-  with none. The top's route is therefore not robust to small changes of
-  its inputs; an overflow allowance of 2,000 cells lets such a route go
-  on to the detailed router.
-- **Top slew**, 15 pins at SS (worst 410 ps) in the second build: the
-  wires from the corridor's buffers to the west-edge scan-out retiming
-  flops ran about 200 um on M2 and M3 through the die's south margin.
-  The eco stage after the release takes them to M6 and M7 with a
-  repeater beside the driver; on the second build's routed top that
-  left one pin (`place2366/A`, 325 ps at SS), whose wire the stage's own
-  route most likely lengthened (`runs/eco.rst`). Not yet in a release
-  build.
-- **Packetizer slew**, 6 pins at SS and 24 at FF in the second build, on
-  nets that the detailed router took far round their global routes. The
-  eco stage's repeaters are not used there: a detailed route of the
-  routed packetizer read back in a new session, with no change at all,
-  reads 1,471 spacing violations on M1 and M2 that the router does not
-  clear, and their cause is not traced (`runs/eco.rst`).
+- **Top port-register skew**, 47.5 ps at SS, 55.2 ps at TT and 60.1 ps
+  at FF against 47.05 on `u_block_station3.lane_credit`, one of 1,155
+  port registers: its leaf clock buffer hangs on 137 um of clock wire
+  (about 104 ps at SS) from its parent, and both are of the fastest
+  flavour; the eco stage moves no clock wire. The second build's top,
+  from the same flow, passed.
+- **Flat timing and flat skew** (own checks): hold -1.6 ps at SS and
+  -0.2 ps at FF from the lanes' `blk_data` registers into the top's
+  `queue_data` registers, and a flat skew of 113.3 ps at SS, both set by
+  those late top registers. The top's stages time the paths on the
+  lanes' views, which leave out the derates. The second build passed
+  both.
+- **Packetizer slew**, 2 pins at SS (361.6 ps) and 1 at TT, on nets that
+  the detailed router took far round their global routes. The eco
+  stage's repeaters after release 1.0.1 (24efdc2) close it in a trial on
+  the release's routed packetizer; not yet in a build.
+- **The top's route is not robust**: the scan stage's database is not
+  byte-identical between runs, and two builds with the same route stage
+  gave global routes with 0 and 1,008 congested cells. Release 1.0.1 mends
+  such nets in the eco stage rather than preventing them; more
+  congestion rounds in the global route did not remove them (probes in
+  `runs/eco.rst`).
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
   12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
   `levels` row.
+- **No clean build of the current commit**: release 1.0.1 reused release
+  1.0's clean build for every stage whose inputs were unchanged, and the
+  commits after it change every level's eco stage.
 
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure; the misses of the project's own checks stand there too, under keys
@@ -215,9 +220,8 @@ reasons in `runs/mutants.rst`, and no formal proof was run for them. The
 partitions' Liberty views ignore the SDC's derates and give each
 constraint as one scalar. The routed four-state test covers only the
 top's control outputs. The final stage's corner report reads the SDC
-before the SPEF, so its hold figure is not sign-off's (-0.4 ps at FF on
-the release top, where sign-off reads +5.7 ps). The second build, whose
-figures the table gives, was made in steps on one `build/` folder; the
-release build (db3f42e) is one `make -j2 signoff` from an empty one
-(`runs/release.rst`), and the two differ since the scan stage's database
-is not byte-identical between runs.
+before the SPEF, so its hold figure is not sign-off's. The top's
+`scan_out` ports read slews up to about 1 ns at SS in the final
+database; no limit applies to an output port in the SDC or the kit, so
+neither sign-off nor the eco stage repairs them (the stage reports them
+as left alone).
