@@ -328,8 +328,10 @@ again (runs/release.rst). Its top routes with no violation and passes
 routing, DRC, LVS, electrical, slack and IR; release 1.0's own top had
 six signal nets shorted across ``u_lane0`` and ``u_lane1`` and is not
 for integration. The figures of sections 3 and 6 come from earlier
-builds where they say so. The following items of ``signoff/pending``
-bear on integration.
+builds where they say so. The following items of release 1.0.1's
+``signoff/pending`` (commit 21401cc) bear on integration; a later build
+in steps (runs/release.rst, first part) closed all but the flat skew,
+and the current pending list gives its misses.
 
 ==============================  ==============================================
 Item                            Figure

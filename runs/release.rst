@@ -8,10 +8,89 @@ made in steps on one build folder (at ab4a752, then at 4c1b961 on the
 same partitions' routed databases, with the fixes that the first build's
 misses called for; the last two parts of this record). Release 1.0 is
 commit db3f42e, built by one ``make signoff`` from a clean checkout with
-an empty ``build/`` (the second part); its top failed on its route.
+an empty ``build/`` (the third part); its top failed on its route.
 Release 1.0.1 is commit b26b306, whose ``make signoff`` ran on that
 clean build's folder and made the top's eco stage and what follows it
-again (the first part).
+again (the second part). A build of 24efdc2, in steps on a copy of that
+folder, follows release 1.0.1 (the first part).
+
+Build of 24efdc2 (after release 1.0.1)
+======================================
+
+How the run was made
+--------------------
+
+A copy of release 1.0.1's build folder in a clone of 24efdc2, whose eco
+stage runs its repeaters at every level with the clock tree's
+non-default rules set aside for its detailed route (``runs/eco.rst``).
+``make -j2 views`` at six threads kept every partition stage up to
+``route`` (their inputs unchanged), made the partitions' eco, final and
+view stages again and, since their views changed, the whole top from
+its floorplan. The whole sign-off of each level then ran without
+``--record`` (``signoff run``, lane and packetizer at four threads side
+by side, the top at six), and ``make targets`` beside the top's run.
+This is a build in steps on a copied folder, not a ``make signoff``; its
+figures are not in ``runs/signoff.csv``. For these runs the clone's
+pending list had the packetizer's slew row taken off.
+
+Stage times (s): lane eco 98; packetizer eco 928 (its detailed route
+597, 30, 10, 2, 2, 0 violations after passes 0 to 5); top floorplan 13,
+pdn 49, global_place 111, place 28, scan 26, cts 74, route 2,475, eco
+1,025, final 59, abstract 67, views 436.
+
+The top's global route left 1,344 congested cells, all on four nets
+from the west column to the gain strip across ``u_lane0`` and
+``u_lane1`` (``net1635``, ``net1640``, ``net1651``, ``net2327``), and
+its detailed route 155 violations on them, as in release 1.0. The eco
+stage put a corridor repeater on each of the four, 28 corridor pairs on
+far slew runs, 38 delay cells, and took 25 clock cells a flavour faster
+(14 for late registers, 11 for clock-pin slew); its detailed route of
+204 nets read 1,165, 93, 28 and 0 violations. Its own reading: setup
++6.8 ps (SS), hold +6.0 ps (FF), hold buffers 9.11 %.
+
+Results
+-------
+
+==========================  ===============  ===============  ==================
+Figure                      vcp_lane         vcp_packetizer   vcp_top
+==========================  ===============  ===============  ==================
+verdict                     SIGNOFF PASS     SIGNOFF OPEN     SIGNOFF FAIL (1)
+open checks                 none             goals            levels
+setup, SS                   +4.2 ps          +25.5 ps         +5.5 ps
+hold, worst corner          +8.0 ps          +7.6 ps          +5.3 ps (FF)
+slew misses                 0                0                0
+clock-pin slew, TT          39.3 ps          46.0 ps          56.5 ps
+IR drop                     0.35 %           0.59 %           1.44 %
+placed cells (sign-off)     23,296           23,888           14,731
+==========================  ===============  ===============  ==================
+
+The packetizer's electrical check passes: its slew misses are gone, and
+it is open only on its die-area goal, which may stay listed. The top
+passes routing, DRC (0 violations), LVS, electrical, slack, IR, clocks
+(port-register skew 43.2 ps against 47.05, clock-pin slew 56.5 ps at TT
+against 60) and the rest, and is open on ``levels`` (the packetizer's
+run).
+
+(1) The top's run read SIGNOFF FAIL on two checks that judge the
+records, not the layout: ``clocks`` failed only on its pending row,
+since nothing fails under it any more ("remove the row"), and
+``record`` on the wire length, 3.2837e+05 um against the 321,098 um that
+the clone's ``runs/signoff.csv`` held from release 1.0 (beyond the
+check's 2 %). With the row taken off and the figures recorded, the top
+would read SIGNOFF OPEN on ``levels`` alone; that run was not made.
+
+Own checks on this build (``make targets``): flat timing passes in both
+modes at SS and FF (setup +4.3 ps, hold +3.0 ps at SS and +3.3 ps at
+FF); the clock report fails on the flat skew, 109.0 ps at SS against
+100 (83.3 ps at FF; insertion 463.7 ps), every partition within its
+budget. The top's own registers spread from 354.7 to 461.5 ps at SS
+(106.8 ps), so its earliest register, not a partition, sets the flat
+skew; the eco stage speeds up late top registers but does not slow early
+ones. Hold buffers: top 9.18 %, lane 4.67 %, packetizer 4.62 %,
+assembly 5.23 %; SLVT share 14.97 % of the assembly. The scan flush and
+the routed four-state test
+pass on this build (``make scan-flush``, ``make four-state-routed``:
+16, 24 and 108 chains, longest 202 flops).
 
 Release 1.0.1: b26b306 on the clean build
 =========================================

@@ -65,3 +65,7 @@ release_1_0_1,vcp_lane,GDS (make -j2 signoff at b26b306 on the build folder of r
 release_1_0_1,vcp_packetizer,GDS (same run; stages kept; SIGNOFF OPEN: slew on 2 pins; die-area goal),25.4,0.0,6.9,0,0,13859,release.rst
 release_1_0_1,vcp_top,GDS (same run; eco/final/views made at b26b306; SIGNOFF OPEN: clocks (port-register skew on 1 register); levels; the route stage's 1008 congested global-route cells mended by the eco stage),6.1,0.0,5.7,1008,0,66397,release.rst
 release_1_0_1_flat,vcp_top,flat timing of the assembly (same run),3.7,0.0,-1.6,,,,release.rst
+build_24efdc2,vcp_lane,GDS (steps on a copy of release 1.0.1's build folder; signoff run without --record: SIGNOFF PASS),4.2,0.0,8.0,0,0,6831,release.rst
+build_24efdc2,vcp_packetizer,GDS (same build; SIGNOFF OPEN: die-area goal only),25.5,0.0,7.6,0,0,13859,release.rst
+build_24efdc2,vcp_top,GDS (same build; top from floorplan; routing/DRC/LVS/electrical/slack/clocks/IR pass; open levels; record checks fail: stale clocks row and wire length against release 1.0),5.5,0.0,5.3,1344,0,66397,release.rst
+build_24efdc2_flat,vcp_top,flat timing of the assembly (same build),4.3,0.0,3.0,,,,release.rst

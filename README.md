@@ -50,12 +50,19 @@ After release 1.0.1 the eco stage runs its repeaters at every level,
 with the clock tree's non-default rules set aside for its detailed
 route (24efdc2). The packetizer's slew misses had waited on that: the
 rules, which ask twice the LEF spacing, flagged 1,500 markers on the
-routed clock nets once read back. A trial on the release's routed
-packetizer routed its 18 repeaters with 0 violations and passed
-sign-off's electrical check (`runs/eco.rst`). That commit changes every
-level's eco stage and so the whole top, and has not yet been built in
-full. Every miss is listed below and in `signoff/pending` with its
-figure and cause.
+routed clock nets once read back (`runs/eco.rst`). A build of 24efdc2
+in steps on a copy of release 1.0.1's build folder (the partitions' eco
+and later stages and the whole top made again; `runs/release.rst`,
+first part) gave, in whole sign-off runs without `--record`: `vcp_lane`
+SIGNOFF PASS; `vcp_packetizer` SIGNOFF OPEN on its die-area goal alone
+(slew passes); `vcp_top` passing routing, DRC, LVS, electrical, slack
+(setup +5.5 ps, hold +5.3 ps), clocks and IR, open on `levels`, and
+failing only on two record checks (a pending row that no longer applies,
+and its wire length against the figure recorded for release 1.0).
+Its flat timing passes; its flat skew, 109.0 ps at SS against 100, is
+the one miss outside the listed ones. It is not a release: no `make
+signoff` was run on it. `signoff/pending` lists that build's misses;
+release 1.0.1's rows are those of commit 21401cc.
 
 ## Targets and results
 
@@ -182,34 +189,29 @@ Closed in release 1.0.1 and the builds before it (`runs/release.rst`,
 
 Open, with the cause of each:
 
-- **Top port-register skew**, 47.5 ps at SS, 55.2 ps at TT and 60.1 ps
-  at FF against 47.05 on `u_block_station3.lane_credit`, one of 1,155
-  port registers: its leaf clock buffer hangs on 137 um of clock wire
-  (about 104 ps at SS) from its parent, and both are of the fastest
-  flavour; the eco stage moves no clock wire. The second build's top,
-  from the same flow, passed.
-- **Flat timing and flat skew** (own checks): hold -1.6 ps at SS and
-  -0.2 ps at FF from the lanes' `blk_data` registers into the top's
-  `queue_data` registers, and a flat skew of 113.3 ps at SS, both set by
-  those late top registers. The top's stages time the paths on the
-  lanes' views, which leave out the derates. The second build passed
-  both.
-- **Packetizer slew**, 2 pins at SS (361.6 ps) and 1 at TT, on nets that
-  the detailed router took far round their global routes. The eco
-  stage's repeaters after release 1.0.1 (24efdc2) close it in a trial on
-  the release's routed packetizer; not yet in a build.
+- **Flat skew** (own check), 109.0 ps at SS against 100 in the build of
+  24efdc2 (113.3 ps in release 1.0.1): the top's own registers spread
+  from 354.7 to 461.5 ps, so its earliest register sets the figure; the
+  eco stage speeds up late top registers but does not slow early ones.
+- **Release 1.0.1's other misses**, closed in the build of 24efdc2 but
+  not in a release: the top's port-register skew (47.5 ps against 47.05
+  on `u_block_station3.lane_credit`, whose leaf clock buffer hangs on
+  137 um of clock wire; 43.2 ps in the later build), the flat hold
+  (-1.6 ps; +3.0 ps later) and the packetizer's slew (2 pins; none
+  later, with the eco stage's repeaters).
 - **The top's route is not robust**: the scan stage's database is not
-  byte-identical between runs, and two builds with the same route stage
-  gave global routes with 0 and 1,008 congested cells. Release 1.0.1 mends
-  such nets in the eco stage rather than preventing them; more
-  congestion rounds in the global route did not remove them (probes in
-  `runs/eco.rst`).
+  byte-identical between runs, and builds with the same route stage gave
+  global routes with 0, 1,008 and 1,344 congested cells, each time on a
+  few nets from the west column to the gain strip drawn across
+  `u_lane0` and `u_lane1`. The eco stage mends such nets rather than
+  preventing them; more congestion rounds in the global route did not
+  remove them (probes in `runs/eco.rst`).
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
   12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
   `levels` row.
 - **No clean build of the current commit**: release 1.0.1 reused release
   1.0's clean build for every stage whose inputs were unchanged, and the
-  commits after it change every level's eco stage.
+  build of 24efdc2 was made in steps on a copy of it.
 
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure; the misses of the project's own checks stand there too, under keys
