@@ -26,7 +26,7 @@ which one `make -j2 signoff` had built from a clean checkout with an
 empty `build/`. Every stage whose inputs did not change between the two
 commits was kept (all stages of both partitions, and the top's up to its
 route); the top's eco, final and view stages were made again at
-b26b306 (`runs/release.rst`, first part). Its sign-off:
+b26b306 (`runs/release.rst`, second part). Its sign-off:
 
 - `vcp_lane`: SIGNOFF PASS (setup +4.2 ps, hold +8.0 ps).
 - `vcp_packetizer`: SIGNOFF OPEN on slew (2 pins at SS, worst 361.6 ps,
@@ -66,7 +66,7 @@ release 1.0.1's rows are those of commit 21401cc.
 
 ## Targets and results
 
-Every figure comes from release 1.0.1 (`runs/release.rst`, first part):
+Every figure comes from release 1.0.1 (`runs/release.rst`, second part):
 `make -j2 signoff` at b26b306 on the build folder of release 1.0's clean
 build (db3f42e), which kept the partitions and the top up to its route
 and made the top's eco, final and view stages again. The whole sign-off
