@@ -345,10 +345,23 @@ lane16:
 SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) targets scan-flush four-state four-state-routed \
                   lane16 freeze-check views-check
 
-# The partitions' runs, then the top's beside the own checks
-# (scripts/signoff_all.sh); each run is recorded in runs/signoff.csv, and
+# A partition's run starts as soon as its own views are built, beside the
+# builds still going (scripts/signoff_level.sh); the packetizer's waits for
+# the lane's, since one run at a time writes runs/signoff.csv. Then the
+# top's run beside the own checks (scripts/signoff_all.sh), which fails if
+# any run or check failed. Each run is recorded in runs/signoff.csv, and
 # every run and check goes to its end. SIGNOFF_LEVELS limits the runs to
 # the levels named.
-SIGNOFF_LEVELS ?= vcp_lane vcp_packetizer vcp_top
-signoff: views
+SIGNOFF_LEVELS     ?= vcp_lane vcp_packetizer vcp_top
+SIGNOFF_PARTITIONS := $(filter vcp_lane vcp_packetizer,$(SIGNOFF_LEVELS))
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+
+signoff-vcp_lane: vcp_lane-views
+	@THREADS=$(THREADS) bash scripts/signoff_level.sh vcp_lane
+
+signoff-vcp_packetizer: vcp_packetizer-views | $(filter signoff-vcp_lane,$(addprefix signoff-,$(SIGNOFF_PARTITIONS)))
+	@THREADS=$(THREADS) bash scripts/signoff_level.sh vcp_packetizer
+
+signoff: views $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 	@THREADS=$(THREADS) SIGNOFF_LEVELS="$(SIGNOFF_LEVELS)" bash scripts/signoff_all.sh $(SIGNOFF_CHECKS)

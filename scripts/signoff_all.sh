@@ -3,27 +3,33 @@
 # signoff_all.sh : the whole sign-off of every level and the own checks
 # ============================================================================
 
-# The partitions' runs go first, one after the other, and the top's after
-# them, since its power reads their reports. The project's own checks run beside the top's
-# run. Every run and check goes to its end; the script fails if any fails,
-# and a run whose log lacks a verdict line counts as failed.
+# The partitions' runs are made first, one after the other, by make (each
+# as soon as its own views are built), and the top's run here after them,
+# since its power reads their reports. The project's own checks run beside
+# the top's run. Every run and check goes to its end; the script fails if
+# any fails, and a run whose log lacks a verdict line counts as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-6}
-out=build/signoff
+out=${SIGNOFF_OUT:-build/signoff}
 mkdir -p $out
 status=0
 
-# One level's run with its figures recorded; the last line is the verdict
-run_level() {
+# A level's verdict as scripts/signoff_level.sh left it: passes only for
+# exit 0 with a verdict line; a missing file fails
+level_verdict() {
     local level=$1
-    signoff run signoff/$level.toml --record -j $threads --out $out/$level > $out/$level.log 2>&1
-    local rc=$?
-    local verdict
-    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $out/$level.log | tail -n 1)
-    echo "signoff $level: ${verdict:-no verdict} (exit $rc)"
-    [[ $rc == 0 && -n $verdict ]]
+    local file=$out/$level.verdict
+    if [[ ! -f $file ]]; then
+        echo "signoff $level: no verdict file ($file)"
+        return 1
+    fi
+    local verdict rc
+    verdict=$(sed -n 1p $file)
+    rc=$(sed -n 2p $file)
+    echo "signoff $level: $verdict (exit $rc)"
+    [[ $rc == 0 && $verdict == SIGNOFF* ]]
 }
 
 # The own checks, one after the other, each whatever the others gave
@@ -33,7 +39,7 @@ own_checks() {
         if make --no-print-directory $check THREADS=$threads > $out/own-$check.log 2>&1; then
             echo "own check $check: pass"
         else
-            echo "own check $check: FAIL (build/signoff/own-$check.log)"
+            echo "own check $check: FAIL ($out/own-$check.log)"
             tail -n 5 $out/own-$check.log
             failed=1
         fi
@@ -52,20 +58,22 @@ for level in $levels; do
         *) echo "signoff: unknown level $level"; exit 2 ;;
     esac
 done
+# The partitions' runs were made by make before this script, each once its
+# own views were built (targets signoff-vcp_lane, signoff-vcp_packetizer)
 for level in vcp_lane vcp_packetizer; do
     if [[ " $levels " == *" $level "* ]]; then
-        run_level $level || status=1
+        level_verdict $level || status=1
     fi
 done
 
 if [[ " $levels " == *" vcp_top "* ]]; then
-    run_level vcp_top > $out/top.verdict &
+    bash scripts/signoff_level.sh vcp_top > /dev/null &
     top=$!
 fi
 own_checks "$@" || status=1
 if [[ -n ${top:-} ]]; then
-    wait $top || status=1
-    cat $out/top.verdict
+    wait $top
+    level_verdict vcp_top || status=1
 fi
 
 exit $status

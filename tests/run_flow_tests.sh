@@ -66,5 +66,19 @@ fi
 expect_failure liberty_slew_ns "is not in ps" tclsh tests/cases/liberty_slew_ns.tcl
 expect_failure liberty_slew_no_inputs "0 of 0 inputs" tclsh tests/cases/liberty_slew_no_inputs.tcl
 
+# Verdicts of the sign-off runs that make signoff reads: a run that left
+# no verdict file, or a failing one, fails the whole sign-off
+verdicts=$logs/signoff_verdicts
+rm -rf $verdicts
+mkdir -p $verdicts
+expect_failure signoff_no_verdict "no verdict file" \
+    env SIGNOFF_OUT=$verdicts SIGNOFF_LEVELS=vcp_lane bash scripts/signoff_all.sh
+printf 'SIGNOFF FAIL\n1\n' > $verdicts/vcp_lane.verdict
+expect_failure signoff_fail_verdict "signoff vcp_lane: SIGNOFF FAIL (exit 1)" \
+    env SIGNOFF_OUT=$verdicts SIGNOFF_LEVELS=vcp_lane bash scripts/signoff_all.sh
+printf 'no verdict\n0\n' > $verdicts/vcp_lane.verdict
+expect_failure signoff_no_verdict_line "signoff vcp_lane: no verdict (exit 0)" \
+    env SIGNOFF_OUT=$verdicts SIGNOFF_LEVELS=vcp_lane bash scripts/signoff_all.sh
+
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

@@ -6,7 +6,8 @@
 # rounds, with the routed parasitics read; the steps on the clock tree and
 # across partitions act only at a level with partitions. Clock cells whose
 # registers all come out late, or that drive a clock pin over 58 ps at
-# slow, take a faster flavour. A net of the route stage's violations that
+# slow, take a faster flavour; those whose registers come out earlier
+# than the flat skew window allows take a slower one. A net of the route stage's violations that
 # a partition separates from its driver gets a repeater in the corridor.
 # A pin over its capacitance limit, or within a tenth of its slew limit,
 # that the SL flavour did not mend gets a repeater on its net: at its
@@ -289,6 +290,137 @@ if {[llength $partitions]} {
 }
 puts "8_eco: $slew_swaps clock cells a flavour faster for clock-pin slew over $eco_clock_slew ps at slow"
 incr clock_swaps $slew_swaps
+
+# ============================================================================
+# Early registers of the top's clock tree
+# ============================================================================
+
+# The flat skew over every core flip-flop and SRAM clock pin is held to
+# 100 ps at SS (make clock-report). On the top of 24efdc2 the top's own
+# registers spread 354.7-461.5 ps at SS against the packetizer's latest
+# flop at 463.7 ps, and the four command_address registers behind
+# clock_split_buffer7811 (BUFx8, L) set the flat figure at 109.0 ps; the
+# step above only ever makes registers earlier. On that routed top the
+# buffer a flavour slower (R) put its registers 8.0 ps later, and its
+# parent (BUFx12, L) a flavour slower put all of its registers 10 to
+# 12 ps later. A clock cell that drives no partition, whose earliest
+# register is earlier than the flat window allows and whose latest stays
+# a step clear of the late end, takes the next slower flavour; the lowest
+# such cell of a branch goes first, its parent only once it has no slower
+# flavour left. The late end is each partition's pin arrival plus its
+# slow view's insertion under the SDC's late cell derate, or the top's
+# latest register if later: on that top this gave 457.9 ps where the
+# flat report read 463.7 ps, so the window starts a margin later. A swap
+# that leaves a clock pin of the cell over the clock-pin slew bound of
+# the step above is taken back, and its parent may step in a later round.
+# This step comes last of the clock steps, so that no later swap moves
+# the registers that it placed.
+set eco_flat_skew    100.0
+set eco_early_margin 12.0
+set eco_early_step   15.0
+set eco_late_derate  1.05
+
+proc eco_late_end {top_latest} {
+    global partitions eco_own_insertion eco_late_derate
+    set latest $top_latest
+    foreach master $partitions {
+        foreach inst [get_cells -quiet -filter "ref_name==$master" *] {
+            set pin_arrival [get_property [get_pins [get_full_name $inst]/core_clk] arrival_max_rise]
+            set latest [expr {max($latest, $pin_arrival + $eco_late_derate * $eco_own_insertion($master))}]
+        }
+    }
+    return $latest
+}
+
+# Register and SRAM clock pins on the output net of a clock cell
+proc eco_driven_clock_pins {cell} {
+    global sram_masters
+    set pins {}
+    set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
+    if {![llength $output]} {
+        return {}
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters ||
+            [get_property $pin is_register_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set early_swaps 0
+set early_held {}
+set early_rounds [expr {$eco_clock_rounds ? 4 : 0}]
+for {set round 0} {$round < $early_rounds} {incr round} {
+    set cones {}
+    set top_latest 0.0
+    set top_earliest 1e9
+    foreach name $clock_cells {
+        lassign [eco_clock_cone [get_cells $name]] sinks cells blocked
+        if {![llength $sinks]} continue
+        set arrivals [lmap sink $sinks {get_property $sink arrival_max_rise}]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest   [tcl::mathfunc::max {*}$arrivals]
+        set top_latest   [expr {max($top_latest, $latest)}]
+        set top_earliest [expr {min($top_earliest, $earliest)}]
+        dict set cones $name [list $earliest $latest $cells $blocked]
+    }
+    set late_end [eco_late_end $top_latest]
+    set window_start [expr {$late_end - $eco_flat_skew + $eco_early_margin}]
+
+    set candidates {}
+    dict for {name cone} $cones {
+        lassign $cone earliest latest cells blocked
+        if {$blocked || $name in $early_held} continue
+        if {$earliest >= $window_start || $latest + $eco_early_step > $late_end} continue
+        set vt [step_flavour [flavour [sta::sta_to_db_inst [get_cells $name]]] -1]
+        if {$vt eq ""} continue
+        dict set candidates $name [list $vt $cells]
+    }
+    set chosen {}
+    dict for {name candidate} $candidates {
+        lassign $candidate vt cells
+        set lowest 1
+        foreach below $cells {
+            if {[dict exists $candidates $below]} {
+                set lowest 0
+                break
+            }
+        }
+        if {$lowest} {
+            lappend chosen $name $vt
+        }
+    }
+    puts [format "8_eco: early round %d, earliest top register %.1f ps, late end %.1f ps, window from %.1f ps, %d clock cells a flavour slower" \
+              $round $top_earliest $late_end $window_start [expr {[llength $chosen] / 2}]]
+    if {![llength $chosen]} break
+    set old_flavours {}
+    foreach {name vt} $chosen {
+        lappend old_flavours $name [swap [sta::sta_to_db_inst [get_cells $name]] $vt]
+    }
+    read_parasitics
+    set undone 0
+    foreach {name old} $old_flavours {
+        foreach pin [eco_driven_clock_pins [get_cells $name]] {
+            if {[get_property $pin slew_max] > $eco_clock_slew} {
+                puts "8_eco: $name a flavour slower drives [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps; taken back"
+                swap [sta::sta_to_db_inst [get_cells $name]] $old
+                lappend early_held $name
+                incr undone
+                break
+            }
+        }
+    }
+    if {$undone} {
+        read_parasitics
+    }
+    set swapped [expr {[llength $old_flavours] / 2 - $undone}]
+    incr early_swaps $swapped
+    if {!$swapped} break
+}
+puts "8_eco: $early_swaps clock cells a flavour slower for the top's early registers"
+incr clock_swaps $early_swaps
 
 if {$clock_swaps} {
     for {set round 0} {$round < 4} {incr round} {

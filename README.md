@@ -132,7 +132,7 @@ Nothing is fetched at build time.
 | `make` | every level from RTL to GDS, partitions first |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make views-check` | every hand-off view read back, and the top timed on the partitions' models against the flat assembly (`runs/views.rst`) |
-| `make signoff` | the whole sign-off of every level and the project's own target checks (`make -j2 signoff` builds the two partitions side by side) |
+| `make signoff` | the whole sign-off of every level and the project's own target checks (`make -j2 signoff` builds the two partitions side by side, and runs each partition's sign-off as soon as its views are made, beside the builds still going) |
 | `make targets` | flat timing, clock insertion and skew, hold-buffer area and SLVT share |
 | `make partition-clock` | each partition's own clock insertion on its routed database, the ground of its clock budget |
 | `make four-state`, `make scan-flush`, `make lane16` | the reset test in Icarus on the RTL (`tests/four_state/run.sh routed` runs it on the routed netlists), the scan shift through every chain of the routed netlists, the workload at 16 baselines per lane |
