@@ -448,3 +448,76 @@ six passes (597, 30, 10, 2, 2, 0 at six threads) and passed its
 electrical check; its top's eco stage mended four crossing nets and 28
 far runs with 0 violations.
 
+
+Early registers of the top's clock tree (after the build of 24efdc2)
+====================================================================
+
+The build of 24efdc2 (``runs/release.rst``) missed the flat skew of
+``make clock-report``: 109.0 ps at SS against 100 ps, with every
+partition within its budget. The latest sink was the packetizer's at
+463.7 ps and the earliest the top's own ``command_address[8]`` at
+354.7 ps; the top's registers spread from 354.7 to 461.5 ps. The eco
+stage's clock step only ever makes registers earlier (late cells a
+flavour faster), so nothing moved the early end.
+
+Read on that build's final top (``9_final.odb`` and its SPEF, slow
+corner alone, a scratch script that was not committed): 132 top clock
+pins lie before 372 ps, all but 21 of them in ``fab_clk``'s domain,
+which the flat figure does not count. The 21 ``core_clk`` registers are
+``command_address`` and ``command_write_data`` of the core side of the
+bridge, behind five ``clock_split_buffer`` cells (BUFx8, L) under
+``clkbuf_2_2_0_u_bridge_core.command_clk`` (BUFx12, L); only
+``clock_split_buffer7811``'s four registers (354.7 to 354.8 ps) lay
+before 363.7 ps, the earliest that a 100 ps window from 463.7 ps allows.
+With ``clock_split_buffer7811`` a flavour slower (R) its registers read
+362.7 ps (+8.0 ps); with its parent a flavour slower as well, 374.7 ps,
+and the parent's other registers 10 to 12 ps later.
+
+The stage now has a step for early registers (``eco_buffer.tcl``), the
+last of its clock steps: a clock cell that drives no partition, whose
+earliest register lies before the window's start and whose latest stays
+15 ps clear of the late end, takes the next slower flavour, the lowest
+such cell of a branch first and its parent only once the cell has no
+slower flavour left; a swap that leaves a clock pin of the cell over
+58 ps at slow is taken back. The late end is the later of the top's
+latest register and each partition's pin arrival plus its slow view's
+insertion under the SDC's late cell derate (1.05); the window starts
+100 ps before it, plus a margin of 12 ps, since that estimate read
+457.9 ps where the flat report reads 463.7 ps.
+
+Trial on the build of 24efdc2: its ``8_route.odb`` and
+``8_eco_input.spef`` copied to a scratch folder, the partitions' final
+views of the same build, the repair session of the eco stage at six
+threads (the step then stood between the late step and the clock-pin
+slew step; it was moved after the slew step before commit 5440090, so
+that no later swap moves the registers it placed), then the final
+stage and the target checks at three threads:
+
+===============================  ====================  ====================
+Figure                           build of 24efdc2      trial
+===============================  ====================  ====================
+early step, in the stage         none                  round 0: earliest
+                                                       354.2 ps, window from
+                                                       373.6 ps, 5 cells;
+                                                       round 1: 362.2 ps,
+                                                       1 cell; round 2:
+                                                       374.1 ps, none
+eco detailed route               1,165, 93, 28, 0      1,184, 93, 28, 0
+stage's timing, SS / FF          +6.8 / +6.0 ps        +6.8 / +6.0 ps
+top registers, SS (flat)         354.7 to 461.5 ps     374.6 to 461.5 ps
+flat skew, SS func and shift     109.0 ps (miss)       89.1 ps
+flat skew, FF                    83.3 ps               76.4 ps
+flat insertion, SS               463.7 ps              463.7 ps
+flat timing (func SS)            setup +4.3, hold      setup +4.3, hold
+                                 +3.0 ps               +3.0 ps
+hold buffers, top                9.18 %                9.18 %
+sign-off clocks: port skew       43.2 ps, pass         42.5 ps, pass
+sign-off clocks: clock-pin slew  56.5 ps, pass         56.5 ps, pass
+sign-off slack, electrical       pass                  pass
+===============================  ====================  ====================
+
+The late end in the stage was the top's own latest register (461.6 ps),
+so the window started at 373.6 ps. The trial's sign-off rows come from
+``signoff run signoff/vcp_top.toml --only clocks,slack,electrical`` on
+the scratch folder (SIGNOFF PARTIAL, as any run with ``--only``); the
+build's from its whole run without ``--record``.
