@@ -107,12 +107,13 @@ fab_clk     SS      122.7 to 156.6      116.4 to 134.5
 fab_clk     FF      70.3 to 92.4        68.3 to 81.6
 ==========  ======  ==================  ==================
 
-These figures are from the build of 946a170. In release 1.0.1
+These figures are from the build of 946a170. In release 1.0.2
 (runs/release.rst), ``make clock-report`` gives a flat insertion of
-467.8 ps at SS and 312.2 ps at FF, and a skew across every core
-flip-flop and SRAM clock pin of 113.3 ps at SS and 98.9 ps at FF, against
-100 ps (a listed miss; the second build of release 1.0 read 94.8 ps and
-67.9 ps). In the build of 946a170 the model's maximum lay 51.5 ps below
+470.7 ps at SS and 287.8 ps at FF, and a skew across every core
+flip-flop and SRAM clock pin of 101.5 ps at SS and 70.9 ps at FF, against
+100 ps (a listed miss; release 1.0.1 read 113.3 ps, a trial of the eco
+stage's early-register step on the build of 24efdc2 89.1 ps). In the
+build of 946a170 the model's maximum lay 51.5 ps below
 the flat figure, and the cause of that was not found, so the chip tree
 should be balanced to the flat figures.
 
@@ -320,36 +321,32 @@ The following limits apply to the views.
 9. Open items
 =============
 
-The block is not signed off. Release 1.0.1 is commit b26b306: its
-``make -j2 signoff`` ran on the build folder of release 1.0 (db3f42e,
-one ``make -j2 signoff`` from a clean checkout), kept every stage whose
-inputs did not change and made the top's eco, final and view stages
-again (runs/release.rst). Its top routes with no violation and passes
-routing, DRC, LVS, electrical, slack and IR; release 1.0's own top had
-six signal nets shorted across ``u_lane0`` and ``u_lane1`` and is not
-for integration. The figures of sections 3 and 6 come from earlier
-builds where they say so. The following items of release 1.0.1's
-``signoff/pending`` (commit 21401cc) bear on integration; a later build
-in steps (runs/release.rst, first part) closed all but the flat skew,
-and the current pending list gives its misses.
+The block is not signed off. Release 1.0.2 is commit 5440090, built
+by one ``make -j2 signoff`` from a clean checkout with an empty
+``build/`` (runs/release.rst, first part). Its top routes with no
+violation and passes routing, DRC, LVS, electrical, slack and IR. The
+figures of sections 3 and 6 come from earlier builds where they say so.
+The following items of release 1.0.2's ``signoff/pending`` bear on
+integration:
 
 ==============================  ==============================================
 Item                            Figure
 ==============================  ==============================================
-``vcp_top:clocks``              port-register skew 47.5 ps at SS, 60.1 ps at
-                                FF against 47.05 ps, on one register
-                                (``u_block_station3.lane_credit``) behind a
-                                leaf buffer fed over 137 um of clock wire
-``clock_skew``                  flat skew 113.3 ps at SS against 100
-``flat_timing``                 flat hold -1.6 ps (SS) and -0.2 ps (FF) from
-                                the lanes' ``blk_data`` into the top's
-                                ``queue_data`` registers
-``vcp_packetizer:electrical``   slew over 320 ps on 2 pins at SS, 1 at TT
+``vcp_top:clocks``              clock-pin slew 61.4 ps at TT against 60 on 4
+                                pins of station 2's ``vis_gain`` registers
+``clock_skew``                  flat skew 101.5 ps at SS against 100, between
+                                the packetizer's earliest and ``u_lane2``'s
+                                latest flop
+``flat_timing``                 flat setup -28.2 ps (SS) from the top's
+                                ``vis_gain`` registers of station 1 into
+                                ``u_lane1``; flat hold -1.8 ps (SS) and
+                                -1.0 ps (FF) from the lanes' ``blk_data``
+                                into the top's ``queue_data`` registers
 ``floorplan_utilization``       packetizer at 45.5 % against 54 %
 ==============================  ==============================================
 
 Two items concern the views themselves. The partition models leave out
 the derates (section 8.2), which makes the top's hierarchical sign-off
-optimistic across the partition pins. The views of release 1.0.1 were
+optimistic across the partition pins. The views of release 1.0.2 were
 written by ``make views`` for every level and read back by ``make
 views-check`` as part of ``make signoff`` (runs/release.rst).

@@ -521,3 +521,14 @@ so the window started at 373.6 ps. The trial's sign-off rows come from
 ``signoff run signoff/vcp_top.toml --only clocks,slack,electrical`` on
 the scratch folder (SIGNOFF PARTIAL, as any run with ``--only``); the
 build's from its whole run without ``--record``.
+
+In release 1.0.2 (5440090, one ``make -j2 signoff`` from a clean
+checkout; ``runs/release.rst``) the step found no register to move: the
+top's earliest register read 382.7 ps against a window from 380.0 ps.
+The flat skew there, 101.5 ps, lies between the partitions (the
+packetizer's earliest flop and ``u_lane2``'s latest), which no clock
+step of this stage moves. The same build showed that the clock-pin
+slew step does not read a pin again after its swap: station 2's leaf
+``clkbuf_4_1__f_gen_visibility[2].u_station.data_clk`` went from L to SL
+and its pins still read 62.7 to 65.1 ps at slow (61.4 ps at TT in
+sign-off).

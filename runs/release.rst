@@ -1,9 +1,11 @@
 ==================================
-Release 1.0 and 1.0.1 runs
+Release 1.0, 1.0.1 and 1.0.2 runs
 ==================================
 
-This record covers the builds of release 1.0 and 1.0.1 and the whole
-sign-off of their results. The block is not signed off. Two builds were
+This record covers the builds of releases 1.0, 1.0.1 and 1.0.2 and the
+whole sign-off of their results. The block is not signed off. Release
+1.0.2 is commit 5440090, built by one ``make -j2 signoff`` from a clean
+checkout with an empty ``build/`` (the first part). Two builds were
 made in steps on one build folder (at ab4a752, then at 4c1b961 on the
 same partitions' routed databases, with the fixes that the first build's
 misses called for; the last two parts of this record). Release 1.0 is
@@ -12,7 +14,145 @@ an empty ``build/`` (the third part); its top failed on its route.
 Release 1.0.1 is commit b26b306, whose ``make signoff`` ran on that
 clean build's folder and made the top's eco stage and what follows it
 again (the second part). A build of 24efdc2, in steps on a copy of that
-folder, follows release 1.0.1 (the first part).
+folder, follows release 1.0.1 (the second part).
+
+Release 1.0.2: 5440090, one make signoff from a clean checkout
+==============================================================
+
+How the run was made
+--------------------
+
+A clean clone of 5440090 with an empty ``build/`` (a link to a new
+folder under ``/var/cache``), then one ``make -j2 signoff`` at six
+threads, started at 00:30 and ended at 06:21 (5 h 51 min); it exited with an error, as its top run failed. 5440090 adds the eco
+stage's step for the top's early registers (``runs/eco.rst``) and lets
+``make signoff`` run each partition's sign-off as soon as its views are
+made, beside the builds still going. Every stage ran once, from
+synthesis on, in this one command; every sign-off run was made with
+``--record`` (``runs/signoff.csv``), and every own check ran in the same
+command. Beside it ran, in its first 70 minutes, the final stage, the
+target checks and a sign-off run with ``--only`` of the eco trial at
+three threads, and one CI run of cb80eb4 (15 minutes).
+
+Stage times (s) at six threads:
+
+==================  =====  =========  ===  ============  =====  ====  ====  =====  =====  =====  ========  =====
+Level               synth  floorplan  pdn  global_place  place  scan  cts   route  eco    final  abstract  views
+==================  =====  =========  ===  ============  =====  ====  ====  =====  =====  =====  ========  =====
+``vcp_lane``        19     13         20   65            111    32    125   3426   109    42     70        103
+``vcp_packetizer``  18     15         24   85            37     37    67    9923   934    55     65        126
+``vcp_top``         5      13         46   122           28     26    77    3173   1686   83     92        748
+==================  =====  =========  ===  ============  =====  ====  ====  =====  =====  =====  ========  =====
+
+The packetizer's eco stage put 24 repeaters beside their drivers and 4
+at their loads on 14 nets, and 2 delay cells; its detailed route of 48
+nets read 762, 38, 25, 3, 3 and 0 violations. The top's global route
+left 1,176 congested cells (overflow 1,008 on M2 and 340 on M4), on
+four nets from the west column to the gain strip across the lanes
+(``net1667``, ``net1668``, ``net1681``, ``net1682``), and its detailed
+route ended with 120 violations. The top's eco stage put a corridor
+repeater on each of the four, 28 corridor pairs and 5 repeaters beside
+their drivers on far slew runs, and 71 delay cells; it took 5 clock
+cells a flavour faster for late registers and 10 for clock-pin slew,
+and none slower: the earliest top register already read 382.7 ps
+against a window from 380.0 ps. Its detailed route of 312 nets read
+1,452, 119, 64 and 0 violations; its own reading after the route was
+setup -4.2 ps at SS on one endpoint, hold +6.0 ps at FF, hold buffers
+8.01 %; sign-off's slack check, one corner at a time, read +11.8 ps at
+SS, and the difference was not traced.
+
+Results
+-------
+
+==========================  ===============  ===============  ==================
+Figure                      vcp_lane         vcp_packetizer   vcp_top
+==========================  ===============  ===============  ==================
+verdict                     SIGNOFF PASS     SIGNOFF OPEN     SIGNOFF FAIL
+open or failed checks       none             goals            clocks; levels
+setup, SS                   +9.4 ps          +25.2 ps         +11.8 ps
+hold, FF                    +8.0 ps          +5.4 ps          +5.2 ps
+slew misses                 0                0                0
+clock-pin slew, TT          37.6 ps          44.0 ps          61.4 ps (4 pins)
+port-register skew          29.5 ps          24.2 ps          38.9 ps
+IR drop                     0.35 %           0.51 %           1.44 %
+power                       17.74 mW         31.91 mW         116.89 mW
+synthesized cells           18,148           18,631           9,113
+placed cells (sign-off)     23,298           23,913           14,465
+==========================  ===============  ===============  ==================
+
+The lane passes its whole sign-off, and the packetizer is open only on
+its die-area goal, which may stay listed. The top passes routing, DRC (0 violations),
+LVS, electrical, slack, IR and the rest, fails on ``clocks`` and is
+open on ``levels`` (the packetizer's run).
+
+Its clocks check fails on clock-pin slew at TT: 61.4 ps against 60 on 4
+of 3,846 pins, worst ``gen_visibility[2].u_station.vis_gain[23]``. Read
+on the final database at slow (scratch script, not committed): the four
+pins behind ``clkbuf_4_1__f_gen_visibility[2].u_station.data_clk``
+(BUFx12, 9 loads) read 62.7 to 65.1 ps. That cell was of the L flavour
+after the route stage (read from ``8_route.odb``), the eco stage's slew
+step took it to SL, and the step does not read the pins again after a
+swap: SL was its fastest flavour and not enough. Release 1.0 missed on
+the same station's ``vis_gain`` pins (61.1 ps).
+
+Own checks of ``make signoff``:
+
+==============================  =================================================
+Check                           Result
+==============================  =================================================
+vcp_lane-check, vcp_top-check   pass
+vcp_packetizer-check            fails on the listed utilization (45.5 % against
+                                54 %)
+clock-report                    fails: flat skew 101.5 ps at SS in both modes
+                                (70.9 ps at FF); insertion 470.7 ps; every
+                                partition within its budget
+hold-buffers                    pass: top 8.17 %, lane 4.67 %, packetizer
+                                4.56 %, assembly 5.09 %
+slvt-share                      pass: assembly 15.04 %
+flat-timing                     fails: setup -28.2 ps at SS (func, 7
+                                endpoints), hold -1.8 ps at SS and -1.0 ps at FF
+scan-flush                      pass: 16, 24 and 108 chains, longest 202 flops,
+                                chain k from scan_in[k] to scan_out[k]
+four-state, four-state-routed   pass
+lane16                          pass on content; latency 22 cycles, the known
+                                miss against 18 (review R1)
+freeze-check, views-check       pass
+==============================  =================================================
+
+Clock report excerpt (``build/targets/clock_report/func_slow.rpt``)::
+
+    instance      flops srams     pin   slew ins_min ins_max   skew   budget    skew   first    last  verdict
+    u_lane0        2994    2   165.0   15.4   217.3   281.5   64.1    210-290    65   382.3   446.4  ok
+    u_lane1        2994    2   182.5   14.9   217.2   281.3   64.1    210-290    65   399.7   463.8  ok
+    u_lane2        2994    2   189.0   15.4   217.5   281.7   64.1    210-290    65   406.5   470.7  ok
+    u_lane3        2994    2   177.8   15.4   217.5   281.6   64.1    210-290    65   395.3   459.4  ok
+    u_packetizer   4822    4   100.2   16.8   269.0   363.6   94.7    260-370    95   369.2   463.9  ok
+
+    group         flops srams   first    last spread
+    top            3757    1   382.6   467.9   85.3
+
+    earliest sink              369.2
+    insertion                  470.7   595.0  ok
+    skew                       101.5   100.0  MISS
+
+The flat skew now lies between the partitions, not at the top's own
+registers: the packetizer's earliest flop (369.2 ps, its pin at
+100.2 ps) against ``u_lane2``'s latest (470.7 ps, its pin at 189.0 ps).
+The eco stage's clock steps move only the top's own registers, and its
+early step found none before its window, so it made no change here.
+
+The flat setup miss runs from the top's
+``gen_visibility[1].u_station.vis_gain[20]`` (clock at 453.3 ps at SS,
+one of the late top registers that the late step left: the top's latest
+register read 468.0 ps against its target of 455.9 ps) into
+``u_lane1``'s multipliers (``u_scaler.g_part[2].u_multiplier.product_sum[17]``,
+capture clock 363.4 ps): -28.2 ps. The top's own run times the lanes by
+their views and passes. The flat hold misses are on the lanes'
+``blk_data`` into the top's ``queue_data``, as in release 1.0.1 (-1.6 ps
+there).
+
+Not run on this build: a second ``make signoff``, a fix of the three
+misses above (each needs a change to the eco stage and a new top build).
 
 Build of 24efdc2 (after release 1.0.1)
 ======================================

@@ -69,3 +69,7 @@ build_24efdc2,vcp_lane,GDS (steps on a copy of release 1.0.1's build folder; sig
 build_24efdc2,vcp_packetizer,GDS (same build; SIGNOFF OPEN: die-area goal only),25.5,0.0,7.6,0,0,13859,release.rst
 build_24efdc2,vcp_top,GDS (same build; top from floorplan; routing/DRC/LVS/electrical/slack/clocks/IR pass; open levels; record checks fail: stale clocks row and wire length against release 1.0),5.5,0.0,5.3,1344,0,66397,release.rst
 build_24efdc2_flat,vcp_top,flat timing of the assembly (same build),4.3,0.0,3.0,,,,release.rst
+release_1.0.2,vcp_lane,GDS (one make -j2 signoff from a clean checkout at 5440090; SIGNOFF PASS),9.4,0.0,8.0,0,0,6831,release.rst
+release_1.0.2,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),25.2,0.0,5.4,0,0,13859,release.rst
+release_1.0.2,vcp_top,GDS (same run; SIGNOFF FAIL: clocks (clock-pin slew 61.4 ps TT on 4 pins); open levels; routing/DRC/LVS/electrical/slack/IR pass),11.8,0.0,5.2,1176,0,66397,release.rst
+release_1.0.2_flat,vcp_top,flat timing of the assembly (same run; misses setup and hold),-28.2,-917.6,-1.8,,,,release.rst

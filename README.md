@@ -15,104 +15,86 @@ macros.
 
 The picture shows the floorplan of the routed top (the labelled picture
 is the same for every build of this outline; its last drawing is from
-release 1.0.1). It is drawn by `make images` from the routed DEF of the
+release 1.0.2). It is drawn by `make images` from the routed DEF of the
 top and of both partitions (`flow/scripts/layout_labels.py`). The full
-layout of release 1.0.1, with the partitions merged from their GDS, is
+layout of release 1.0.2, with the partitions merged from their GDS, is
 `doc/images/vcp_top.png`.
 
-**Release 1.0.1 is commit b26b306, and the block is not signed off.**
-Its `make -j2 signoff` ran on the build folder of release 1.0 (db3f42e),
-which one `make -j2 signoff` had built from a clean checkout with an
-empty `build/`. Every stage whose inputs did not change between the two
-commits was kept (all stages of both partitions, and the top's up to its
-route); the top's eco, final and view stages were made again at
-b26b306 (`runs/release.rst`, second part). Its sign-off:
+**Release 1.0.2 is commit 5440090, and the block is not signed off.**
+It is the first release built by one `make -j2 signoff` from a clean
+checkout with an empty `build/`, every stage of every level made in that
+command, every sign-off run recorded (`runs/release.rst`, first part).
+Its sign-off:
 
-- `vcp_lane`: SIGNOFF PASS (setup +4.2 ps, hold +8.0 ps).
-- `vcp_packetizer`: SIGNOFF OPEN on slew (2 pins at SS, worst 361.6 ps,
-  and 1 at TT) and on its die-area goal; setup +25.4 ps, hold +6.9 ps.
-- `vcp_top`: SIGNOFF OPEN on clocks (the port-register skew of one of
-  1,155 registers, 47.5 ps against 47.05 at SS) and on the packetizer's
-  run (`levels`); routing, DRC, LVS, electrical, slack (setup +6.1 ps,
-  hold +5.7 ps), IR (1.44 %) and the rest pass.
-- Own checks: the flat timing (hold -1.6 ps at SS, -0.2 ps at FF, the
+- `vcp_lane`: SIGNOFF PASS (setup +9.4 ps, hold +8.0 ps).
+- `vcp_packetizer`: SIGNOFF OPEN on its die-area goal alone (setup
+  +25.2 ps, hold +5.4 ps; slew, routing, DRC, LVS and IR pass).
+- `vcp_top`: SIGNOFF FAIL on clocks (clock-pin slew 61.4 ps at TT against 60 on 4
+  pins of station 2's `vis_gain` registers) and open on the packetizer's
+  run (`levels`); routing, DRC, LVS, electrical, slack (setup +11.8 ps,
+  hold +5.2 ps), IR (1.44 %) and the rest pass.
+- Own checks: the flat timing (setup -28.2 ps at SS, from the top's late
+  `vis_gain` registers into `u_lane1`'s multipliers; hold -1.8 ps, the
   lanes' `blk_data` into the top's `queue_data`) and the clock report
-  (flat skew 113.3 ps at SS against 100) fail, with the packetizer's
-  listed utilization; the others pass.
+  (flat skew 101.5 ps at SS against 100, between the packetizer's
+  earliest and `u_lane2`'s latest flop) fail, with the packetizer's
+  listed utilization; the others pass (hold buffers, SLVT share,
+  scan flush, four-state on the RTL and the routed netlists, lane16,
+  freeze check, views check).
 
-Release 1.0 (db3f42e) itself failed at the top: its global route drew
-six signal nets straight across `u_lane0` and `u_lane1`, and the
-detailed route left them shorted. The eco stage of b26b306 puts a
-repeater in the corridor on such a net, so that both halves are planned
-again round the partition (`runs/eco.rst`).
-
-After release 1.0.1 the eco stage runs its repeaters at every level,
-with the clock tree's non-default rules set aside for its detailed
-route (24efdc2). The packetizer's slew misses had waited on that: the
-rules, which ask twice the LEF spacing, flagged 1,500 markers on the
-routed clock nets once read back (`runs/eco.rst`). A build of 24efdc2
-in steps on a copy of release 1.0.1's build folder (the partitions' eco
-and later stages and the whole top made again; `runs/release.rst`,
-first part) gave, in whole sign-off runs without `--record`: `vcp_lane`
-SIGNOFF PASS; `vcp_packetizer` SIGNOFF OPEN on its die-area goal alone
-(slew passes); `vcp_top` passing routing, DRC, LVS, electrical, slack
-(setup +5.5 ps, hold +5.3 ps), clocks and IR, open on `levels`, and
-failing only on two record checks (a pending row that no longer applies,
-and its wire length against the figure recorded for release 1.0).
-Its flat timing passes; its flat skew, 109.0 ps at SS against 100, is
-the one miss outside the listed ones. It is not a release: no `make
-signoff` was run on it. `signoff/pending` lists that build's misses;
-release 1.0.1's rows are those of commit 21401cc.
+The top's tree and route differ from build to build (the scan stage's
+database is not byte-identical between runs): the build of 24efdc2 and
+a trial of 5440090's eco stage on it (`runs/eco.rst`) passed the top's
+clocks check, the flat timing and the flat skew (89.1 ps), which this
+clean build misses. Release 1.0.1 (b26b306) and release 1.0 (db3f42e)
+are recorded in the later parts of `runs/release.rst`.
 
 ## Targets and results
 
-Every figure comes from release 1.0.1 (`runs/release.rst`, second part):
-`make -j2 signoff` at b26b306 on the build folder of release 1.0's clean
-build (db3f42e), which kept the partitions and the top up to its route
-and made the top's eco, final and view stages again. The whole sign-off
-of every level ran with `--record` (`runs/signoff.csv`), and every own
-check ran in the same command. Figures on the fakeram macros rest on
-their typical view only and are estimates.
+Every figure comes from release 1.0.2 (`runs/release.rst`, first part):
+one `make -j2 signoff` at 5440090 from a clean checkout with an empty
+`build/`. The whole sign-off of every level ran with `--record`
+(`runs/signoff.csv`), and every own check ran in the same command.
+Figures on the fakeram macros rest on their typical view only and are
+estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (b26b306) |
+| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (5440090) |
 | Cycles per packet | at most 16 | 15.92 | same |
 | Egress load | at least 62.5 % | 62.8 % | same |
 | Latency, last beat to header | at most 18 cycles | 14 | same |
-| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (b26b306) |
-| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (b26b306) |
+| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (5440090) |
+| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (5440090) |
 | Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 % | same (`runs/mutants.rst`) |
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +4.2 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (b26b306) |
-| Packetizer, whole sign-off | SIGNOFF PASS | OPEN: setup +25.4 ps, hold +6.9 ps pass; slew over 320 ps on 2 pins at SS (worst 361.6 ps) and 1 at TT; die-area goal | `signoff run signoff/vcp_packetizer.toml --record`, same |
-| Packetizer static IR drop | at most 1 % | 0.59 % (31.9 mW) | same |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +9.4 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (5440090) |
+| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +25.2 ps, hold +5.4 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer.toml --record`, same |
+| Packetizer static IR drop | at most 1 % | 0.51 % (31.9 mW) | same |
 | Packetizer outline | at most 12,800 um2, 54 % at the floorplan | 13,859 um2, 45.5 %, misses (four floorplans at 54 % did not route) | `runs/packetizer_floorplan.rst` |
-| Top, whole sign-off | SIGNOFF PASS | OPEN: port-register skew 47.5 ps at SS (60.1 ps at FF) against 47.05 on 1 of 1,155 registers; the packetizer's level row; setup +6.1 ps (SS), hold +5.7 ps (FF), clock-pin slew 59.99 ps (TT), routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
-| Top static IR drop | at most 2 % | 1.44 % (116.8 mW) | same |
+| Top, whole sign-off | SIGNOFF PASS | FAIL on clocks: clock-pin slew 61.4 ps at TT against 60 on 4 of 3,846 pins (station 2's `vis_gain`); open on the packetizer's level row; setup +11.8 ps (SS), hold +5.2 ps (FF), port-register skew 38.9 ps, routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
+| Top static IR drop | at most 2 % | 1.44 % (116.9 mW) | same |
 | Top outline | at most 66,400 um2 | 66,397 um2 | same |
-| Flat timing, both modes, SS and FF | 0 | misses: hold -1.6 ps (SS) and -0.2 ps (FF), the lanes' `blk_data` into the top's `queue_data`; setup +3.7 ps (func, SS) | `make flat-timing` in `make signoff` (b26b306) |
-| Core insertion delay, flat | at most 595 ps | 467.8 ps (SS), 312.2 ps (FF) | `make clock-report`, same |
-| Core skew, flops and SRAM clock pins | at most 100 ps | misses: 113.3 ps (SS); 98.9 ps (FF), both modes | same |
+| Flat timing, both modes, SS and FF | 0 | misses: setup -28.2 ps (func, SS; 7 endpoints, the top's `vis_gain` registers of station 1 into `u_lane1`'s multipliers), hold -1.8 ps (SS) and -1.0 ps (FF), the lanes' `blk_data` into the top's `queue_data` | `make flat-timing` in `make signoff` (5440090) |
+| Core insertion delay, flat | at most 595 ps | 470.7 ps (SS), 287.8 ps (FF) | `make clock-report`, same |
+| Core skew, flops and SRAM clock pins | at most 100 ps | misses: 101.5 ps (SS), both modes; 70.9 ps (FF) | same |
 | Partition clock budgets | lane 210 to 290 ps, packetizer 260 to 370 ps at SS (`doc/budgets.rst`) | every instance within its budget at SS and FF, both modes | same |
-| Hold buffers | under 10 % of cell area | top 9.15 %, lane 4.67 %, packetizer 4.61 %, assembly 5.22 %, the eco stage's delay cells counted | `make hold-buffers`, same |
-| SLVT cells | at most 35 % | assembly 14.99 %, lane 20.69 %, packetizer 0.65 %, top 2.04 % | `make slvt-share`, same |
-| Top global-route overflow | none | 1,008 congested cells on six nets drawn across the lanes (the route stage of release 1.0's clean build); the eco stage routes them round through the corridor | route stage of the top (db3f42e), eco stage (b26b306) |
+| Hold buffers | under 10 % of cell area | top 8.17 %, lane 4.67 %, packetizer 4.56 %, assembly 5.09 %, the eco stage's delay cells counted | `make hold-buffers`, same |
+| SLVT cells | at most 35 % | assembly 15.04 %, lane 20.68 %, packetizer 0.79 %, top 2.25 % | `make slvt-share`, same |
+| Top global-route overflow | none | 1,176 congested cells on four nets drawn across the lanes (route stage); the eco stage routes them round through the corridor (0 violations) | route and eco stages of the top, same |
 | Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass: every chain at every level runs from `scan_in[k]` to `scan_out[k]` (16, 24 and 108 chains), longest 202 flops | `make scan-flush`, same |
 | Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level | `make four-state`, `make four-state-routed`, same |
 
-The cell counts of the second build of release 1.0 (top built at
-58e12dc) are given in the next table; release 1.0.1 places 23,296 cells
-in the lane, 23,865 in the packetizer and 14,591 in the top. The
-lane synthesizes to about 18,000 cells at 32 baselines per lane, the top
-of its parameter range, against the estimate of 25,000.
+Cell counts of release 1.0.2. The lane synthesizes to about 18,000
+cells at 32 baselines per lane, the top of its parameter range, against
+the estimate of 25,000.
 
 | Level | Synthesized, estimate | Synthesized | Placed and routed |
 |---|---|---|---|
-| `vcp_lane` (each of four) | 25,000 | 18,148 | 23,294 |
-| `vcp_packetizer` | 19,000 | 18,631 | 23,819 |
-| `vcp_top`, own cells | 10,000 | 9,113 | 14,208 |
-| unique | 54,000 | 45,892 | 61,321 |
-| flat assembly | 129,000 placed | 100,336 | 131,203 |
+| `vcp_lane` (each of four) | 25,000 | 18,148 | 23,298 |
+| `vcp_packetizer` | 19,000 | 18,631 | 23,913 |
+| `vcp_top`, own cells | 10,000 | 9,113 | 14,465 |
+| unique | 54,000 | 45,892 | 61,676 |
+| flat assembly | 129,000 placed | 100,336 | 131,570 |
 
 Synthesized counts are the sign-off runs' `synth_cells`; placed counts
 are the final databases' cells with clock-tree, repair, hold and eco
@@ -164,54 +146,52 @@ of the partitions' SDC files) and the north-edge pin order in
 part of `make signoff`, holds the build to them. No run called for an RTL
 change.
 
-Closed in release 1.0.1 and the builds before it (`runs/release.rst`,
+Closed in release 1.0.2 and the builds before it (`runs/release.rst`,
 `runs/eco.rst`, `runs/closure.rst`):
 
-- Every level is built by `make` on the committed flow. The lane passes
-  its whole sign-off. The packetizer passes slack (setup +25.4 ps, hold
-  +6.9 ps), routing, DRC, LVS and IR. The top passes slack (setup
-  +6.1 ps, hold +5.7 ps), routing, DRC, LVS, electrical and IR (1.44 %).
+- Every level is built by one `make -j2 signoff` on the committed flow
+  from a clean checkout. The lane passes its whole sign-off, and the
+  packetizer is open only on its listed die-area goal (its slew misses
+  are gone with the eco stage's repeaters). The top passes routing,
+  DRC, LVS, electrical, slack and IR.
 - Nets that the top's global route draws across a partition: the eco
   stage gives each a repeater in the corridor above its driver, and far
   slew runs across a partition go by the corridor with two repeaters;
   the incremental global route then plans both halves round the
-  partition. Release 1.0's six shorted nets route with 0 violations, and
-  the top has no slew miss.
-- Top clock-pin slew: clock cells that drive a clock pin over 58 ps at
-  slow take a faster flavour (59.99 ps at TT against 60; release 1.0:
-  61.1 ps on 4 pins).
-- The top's M2-to-M7 via stacks take two cuts a layer, the eco stage
-  reads the routed parasitics before the SDC as sign-off does, and takes
-  clock cells whose registers all come out late a flavour faster.
+  partition (1,176 congested cells in release 1.0.2's route stage, 0
+  violations after the eco stage).
+- The eco stage's clock steps: clock cells whose registers all come out
+  late take a faster flavour, those that drive a clock pin over 58 ps
+  at slow too, and those whose registers come out before the flat skew
+  window a slower one (89.1 ps flat skew in a trial on the build of
+  24efdc2, where 109.0 ps had missed).
 - Scan chain *k* runs from `scan_in[k]` to `scan_out[k]` at every level
   in the routed databases; `make scan-flush` shifts every chain of every
-  level on its final netlist (16, 24 and 108 chains, longest 202 flops).
+  level on its final netlist.
 
 Open, with the cause of each:
 
-- **Flat skew** (own check), 109.0 ps at SS against 100 in the build of
-  24efdc2 (113.3 ps in release 1.0.1): the top's own registers spread
-  from 354.7 to 461.5 ps, so its earliest register sets the figure; the
-  eco stage speeds up late top registers but does not slow early ones.
-- **Release 1.0.1's other misses**, closed in the build of 24efdc2 but
-  not in a release: the top's port-register skew (47.5 ps against 47.05
-  on `u_block_station3.lane_credit`, whose leaf clock buffer hangs on
-  137 um of clock wire; 43.2 ps in the later build), the flat hold
-  (-1.6 ps; +3.0 ps later) and the packetizer's slew (2 pins; none
-  later, with the eco stage's repeaters).
-- **The top's route is not robust**: the scan stage's database is not
-  byte-identical between runs, and builds with the same route stage gave
-  global routes with 0, 1,008 and 1,344 congested cells, each time on a
-  few nets from the west column to the gain strip drawn across
-  `u_lane0` and `u_lane1`. The eco stage mends such nets rather than
-  preventing them; more congestion rounds in the global route did not
-  remove them (probes in `runs/eco.rst`).
+- **Top clock-pin slew** (sign-off's clocks check), 61.4 ps at TT
+  against 60 on 4 pins of station 2's `vis_gain` registers: the eco
+  stage took their leaf buffer from L to SL and does not read the pins
+  again; SL was not enough. A larger buffer or a split of its load is
+  the next fix.
+- **Flat skew** (own check), 101.5 ps at SS: the packetizer's earliest
+  flop against `u_lane2`'s latest. The clock steps move only the top's
+  own registers; the partitions' pin arrivals (100.2 to 189.0 ps) are
+  set at the clock tree stage.
+- **Flat timing** (own check): setup -28.2 ps at SS from late top
+  `vis_gain` registers (453.3 ps) into `u_lane1`, and hold -1.8 ps on
+  the lanes' `blk_data` into the top's `queue_data`; the top's own run,
+  which times the lanes by their views, does not see either.
+- **The top's tree and route are not robust**: the scan stage's
+  database is not byte-identical between runs, and builds of the same
+  flow gave global routes with 0, 1,008, 1,176 and 1,344 congested cells
+  and top trees whose misses differ (the build of 24efdc2 passed what
+  release 1.0.2 misses above).
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
   12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
   `levels` row.
-- **No clean build of the current commit**: release 1.0.1 reused release
-  1.0's clean build for every stage whose inputs were unchanged, and the
-  build of 24efdc2 was made in steps on a copy of it.
 
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure; the misses of the project's own checks stand there too, under keys
