@@ -443,7 +443,7 @@ A first packetizer trial without the bus lookup (11 nets, 16 + 1
 repeaters) read 1, 1, 0 violations. The change alters every level's eco
 stage, so the top is built again from its floorplan. A build of 24efdc2
 in steps on a copy of release 1.0.1's build folder (``runs/release.rst``,
-first part) routed the packetizer's eco stage with 0 violations after
+second part) routed the packetizer's eco stage with 0 violations after
 six passes (597, 30, 10, 2, 2, 0 at six threads) and passed its
 electrical check; its top's eco stage mended four crossing nets and 28
 far runs with 0 violations.

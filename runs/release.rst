@@ -10,10 +10,10 @@ made in steps on one build folder (at ab4a752, then at 4c1b961 on the
 same partitions' routed databases, with the fixes that the first build's
 misses called for; the last two parts of this record). Release 1.0 is
 commit db3f42e, built by one ``make signoff`` from a clean checkout with
-an empty ``build/`` (the third part); its top failed on its route.
+an empty ``build/`` (the fourth part); its top failed on its route.
 Release 1.0.1 is commit b26b306, whose ``make signoff`` ran on that
 clean build's folder and made the top's eco stage and what follows it
-again (the second part). A build of 24efdc2, in steps on a copy of that
+again (the third part). A build of 24efdc2, in steps on a copy of that
 folder, follows release 1.0.1 (the second part).
 
 Release 1.0.2: 5440090, one make signoff from a clean checkout
