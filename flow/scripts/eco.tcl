@@ -177,13 +177,56 @@ puts "8_eco: $strengthened drivers to SL for slew and capacitance, $left pins st
 set setup_margin 2.0
 set guard        10.0
 
+# Paths that end at a partition's data input keep a larger setup margin at
+# the top. The partitions' timing views carry no derates and give each
+# input one scalar setup value, whatever the transition at the pin, and
+# the flat assembly with extracted parasitics of both levels reads these
+# paths worse than the top does on the views: in release 1.0.2 (5440090)
+# gen_visibility[1].u_station.vis_gain[20] into u_lane1's multiplier read
+# -28.2 ps flat at SS, where the top's own sign-off read no path under
+# +11.8 ps (40 ps apart); in a trial of this margin on that top,
+# vis_gain[5] into u_lane1 read +20.5 ps on the views and -29.1 ps flat
+# (49.6 ps apart; 169 ps transition at the lane's pin, and 90.5 ps in the
+# lane's input buffer behind it). The margin covers the first gap; the
+# second is open (runs/eco.rst).
+set partition_setup_extra 40.0
+# Hold on paths that start at a partition's output: release 1.0.2 read
+# -1.8 ps flat at SS (and -1.0 at FF) on the lanes' blk_data into the
+# top's queue_data registers, where the top's own sign-off read no hold
+# under +5.2 ps: at least 7 ps apart.
+set partition_hold_extra 8.0
+set partition_inputs  {}
+set partition_outputs {}
+foreach master $partitions {
+    foreach inst [get_cells -quiet -filter "ref_name==$master" *] {
+        foreach pin [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+            if {[get_property $pin lib_pin_name] ne "core_clk"} {
+                lappend partition_inputs $pin
+            }
+        }
+        lappend partition_outputs {*}[get_pins -quiet -of_objects $inst -filter "direction==output"]
+    }
+}
+
 proc repair_round {kind margin direction other_margin} {
-    global guard
+    global guard partition_inputs partition_setup_extra partition_outputs partition_hold_extra
     set other [expr {$kind eq "max" ? "min" : "max"}]
     set chosen [dict create]
     foreach path [find_timing_paths -path_delay $kind -group_path_count 2000 -endpoint_path_count 1 \
                       -slack_max $margin -sort_by_slack] {
         lappend work [path_cells $path]
+    }
+    if {$kind eq "max" && [llength $partition_inputs]} {
+        foreach path [find_timing_paths -path_delay max -to $partition_inputs -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max [expr {$margin + $partition_setup_extra}] -sort_by_slack] {
+            lappend work [path_cells $path]
+        }
+    }
+    if {$kind eq "min" && [llength $partition_outputs]} {
+        foreach path [find_timing_paths -path_delay min -through $partition_outputs -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max [expr {$margin + $partition_hold_extra}] -sort_by_slack] {
+            lappend work [path_cells $path]
+        }
     }
     if {![info exists work]} {
         return 0

@@ -292,6 +292,191 @@ puts "8_eco: $slew_swaps clock cells a flavour faster for clock-pin slew over $e
 incr clock_swaps $slew_swaps
 
 # ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The flat skew over every core flip-flop and SRAM clock pin (make
+# clock-report) counts the partitions' own trees from their clock pins.
+# In release 1.0.2's top (5440090) the packetizer's pin read 100.2 ps at
+# SS and its earliest flop 369.2 ps, u_lane2's pin 189.0 ps and its latest
+# flop 470.7 ps: 101.5 ps, a partition pair that the top's register steps
+# cannot move. The packetizer's own spread is 94.7 ps, so its pin sets
+# where the window lies. Each partition's earliest and latest flop are
+# estimated here from its pin's arrival and its slow view's clock tree
+# insertion (min_clock_tree_path, max_clock_tree_path), scaled by the
+# ratio that the flat report gave over the view on that top (earliest
+# 1.096 for the packetizer and 1.107 for the lanes, latest 1.068 and
+# 1.073; 1.10 and 1.075 are taken). While the estimated flat skew, with
+# the top's own registers, is over the limit less a margin, the buffer
+# in the chain that drives the partition with the earliest flop tries the
+# next slower flavour, and then a buffer in the chain of the partition
+# with the latest flop the next faster one; a move is kept only where the
+# estimate drops (the packetizer's spread is nearly the window, so moving
+# it can also move the late end) and the pin's transition stays under
+# eco_pin_slew, and a buffer whose move was taken back is not tried again.
+# The chain is the pin's driver and the buffers before it that drive
+# nothing else, so that no register moves with them.
+set eco_flat_skew       100.0
+set eco_pin_first_scale 1.10
+set eco_pin_last_scale  1.075
+set eco_pin_margin      10.0
+# The partitions' clock insertion holds for a pin transition up to 20 ps
+# (make clock-report); one a flavour slower on the packetizer's pin
+# driver read 20.1 ps in a trial on release 1.0.2's top
+set eco_pin_slew        19.0
+set eco_pin_rounds      [expr {$eco_clock_rounds ? 6 : 0}]
+
+foreach master $partitions {
+    set handle [open build/$master/views/${master}_slow.lib]
+    set view   [read $handle]
+    close $handle
+    if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $view -> insertion]} {
+        error "8_eco: $master has no min_clock_tree_path in its slow view"
+    }
+    set eco_own_earliest($master) $insertion
+}
+
+# Register and SRAM clock pins on the output net of a clock cell
+proc eco_driven_clock_pins {cell} {
+    global sram_masters partitions
+    set pins {}
+    set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
+    if {![llength $output]} {
+        return {}
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
+        # A partition's view has a register's clock pin; it is not one
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $partitions} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters ||
+            [get_property $pin is_register_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# The top's own register and SRAM clock pins, earliest and latest
+proc eco_top_span {} {
+    global clock_cells
+    set first 1e9
+    set last  0.0
+    foreach name $clock_cells {
+        foreach pin [eco_driven_clock_pins [get_cells $name]] {
+            set arrival [get_property $pin arrival_max_rise]
+            set first [expr {min($first, $arrival)}]
+            set last  [expr {max($last, $arrival)}]
+        }
+    }
+    return [list $first $last]
+}
+
+# Each partition instance: name, the buffers of its clock pin's own chain
+# (the pin's driver, then each buffer or inverter before it whose output
+# drives nothing else; empty where the pin's net has other loads), and its
+# estimated earliest and latest flop
+proc eco_partition_spans {} {
+    global partitions eco_own_insertion eco_own_earliest eco_pin_first_scale eco_pin_last_scale
+    set spans {}
+    foreach master $partitions {
+        foreach inst [get_cells -quiet -filter "ref_name==$master" *] {
+            set pin [get_pins [get_full_name $inst]/core_clk]
+            set arrival [get_property $pin arrival_max_rise]
+            set chain {}
+            set load $pin
+            while {1} {
+                set net [get_nets -quiet -of_objects $load]
+                if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] != 1} break
+                set output [get_pins -quiet -of_objects $net -filter "direction==output"]
+                if {[llength $output] != 1} break
+                set cell [get_cells -of_objects $output]
+                if {![regexp {^(BUFx|INVx)} [get_property $cell ref_name]]} break
+                lappend chain [get_full_name $cell]
+                set load [get_pins -quiet -of_objects $cell -filter "direction==input"]
+                if {[llength $load] != 1} break
+            }
+            lappend spans [list [get_full_name $inst] $chain \
+                               [expr {$arrival + $eco_pin_first_scale * $eco_own_earliest($master)}] \
+                               [expr {$arrival + $eco_pin_last_scale * $eco_own_insertion($master)}]]
+        }
+    }
+    return $spans
+}
+
+proc eco_flat_estimate {} {
+    lassign [eco_top_span] first last
+    foreach span [eco_partition_spans] {
+        lassign $span inst driver pfirst plast
+        set first [expr {min($first, $pfirst)}]
+        set last  [expr {max($last, $plast)}]
+    }
+    return [list $first $last]
+}
+
+set pin_swaps 0
+set pin_held {}
+lassign [eco_flat_estimate] first last
+for {set round 0} {$round < $eco_pin_rounds} {incr round} {
+    set skew [expr {$last - $first}]
+    puts [format "8_eco: pin round %d, estimated flat skew %.1f ps (%.1f-%.1f ps)" $round $skew $first $last]
+    if {$skew <= $eco_flat_skew - $eco_pin_margin} break
+    # The partition with the earliest flop a flavour slower first, the
+    # chain's first buffer first; then the one with the latest flop a
+    # flavour faster, the pin's driver first
+    set spans [eco_partition_spans]
+    set moves {}
+    foreach span [lsort -real -index 2 $spans] {
+        lassign $span inst chain pfirst plast
+        if {$pfirst > $first + 0.5} break
+        foreach cell [lreverse $chain] {
+            lappend moves [list $inst $cell -1 slower]
+        }
+    }
+    foreach span [lsort -real -decreasing -index 3 $spans] {
+        lassign $span inst chain pfirst plast
+        if {$plast < $last - 0.5} break
+        foreach cell $chain {
+            lappend moves [list $inst $cell 1 faster]
+        }
+    }
+    set kept 0
+    foreach move $moves {
+        lassign $move inst driver direction word
+        if {$driver in $pin_held} continue
+        set db_inst [sta::sta_to_db_inst [get_cells $driver]]
+        set vt [step_flavour [flavour $db_inst] $direction]
+        if {$vt eq ""} {
+            continue
+        }
+        set old [swap $db_inst $vt]
+        read_parasitics
+        lassign [eco_flat_estimate] new_first new_last
+        set slew [get_property [get_pins $inst/core_clk] slew_max]
+        # A move is kept only where the estimate drops and the pin keeps
+        # the transition that the partition's insertion holds for
+        if {$new_last - $new_first >= $skew - 0.5 || $slew > $eco_pin_slew} {
+            puts [format "8_eco: %s a flavour %s gives %.1f ps (%s/core_clk %.1f ps); taken back" \
+                      $driver $word [expr {$new_last - $new_first}] $inst $slew]
+            swap $db_inst $old
+            read_parasitics
+            lappend pin_held $driver
+            continue
+        }
+        puts "8_eco: $driver, in the clock pin chain of $inst, a flavour $word ($old to $vt)"
+        incr pin_swaps
+        set first $new_first
+        set last  $new_last
+        set kept 1
+        break
+    }
+    if {!$kept} {
+        puts "8_eco: no partition clock pin driver move lowers the estimate"
+        break
+    }
+}
+puts "8_eco: $pin_swaps partition clock pin drivers moved a flavour"
+incr clock_swaps $pin_swaps
+
+# ============================================================================
 # Early registers of the top's clock tree
 # ============================================================================
 
@@ -315,7 +500,6 @@ incr clock_swaps $slew_swaps
 # the step above is taken back, and its parent may step in a later round.
 # This step comes last of the clock steps, so that no later swap moves
 # the registers that it placed.
-set eco_flat_skew    100.0
 set eco_early_margin 12.0
 set eco_early_step   15.0
 set eco_late_derate  1.05
@@ -332,22 +516,6 @@ proc eco_late_end {top_latest} {
     return $latest
 }
 
-# Register and SRAM clock pins on the output net of a clock cell
-proc eco_driven_clock_pins {cell} {
-    global sram_masters
-    set pins {}
-    set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
-    if {![llength $output]} {
-        return {}
-    }
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters ||
-            [get_property $pin is_register_clock]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
 
 set early_swaps 0
 set early_held {}
@@ -528,7 +696,239 @@ set route_shorts [lmap name $route_shorts {
 puts "8_eco: [llength $cross_runs] nets in the route stage's violations cross a partition: [join $cross_nets {, }]"
 
 puts "8_eco: [llength $misses] hold endpoints under 0 ps, [llength $slew_pins] pins over their slew or capacitance limit, [llength $route_shorts] other signal nets in the route stage's shorts"
-if {![llength $misses] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs]} {
+# ============================================================================
+# Clock nets whose far pins stay over the clock-pin slew bound
+# ============================================================================
+
+# The flavour step above leaves the wire as routed. In release 1.0.2's top
+# (5440090) clkbuf_4_1__f_gen_visibility[2].u_station.data_clk, a BUFx12
+# taken to SL there, still drove six of its nine registers at 62.7-65.1 ps
+# at slow (61.4 ps at typical, over sign-off's 60 ps): those six lay 50 to
+# 60 um west of it (x 198-210 um) and the other three within 16 um, on a
+# net of 16.4 fF and 3.3 kohm. A repeater at the far group would add a
+# buffer's delay to registers that are among the top's latest, so the
+# clock cell is copied instead: a copy of the same master, on the same
+# input net, placed at the far group and driving it. The far registers
+# then see a cell's delay on a short wire, and the original keeps its near
+# loads. A load within twice slew_group_um of the driver is near; the far
+# loads form groups by single linkage within twice slew_group_um, and each
+# group with a pin over the bound takes one copy at its centre. A cell
+# with no near load and one far group is moved to its loads' centre
+# instead of copied. Buffers and inverters only; a clock gate is left
+# alone and named.
+#
+# The step moves clock wires that this session times without parasitics,
+# so it takes only pins that the flavour step leaves over eco_copy_slew at
+# slow: 62.5 ps, 59 ps at typical by the ratio of release 1.0.2's worst
+# pin (61.4 ps at typical to 65.1 ps at slow), 1 ps under sign-off's 60.
+# In a trial on that top with the flavour step's 58 ps as the bound, the
+# step also moved and copied five leaves of station 1 (pins at 58-62 ps at
+# slow, under 60 at typical) and the flat hold at FF fell from -1.0 to
+# -6.4 ps between station 1's registers (runs/eco.rst).
+set slew_group_um 10.0
+set eco_copy_slew 62.5
+set clone_plan {}
+if {[llength $partitions]} {
+    set clock_pins [all_registers -clock_pins]
+    foreach master $sram_masters {
+        lappend clock_pins {*}[get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name==$master" *] -filter "lib_pin_name==clk"]
+    }
+    set clone_nets {}
+    foreach pin $clock_pins {
+        if {[get_property $pin slew_max] <= $eco_copy_slew} continue
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUFx|INVx)} [get_property $cell ref_name]]} {
+            puts "8_eco: [get_full_name $pin] reads [format %.1f [get_property $pin slew_max]] ps at slow behind [get_full_name $cell] ([get_property $cell ref_name]), not a buffer or inverter; left alone"
+            continue
+        }
+        dict lappend clone_nets [get_full_name $net] $pin
+    }
+    dict for {name over} $clone_nets {
+        set net [get_nets $name]
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        lassign [pin_centre $driver] dx dy
+        set near {}
+        set far  {}
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {[get_property [get_cells -of_objects $load] ref_name] in $partitions} continue
+            lassign [pin_centre $load] x y
+            if {abs($x - $dx) + abs($y - $dy) <= 2 * $slew_group_um} {
+                lappend near $load
+            } else {
+                lappend far $load
+            }
+        }
+        if {![llength $far]} {
+            puts [format "8_eco: %s has clock pins over %.1f ps at slow, all within %.1f um of its driver; left alone" \
+                      $name $eco_copy_slew [expr {2 * $slew_group_um}]]
+            continue
+        }
+        # Far loads form groups by single linkage within twice the group
+        # size; a group with no pin over the bound stays with the cell
+        set groups {}
+        foreach load $far {
+            lassign [pin_centre $load] x y
+            set joined {}
+            set rest {}
+            foreach members $groups {
+                set near_group 0
+                foreach member $members {
+                    lassign [pin_centre $member] mx my
+                    if {abs($x - $mx) + abs($y - $my) <= 2 * $slew_group_um} {
+                        set near_group 1
+                        break
+                    }
+                }
+                if {$near_group} {
+                    lappend joined {*}$members
+                } else {
+                    lappend rest $members
+                }
+            }
+            set groups [concat $rest [list [concat $joined [list $load]]]]
+        }
+        array unset group
+        set index 0
+        foreach members $groups {
+            set hit 0
+            foreach load $members {
+                if {$load in $over} {
+                    set hit 1
+                }
+            }
+            if {$hit} {
+                set group($index) $members
+            }
+            incr index
+        }
+        set keys [lsort [array names group]]
+        foreach key $keys {
+            set members $group($key)
+            set xs [lmap load $members {lindex [pin_centre $load] 0}]
+            set ys [lmap load $members {lindex [pin_centre $load] 1}]
+            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            # With no near load and one group, the cell itself moves
+            if {![llength $near] && [llength $groups] == 1} {
+                lappend clone_plan [list move $cell {} $cx $cy]
+            } else {
+                lappend clone_plan [list copy $cell [lmap load $members {get_full_name $load}] $cx $cy]
+            }
+        }
+    }
+}
+puts "8_eco: [llength $clone_plan] clock cell copies or moves planned for far clock pins over $eco_copy_slew ps at slow"
+
+# Copies a clock cell onto its input net at (x, y) um, driving the pins
+# named; returns the nets that change
+proc eco_clone_clock {name pins x y} {
+    global block dbu
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+    }
+    set input  {}
+    set output {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" && [$iterm getSigType] ne "CLOCK"} continue
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {$input eq "" || $output eq "" || [$input getNet] eq "NULL"} {
+        error "8_eco: clock cell $name has no single input and output to copy"
+    }
+    set in_net [$input getNet]
+    set serial 0
+    while {[$block findInst eco_clock_copy_$serial] ne "NULL"} {
+        incr serial
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] eco_clock_copy_$serial]
+    set net  [odb::dbNet_create $block eco_clock_copy_net_$serial]
+    $net setSigType CLOCK
+    [$copy findITerm [[$input getMTerm] getName]] connect $in_net
+    [$copy findITerm [[$output getMTerm] getName]] connect $net
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $copy setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    puts "8_eco: [$copy getName] ([[$inst getMaster] getName]) copies $name at [format {%.1f %.1f} $x $y] um for [llength $pins] clock pins"
+    return [list [$in_net getName] [[$output getNet] getName] [$net getName]]
+}
+
+# ============================================================================
+# Larger drivers on the top's paths into a partition
+# ============================================================================
+
+# The flavour rounds leave a path's wire as routed, and on the top's
+# paths into a partition the weak driver of a long corridor wire takes
+# most of the time: in release 1.0.2 (5440090) _07808_, an INVx1 of the SL
+# flavour between gen_visibility[1].u_station.vis_gain[20] and u_lane1,
+# drove 20.9 fF at a 232.8 ps slew (85.1 ps, and 94.4 ps in the BUFx2
+# after it). On a path into a partition under the setup margin plus
+# partition_setup_extra, each top buffer or inverter whose output slew is
+# over eco_size_slew takes the size two steps up in its flavour; it is an
+# old cell that the legalizer may move, and its nets are routed again in
+# the incremental route below.
+set eco_size_slew 100.0
+set eco_sizes(INV) {1 2 3 4 5 6 8 11 13}
+set eco_sizes(BUF) {2 3 4 5 6f 8 10 12f 16f 24}
+set upsized {}
+if {[llength $partition_inputs]} {
+    foreach path [find_timing_paths -path_delay max -to $partition_inputs -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max [expr {$setup_margin + $partition_setup_extra}] -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $upsized $name]} continue
+            if {![regexp {^(INV|BUF)x([0-9]+f?)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> kind size vt]} continue
+            if {[get_property $pin slew_max] <= $eco_size_slew} continue
+            set index [lsearch $eco_sizes($kind) $size]
+            if {$index < 0} continue
+            set bigger [lindex $eco_sizes($kind) [expr {min($index + 2, [llength $eco_sizes($kind)] - 1)}]]
+            if {$bigger eq $size} continue
+            set master ${kind}x${bigger}_ASAP7_75t_$vt
+            if {[[ord::get_db] findMaster $master] eq "NULL"} continue
+            set banned 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $master]} {
+                    set banned 1
+                }
+            }
+            if {$banned} continue
+            dict set upsized $name [list [get_property $cell ref_name] $master [format %.1f [get_property $pin slew_max]]]
+        }
+    }
+}
+# Moves a clock cell to (x, y) um; returns the nets that change. The
+# legalizer may move it on from there.
+proc eco_move_clock {name x y} {
+    global block dbu
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    puts "8_eco: [$inst getName] ([[$inst getMaster] getName]) moved to [format {%.1f %.1f} $x $y] um, the centre of its loads"
+    return $nets
+}
+
+if {![llength $misses] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs] && ![llength $clone_plan] && ![dict size $upsized]} {
     return
 }
 
@@ -613,7 +1013,6 @@ proc eco_unroute {old_insts names} {
 # The loads are grouped by position, and a group larger than the cluster
 # size is split into runs of that size.
 set slew_buffer   BUFx4_ASAP7_75t_SL
-set slew_group_um 10.0
 set slew_run      20
 if {![regexp {^M(\d+)-M(\d+)$} $signal_layers -> lowest highest]} {
     error "8_eco: signal layers $signal_layers are not a range M<n>-M<m>"
@@ -742,6 +1141,32 @@ puts "8_eco: [llength $cross_runs] repeaters in the corridor for crossing nets, 
 global_route -start_incremental -allow_congestion
 set old_insts [eco_placement_status]
 set touched_nets [concat $route_shorts [eco_repeaters $near_runs $slew_buffer]]
+
+dict for {name entry} $upsized {
+    lassign $entry from to slew
+    replace_cell [get_cells $name] $to
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    dict unset old_insts [$inst getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched_nets [[$iterm getNet] getName]
+        }
+    }
+    puts "8_eco: $name $from to $to (output slew $slew ps at slow) on a path into a partition"
+}
+if {[dict size $upsized]} {
+    read_parasitics
+}
+puts "8_eco: [dict size $upsized] drivers larger on the top's paths into a partition"
+foreach entry $clone_plan {
+    lassign $entry action name pins x y
+    if {$action eq "move"} {
+        lappend touched_nets {*}[eco_move_clock $name $x $y]
+        dict unset old_insts [[sta::sta_to_db_inst [get_cells $name]] getName]
+    } else {
+        lappend touched_nets {*}[eco_clone_clock $name $pins $x $y]
+    }
+}
 
 # ============================================================================
 # Delay cells at hold misses
