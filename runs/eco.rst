@@ -532,3 +532,161 @@ slew step does not read a pin again after its swap: station 2's leaf
 ``clkbuf_4_1__f_gen_visibility[2].u_station.data_clk`` went from L to SL
 and its pins still read 62.7 to 65.1 ps at slow (61.4 ps at TT in
 sign-off).
+
+Clock-pin slew, partition clock pins and paths into the partitions (after release 1.0.2)
+=========================================================================================
+
+Release 1.0.2 (5440090, ``runs/release.rst``) left three misses at the
+top within the eco stage's reach: sign-off's clock-pin slew (61.4 ps at
+TT on four pins of station 2's ``vis_gain``), the flat skew (101.5 ps at
+SS) and the flat timing (setup -28.2 ps at SS; hold -1.8 ps at SS and
+-1.0 ps at FF). Each was read on the release's routed top first
+(``9_final.odb`` and ``9_final.spef`` of that build).
+
+Clock-pin slew. The leaf ``clkbuf_4_1__f_gen_visibility[2].u_station.data_clk``
+(BUFx12, SL after the stage's slew step) stood at x 258.1 um and drove
+nine registers: three within 16 um and six 50 to 60 um west (x 198 to
+210 um), on a net of 16.4 fF and 3.3 kohm in the final SPEF. The six far
+pins read 62.7 to 65.1 ps at slow while the leaf's own input read
+22.1 ps: the wire, not the driver, sets the slew, so no flavour or size
+of the leaf helps. A repeater at the far group would add a buffer's
+delay to registers that already stand among the top's latest, so the
+stage now copies the leaf: a cell of the same master on the same input
+net, at the far group's centre, driving that group; the leaf keeps its
+near loads. A leaf with no near load and one far group is moved to its
+loads' centre instead.
+
+Flat skew. The packetizer's own spread (94.7 ps) is nearly the whole
+100 ps window, so its pin sets where the window lies: the packetizer's
+earliest flop (369.2 ps, pin 100.2 ps) against ``u_lane2``'s latest
+(470.7 ps, pin 189.0 ps). Its pin is driven by the chain
+``partition_clock_buffer7823`` (shared by every partition) ->
+``partition_clock_buffer7836`` -> ``partition_clock_buffer7837``
+(BUFx16f, L). The stage now estimates each partition's earliest and
+latest flop from its pin's arrival and its slow view's clock tree
+insertion, scaled by the ratio that the flat report gave over the view
+(earliest 1.10, latest 1.075; read on the release's top: 1.096 and 1.107
+earliest, 1.068 and 1.073 latest), and moves buffers of the pin chains
+one flavour while the estimate is over 90 ps and each move lowers it.
+
+Paths into the partitions. On the top's own timing, where the lanes are
+their views, ``gen_visibility[1].u_station.vis_gain[20]`` into
+``u_lane1/vis_gain[20]`` read +11.8 ps, the top's worst; flat it read
+-28.2 ps. The views carry no derates and give each input one scalar
+setup value whatever the pin's transition. The repair rounds now give
+paths into a partition's input a setup margin 40 ps larger and paths
+through a partition's output a hold margin 8 ps larger
+(``partition_setup_extra``, ``partition_hold_extra`` in ``eco.tcl``).
+The route block gives a top buffer or inverter on such a path, with an
+output slew over 100 ps, a size two steps larger.
+
+Three trials of the repair session, each on a scratch copy of the
+release's ``8_route.odb`` and ``8_eco_input.spef`` with the release's
+partitions, at six threads, followed by the final stage, ``make
+clock-report``, ``make flat-timing``, ``make hold-buffers`` and
+``signoff run signoff/vcp_top.toml --only clocks,slack,electrical`` with
+its own ``--out`` (six threads). The trials differ in the copy step's
+bound and grouping and in the pin step's rules:
+
+1. Copies for every clock pin over 58 ps at slow (the flavour step's
+   bound), one copy per 10 um grid cell of far loads; the pin step
+   sped up the partition with the latest flop wherever the earliest
+   could not be slowed, without checking the estimate. It made 19
+   copies and took ``u_lane2``'s and then the packetizer's pin driver
+   from L to SL.
+2. The same bound, far loads in one group or a 20 um grid, a leaf with
+   no near load moved; the pin step kept a move only where the
+   estimate dropped, on the pin's driver alone. It made five copies and
+   two moves, and took ``partition_clock_buffer7837`` from L to R.
+3. The committed step (a1bb5d9): copies only for pins over 62.5 ps at
+   slow (59 ps at TT by the ratio of the release's worst pin, 61.4 to
+   65.1 ps), far loads grouped by single linkage within 20 um, a group
+   with no pin over the bound left with its leaf; the pin step works on
+   the chain, its first buffer first, and keeps the pin's transition
+   under 19 ps. It made one copy, ``eco_clock_copy_0`` at (203.4,
+   144.8) um for the six far pins, and took
+   ``partition_clock_buffer7836`` from L to R (estimate 100.4 -> 95.9
+   ps); ``partition_clock_buffer7837`` a flavour slower put the pin at
+   19.8 ps and was taken back.
+
+==============================  ============  ============  ============  ============
+Figure                          release       trial 1       trial 2       trial 3
+                                1.0.2                                     (a1bb5d9)
+==============================  ============  ============  ============  ============
+clock copies and moves          none          19 copies     5 copies,     1 copy
+                                                            2 moves
+partition pin chain moves       none          2 faster      1 slower      1 slower
+eco detailed route              1,452, 119,   1,647, 119,   1,746, 123,   1,490, 116,
+                                64, 0         66, 0         67, 0         64, 0
+delay cells in the stage        71            97            96            75
+sign-off clock-pin slew, TT     61.4 ps       53.7 ps       53.9 ps       58.8 ps
+                                (miss)
+sign-off port skew              38.9 ps       39.8 ps       39.6 ps       39.0 ps
+sign-off setup (SS)             +11.8 ps      +17.1 ps      +17.8 ps      +17.2 ps
+sign-off hold (FF)              +5.2 ps       -8.7 ps       -6.4 ps       +5.2 ps
+                                              (miss)        (miss)
+sign-off electrical             pass          pass          pass          pass
+flat skew, SS                   101.5 ps      103.8 ps      94.7 ps       94.7 ps
+                                (miss)        (miss)                      
+flat skew, FF                   70.9 ps       76.0 ps       67.6 ps       68.8 ps
+packetizer pin transition, SS   16.8 ps       14.9 ps       20.1 ps       16.9 ps
+                                                            (miss)
+flat setup, SS                  -28.2 ps      -31.4 ps      -29.1 ps      -26.6 ps
+flat hold, SS / FF              -1.8 /        -3.0 /        -3.5 /        -1.4 /
+                                -1.0 ps       -8.7 ps       -6.4 ps       -1.1 ps
+hold buffers, top               8.17 %        not kept      8.23 %        8.18 %
+==============================  ============  ============  ============  ============
+
+The sign-off rows of the trials come from runs with ``--only`` (SIGNOFF
+FAIL there only on the pending row ``vcp_top:clocks``, which then still
+stood and which nothing failed under); the release's from its whole run.
+Trial 1's hold-buffer report was overwritten by trial 3 in the same
+scratch folder.
+
+What the trials showed:
+
+- The copies fix the slew: the far pins of station 2 no longer lead,
+  and the worst pin in trial 3 is station 1's ``vis_data[106]`` at
+  58.8 ps at TT (62.1 ps at slow in the release, under the copy bound).
+- Copies change clock wires that the session times without parasitics
+  (the changed nets lose theirs in the timer, and the new ones have
+  none), so the hold repair after them is blind to the new wire delay.
+  Trials 1 and 2 copied and moved station 1's leaves, whose pins read
+  58 to 62 ps at slow and passed sign-off at TT, and sign-off's hold at
+  FF fell to -8.7 and -6.4 ps between station 1's registers
+  (``beat_data[187]`` into ``vis_data[59]``, and its scan neighbours).
+  With the bound at 62.5 ps only station 2's six far pins are copied and
+  hold stays at +5.2 ps. A second extraction after the copies, before
+  the hold repair, would remove this blind spot; it is not built.
+- Speeding up the partition with the latest flop is not safe when the
+  packetizer holds both ends of the window (trial 1: 103.8 ps). Slowing
+  the pin's own driver breaks the 20 ps pin transition (trial 2); the
+  buffer before it does not (trial 3).
+- The flat setup miss moves to ``vis_gain[5]`` into ``u_lane1``: every
+  top cell on it is already SL (``wire7602``, ``wire9774``,
+  ``wire7600``, ``_07823_``, ``wire7596``), 323 ps from the register's
+  clock pin to the lane's first buffer with a 98.4 ps stage on a long
+  corridor wire and a 169 ps transition at the lane's pin (90.5 ps in
+  the lane's input buffer behind it), and the register's clock stands
+  at 459 ps. The top's own timing reads +20.5 ps on it (trial 2), the
+  flat assembly -29.1 ps: 49.6 ps apart, more than the 40 ps margin
+  covers, and no faster flavour is left on the path. The size step
+  found no driver (every driver on a path under the margin has an
+  output slew under 100 ps). Closing it needs the corridor wire
+  buffered nearer the lane's pin, or the station's register clocked
+  earlier at the clock tree stage, or views that carry the derates and
+  a slew-dependent setup table; none of these is built.
+- The flat hold misses (-1.4 ps at SS, -1.1 ps at FF in trial 3) stay on
+  ``u_lane0``'s ``blk_data`` registers into the top's ``queue_data``;
+  the 8 ps hold margin on paths through a partition's output did not
+  remove them, since these paths have no top cell to swap: the lane's
+  output pin drives the register's D pin directly (trial 3's final
+  database: ``u_lane0/blk_data[71]`` into ``queue_data[839]`` reads
+  +5.5 ps at FF on the views and -1.1 ps flat; ``blk_data[26]`` into
+  ``queue_data[794]`` +11.3 ps at SS on the views and -1.4 ps flat).
+  The margin would have to reach the stage's delay cells, whose target
+  counts only the hold margin; that is the next fix.
+
+The stage's output at the partitions is unchanged: the lane's repair
+session on release 1.0.2's routed lane printed the same lines as the
+release's, with the two new steps reporting nothing.
