@@ -107,12 +107,11 @@ fab_clk     SS      122.7 to 156.6      116.4 to 134.5
 fab_clk     FF      70.3 to 92.4        68.3 to 81.6
 ==========  ======  ==================  ==================
 
-These figures are from the build of 946a170. In release 1.0.2
+These figures are from the build of 946a170. In release 1.0.3
 (runs/release.rst), ``make clock-report`` gives a flat insertion of
-470.7 ps at SS and 287.8 ps at FF, and a skew across every core
-flip-flop and SRAM clock pin of 101.5 ps at SS and 70.9 ps at FF, against
-100 ps (a listed miss; release 1.0.1 read 113.3 ps, a trial of the eco
-stage's early-register step on the build of 24efdc2 89.1 ps). In the
+470.1 ps at SS and 286.5 ps at FF, and a skew across every core
+flip-flop and SRAM clock pin of 94.9 ps at SS and 67.8 ps at FF, against
+100 ps (release 1.0.2 read 101.5 ps, release 1.0.1 113.3 ps). In the
 build of 946a170 the model's maximum lay 51.5 ps below
 the flat figure, and the cause of that was not found, so the chip tree
 should be balanced to the flat figures.
@@ -321,32 +320,35 @@ The following limits apply to the views.
 9. Open items
 =============
 
-The block is not signed off. Release 1.0.2 is commit 5440090, built
-by one ``make -j2 signoff`` from a clean checkout with an empty
-``build/`` (runs/release.rst, first part). Its top routes with no
-violation and passes routing, DRC, LVS, electrical, slack and IR. The
-figures of sections 3 and 6 come from earlier builds where they say so.
-The following items of release 1.0.2's ``signoff/pending`` bear on
-integration:
+The block is not signed off. Release 1.0.3 is commit a1bb5d9, made by
+one ``make -j2 signoff`` on a copy of release 1.0.2's build folder
+(5440090, built from a clean checkout), which made the partitions again
+from their eco stage and the top from its floorplan (runs/release.rst,
+first part). Its top routes with no violation and passes routing, DRC,
+LVS, electrical, clocks and IR; it fails sign-off's slack check on one
+scan-out path. The figures of sections 3 and 6 come from earlier builds
+where they say so. The following items of release 1.0.3's
+``signoff/pending`` bear on integration:
 
 ==============================  ==============================================
 Item                            Figure
 ==============================  ==============================================
-``vcp_top:clocks``              clock-pin slew 61.4 ps at TT against 60 on 4
-                                pins of station 2's ``vis_gain`` registers
-``clock_skew``                  flat skew 101.5 ps at SS against 100, between
-                                the packetizer's earliest and ``u_lane2``'s
-                                latest flop
-``flat_timing``                 flat setup -28.2 ps (SS) from the top's
-                                ``vis_gain`` registers of station 1 into
-                                ``u_lane1``; flat hold -1.8 ps (SS) and
-                                -1.0 ps (FF) from the lanes' ``blk_data``
+``vcp_top:slack``               setup -2.1 ps at SS on one endpoint,
+                                ``u_lane3/scan_out[8]`` into the west-edge
+                                retiming flop ``scan_out_retime_56``
+``flat_timing``                 flat setup -24.8 ps (SS) on that path and on
+                                station 1's ``vis_gain[5]`` into ``u_lane1``
+                                (-24.6 ps); flat hold -1.4 ps (SS) and
+                                -0.9 ps (FF) from the lanes' ``blk_data``
                                 into the top's ``queue_data`` registers
 ``floorplan_utilization``       packetizer at 45.5 % against 54 %
 ==============================  ==============================================
 
+Sign-off's hold at FF at the top is +0.1 ps in release 1.0.3, with no
+margin left.
+
 Two items concern the views themselves. The partition models leave out
 the derates (section 8.2), which makes the top's hierarchical sign-off
-optimistic across the partition pins. The views of release 1.0.2 were
+optimistic across the partition pins. The views of release 1.0.3 were
 written by ``make views`` for every level and read back by ``make
 views-check`` as part of ``make signoff`` (runs/release.rst).

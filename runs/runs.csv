@@ -73,3 +73,7 @@ release_1.0.2,vcp_lane,GDS (one make -j2 signoff from a clean checkout at 544009
 release_1.0.2,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),25.2,0.0,5.4,0,0,13859,release.rst
 release_1.0.2,vcp_top,GDS (same run; SIGNOFF FAIL: clocks (clock-pin slew 61.4 ps TT on 4 pins); open levels; routing/DRC/LVS/electrical/slack/IR pass),11.8,0.0,5.2,1176,0,66397,release.rst
 release_1.0.2_flat,vcp_top,flat timing of the assembly (same run; misses setup and hold),-28.2,-917.6,-1.8,,,,release.rst
+release_1.0.3,vcp_lane,GDS (make -j2 signoff at a1bb5d9 on release 1.0.2's build folder; eco and later made again; SIGNOFF PASS),9.4,0.0,8.0,0,0,6831,release.rst
+release_1.0.3,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),25.2,0.0,5.4,0,0,13859,release.rst
+release_1.0.3,vcp_top,GDS (same run; top made again from its floorplan; SIGNOFF FAIL: slack (setup -2.1 ps SS on 1 scan-out endpoint); open levels; clocks/routing/DRC/LVS/electrical/IR pass),-2.1,-2.1,0.1,1344,0,66397,release.rst
+release_1.0.3_flat,vcp_top,flat timing of the assembly (same run; misses setup and hold),-24.8,-315.5,-1.4,,,,release.rst

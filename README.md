@@ -15,76 +15,81 @@ macros.
 
 The picture shows the floorplan of the routed top (the labelled picture
 is the same for every build of this outline; its last drawing is from
-release 1.0.2). It is drawn by `make images` from the routed DEF of the
+release 1.0.2, and release 1.0.3's top was not drawn). It is drawn by `make images` from the routed DEF of the
 top and of both partitions (`flow/scripts/layout_labels.py`). The full
 layout of release 1.0.2, with the partitions merged from their GDS, is
 `doc/images/vcp_top.png`.
 
-**Release 1.0.2 is commit 5440090, and the block is not signed off.**
-It is the first release built by one `make -j2 signoff` from a clean
-checkout with an empty `build/`, every stage of every level made in that
-command, every sign-off run recorded (`runs/release.rst`, first part).
-Its sign-off:
+**Release 1.0.3 is commit a1bb5d9, and the block is not signed off.**
+It was made by one `make -j2 signoff` at a1bb5d9 on a copy of release
+1.0.2's build folder: the partitions' stages up to their routes are
+release 1.0.2's (made clean at 5440090, inputs unchanged in content);
+everything that the changed eco stage feeds was made again in that
+command, the partitions from their eco stage on and the top from its
+floorplan on, with every sign-off run recorded (`runs/release.rst`,
+first part). It is not a build from a clean checkout. Its sign-off:
 
 - `vcp_lane`: SIGNOFF PASS (setup +9.4 ps, hold +8.0 ps).
 - `vcp_packetizer`: SIGNOFF OPEN on its die-area goal alone (setup
   +25.2 ps, hold +5.4 ps; slew, routing, DRC, LVS and IR pass).
-- `vcp_top`: SIGNOFF FAIL on clocks (clock-pin slew 61.4 ps at TT against 60 on 4
-  pins of station 2's `vis_gain` registers) and open on the packetizer's
-  run (`levels`); routing, DRC, LVS, electrical, slack (setup +11.8 ps,
-  hold +5.2 ps), IR (1.44 %) and the rest pass.
-- Own checks: the flat timing (setup -28.2 ps at SS, from the top's late
-  `vis_gain` registers into `u_lane1`'s multipliers; hold -1.8 ps, the
-  lanes' `blk_data` into the top's `queue_data`) and the clock report
-  (flat skew 101.5 ps at SS against 100, between the packetizer's
-  earliest and `u_lane2`'s latest flop) fail, with the packetizer's
-  listed utilization; the others pass (hold buffers, SLVT share,
-  scan flush, four-state on the RTL and the routed netlists, lane16,
-  freeze check, views check).
+- `vcp_top`: SIGNOFF FAIL on slack: setup -2.1 ps at SS on one
+  endpoint, `u_lane3/scan_out[8]` into the west-edge retiming flop
+  `scan_out_retime_56`, whose wire the eco stage buffered through the
+  corridor after its setup rounds; open on the packetizer's run
+  (`levels`). Clocks now pass (clock-pin slew 56.0 ps at TT, was
+  61.4), with routing, DRC, LVS, electrical, hold (+0.1 ps), IR and
+  the rest.
+- Own checks: the clock report now passes (flat skew 94.9 ps at SS,
+  67.8 ps at FF; was 101.5). The flat timing fails: setup -24.8 ps at
+  SS, on the same scan-out path and on station 1's `vis_gain` into
+  `u_lane1`'s multipliers (-24.6 ps); hold -1.4 ps at SS and -0.9 ps at
+  FF on the lanes' `blk_data` into the top's `queue_data`. The
+  packetizer's listed utilization fails; the others pass (hold buffers,
+  SLVT share, scan flush, four-state on the RTL and the routed netlists,
+  lane16, freeze check, views check).
 
-The top's tree and route differ from build to build (the scan stage's
-database is not byte-identical between runs): the build of 24efdc2 and
-a trial of 5440090's eco stage on it (`runs/eco.rst`) passed the top's
-clocks check, the flat timing and the flat skew (89.1 ps), which this
-clean build misses. Release 1.0.1 (b26b306) and release 1.0 (db3f42e)
-are recorded in the later parts of `runs/release.rst`.
+Release 1.0.2 (5440090, one `make -j2 signoff` from a clean checkout),
+release 1.0.1 (b26b306) and release 1.0 (db3f42e) are recorded in the
+later parts of `runs/release.rst`.
 
 ## Targets and results
 
-Every figure comes from release 1.0.2 (`runs/release.rst`, first part):
-one `make -j2 signoff` at 5440090 from a clean checkout with an empty
-`build/`. The whole sign-off of every level ran with `--record`
-(`runs/signoff.csv`), and every own check ran in the same command.
-Figures on the fakeram macros rest on their typical view only and are
-estimates.
+Every figure comes from release 1.0.3 (`runs/release.rst`, first part):
+one `make -j2 signoff` at a1bb5d9 on a copy of release 1.0.2's build
+folder, which made the partitions again from their eco stage and the top
+from its floorplan; the partitions' stages before are release 1.0.2's,
+made clean at 5440090. The whole sign-off of every level ran with
+`--record` (`runs/signoff.csv`), and every own check ran in the same
+command. Figures on the fakeram macros rest on their typical view only
+and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (5440090) |
+| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (a1bb5d9) |
 | Cycles per packet | at most 16 | 15.92 | same |
 | Egress load | at least 62.5 % | 62.8 % | same |
 | Latency, last beat to header | at most 18 cycles | 14 | same |
-| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (5440090) |
-| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (5440090) |
+| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (a1bb5d9) |
+| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (a1bb5d9) |
 | Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 % | same (`runs/mutants.rst`) |
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +9.4 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (5440090) |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +9.4 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (a1bb5d9) |
 | Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +25.2 ps, hold +5.4 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer.toml --record`, same |
 | Packetizer static IR drop | at most 1 % | 0.51 % (31.9 mW) | same |
 | Packetizer outline | at most 12,800 um2, 54 % at the floorplan | 13,859 um2, 45.5 %, misses (four floorplans at 54 % did not route) | `runs/packetizer_floorplan.rst` |
-| Top, whole sign-off | SIGNOFF PASS | FAIL on clocks: clock-pin slew 61.4 ps at TT against 60 on 4 of 3,846 pins (station 2's `vis_gain`); open on the packetizer's level row; setup +11.8 ps (SS), hold +5.2 ps (FF), port-register skew 38.9 ps, routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
+| Top, whole sign-off | SIGNOFF PASS | FAIL on slack: setup -2.1 ps (SS) on 1 of 9,693 endpoints, `u_lane3/scan_out[8]` into `scan_out_retime_56`; open on the packetizer's level row; hold +0.1 ps (FF), clock-pin slew 56.0 ps (TT), port-register skew 38.6 ps, clocks, routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
 | Top static IR drop | at most 2 % | 1.44 % (116.9 mW) | same |
 | Top outline | at most 66,400 um2 | 66,397 um2 | same |
-| Flat timing, both modes, SS and FF | 0 | misses: setup -28.2 ps (func, SS; 7 endpoints, the top's `vis_gain` registers of station 1 into `u_lane1`'s multipliers), hold -1.8 ps (SS) and -1.0 ps (FF), the lanes' `blk_data` into the top's `queue_data` | `make flat-timing` in `make signoff` (5440090) |
-| Core insertion delay, flat | at most 595 ps | 470.7 ps (SS), 287.8 ps (FF) | `make clock-report`, same |
-| Core skew, flops and SRAM clock pins | at most 100 ps | misses: 101.5 ps (SS), both modes; 70.9 ps (FF) | same |
+| Flat timing, both modes, SS and FF | 0 | misses: setup -24.8 ps (func, SS; `u_lane3`'s scan output into `scan_out_retime_56`, and station 1's `vis_gain[5]` into `u_lane1`'s multipliers at -24.6 ps), hold -1.4 ps (SS) and -0.9 ps (FF), the lanes' `blk_data` into the top's `queue_data` | `make flat-timing` in `make signoff` (a1bb5d9) |
+| Core insertion delay, flat | at most 595 ps | 470.1 ps (SS), 286.5 ps (FF) | `make clock-report`, same |
+| Core skew, flops and SRAM clock pins | at most 100 ps | 94.9 ps (SS), both modes; 67.8 ps (FF) | same |
 | Partition clock budgets | lane 210 to 290 ps, packetizer 260 to 370 ps at SS (`doc/budgets.rst`) | every instance within its budget at SS and FF, both modes | same |
-| Hold buffers | under 10 % of cell area | top 8.17 %, lane 4.67 %, packetizer 4.56 %, assembly 5.09 %, the eco stage's delay cells counted | `make hold-buffers`, same |
-| SLVT cells | at most 35 % | assembly 15.04 %, lane 20.68 %, packetizer 0.79 %, top 2.25 % | `make slvt-share`, same |
-| Top global-route overflow | none | 1,176 congested cells on four nets drawn across the lanes (route stage); the eco stage routes them round through the corridor (0 violations) | route and eco stages of the top, same |
+| Hold buffers | under 10 % of cell area | top 8.33 %, lane 4.67 %, packetizer 4.56 %, assembly 5.11 %, the eco stage's delay cells counted | `make hold-buffers`, same |
+| SLVT cells | at most 35 % | assembly 15.06 %, lane 20.68 %, packetizer 0.79 %, top 2.50 % | `make slvt-share`, same |
+| Top global-route overflow | none | 1,344 congested cells on four nets drawn across the lanes (route stage); the eco stage routes them round through the corridor (0 violations) | route and eco stages of the top, same |
 | Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass: every chain at every level runs from `scan_in[k]` to `scan_out[k]` (16, 24 and 108 chains), longest 202 flops | `make scan-flush`, same |
 | Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level | `make four-state`, `make four-state-routed`, same |
 
-Cell counts of release 1.0.2. The lane synthesizes to about 18,000
+Cell counts of release 1.0.3. The lane synthesizes to about 18,000
 cells at 32 baselines per lane, the top of its parameter range, against
 the estimate of 25,000.
 
@@ -92,9 +97,9 @@ the estimate of 25,000.
 |---|---|---|---|
 | `vcp_lane` (each of four) | 25,000 | 18,148 | 23,298 |
 | `vcp_packetizer` | 19,000 | 18,631 | 23,913 |
-| `vcp_top`, own cells | 10,000 | 9,113 | 14,465 |
-| unique | 54,000 | 45,892 | 61,676 |
-| flat assembly | 129,000 placed | 100,336 | 131,570 |
+| `vcp_top`, own cells | 10,000 | 9,113 | 14,545 |
+| unique | 54,000 | 45,892 | 61,756 |
+| flat assembly | 129,000 placed | 100,336 | 131,650 |
 
 Synthesized counts are the sign-off runs' `synth_cells`; placed counts
 are the final databases' cells with clock-tree, repair, hold and eco
@@ -146,14 +151,15 @@ of the partitions' SDC files) and the north-edge pin order in
 part of `make signoff`, holds the build to them. No run called for an RTL
 change.
 
-Closed in release 1.0.2 and the builds before it (`runs/release.rst`,
-`runs/eco.rst`, `runs/closure.rst`):
+Closed in releases 1.0.3 and 1.0.2 and the builds before them
+(`runs/release.rst`, `runs/eco.rst`, `runs/closure.rst`):
 
 - Every level is built by one `make -j2 signoff` on the committed flow
   from a clean checkout. The lane passes its whole sign-off, and the
   packetizer is open only on its listed die-area goal (its slew misses
   are gone with the eco stage's repeaters). The top passes routing,
-  DRC, LVS, electrical, slack and IR.
+  DRC, LVS, electrical and IR (and slack in release 1.0.2, clocks in
+  release 1.0.3).
 - Nets that the top's global route draws across a partition: the eco
   stage gives each a repeater in the corridor above its driver, and far
   slew runs across a partition go by the corridor with two repeaters;
@@ -165,30 +171,45 @@ Closed in release 1.0.2 and the builds before it (`runs/release.rst`,
   at slow too, and those whose registers come out before the flat skew
   window a slower one (89.1 ps flat skew in a trial on the build of
   24efdc2, where 109.0 ps had missed).
+- Top clock-pin slew (release 1.0.3): where a leaf's far registers stay
+  over 62.5 ps at slow after the flavour step, the eco stage copies the
+  leaf onto its input net at the far group (61.4 ps at TT in release
+  1.0.2, 56.0 ps in release 1.0.3; the clocks check passes).
+- Flat skew (release 1.0.3): the eco stage moves buffers of the
+  partitions' clock-pin chains a flavour while its estimate of the flat
+  skew is over 90 ps (the packetizer's pin 6.3 ps later); 94.9 ps at SS
+  against 100 (101.5 in release 1.0.2).
 - Scan chain *k* runs from `scan_in[k]` to `scan_out[k]` at every level
   in the routed databases; `make scan-flush` shifts every chain of every
   level on its final netlist.
 
 Open, with the cause of each:
 
-- **Top clock-pin slew** (sign-off's clocks check), 61.4 ps at TT
-  against 60 on 4 pins of station 2's `vis_gain` registers: the eco
-  stage took their leaf buffer from L to SL and does not read the pins
-  again; SL was not enough. A larger buffer or a split of its load is
-  the next fix.
-- **Flat skew** (own check), 101.5 ps at SS: the packetizer's earliest
-  flop against `u_lane2`'s latest. The clock steps move only the top's
-  own registers; the partitions' pin arrivals (100.2 to 189.0 ps) are
-  set at the clock tree stage.
-- **Flat timing** (own check): setup -28.2 ps at SS from late top
-  `vis_gain` registers (453.3 ps) into `u_lane1`, and hold -1.8 ps on
-  the lanes' `blk_data` into the top's `queue_data`; the top's own run,
-  which times the lanes by their views, does not see either.
+- **Top setup** (sign-off's slack check), -2.1 ps at SS on one endpoint,
+  `u_lane3/scan_out[8]` into `scan_out_retime_56`: the eco stage's route
+  block buffers long scan-out wires through the corridor after its setup
+  rounds, and no setup round follows; cells of the L and R flavours stay
+  on the path. A trial of setup rounds after the route block swapped no
+  cell; the cause of that was not traced.
+- **Flat timing** (own check): setup -24.8 ps at SS on the same path
+  (the lane's part under the derates) and on station 1's `vis_gain[5]`
+  into `u_lane1`'s multipliers (-24.6 ps: every top cell on it is SL, a
+  169 ps transition at the lane's pin, and the lanes' views read it
+  about 50 ps better than the flat assembly); hold -1.4 ps at SS and
+  -0.9 ps at FF on the lanes' `blk_data` into the top's `queue_data`,
+  paths with no top cell between the lane's pin and the register, which
+  the eco stage's delay cells do not give the extra margin.
+- **Top hold margin**: sign-off's hold at FF is +0.1 ps in release
+  1.0.3. The eco stage's clock-cell copies change clock wires that its
+  session times without parasitics; in trials on release 1.0.2's top,
+  copies of station 1's leaves put hold at FF at -6.4 and -8.7 ps
+  (`runs/eco.rst`). A second extraction after the copies is not built.
 - **The top's tree and route are not robust**: the scan stage's
   database is not byte-identical between runs, and builds of the same
   flow gave global routes with 0, 1,008, 1,176 and 1,344 congested cells
-  and top trees whose misses differ (the build of 24efdc2 passed what
-  release 1.0.2 misses above).
+  and top trees whose misses differ (the build of 24efdc2 passed the
+  flat checks that release 1.0.2 missed, and release 1.0.3's top copied
+  a leaf of station 1 that the trials on release 1.0.2's top left).
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
   12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
   `levels` row.
