@@ -34,12 +34,19 @@ vcp_top_KIND        := top
 
 SESSION = flow/settings.tcl flow/scripts/open.tcl flow/$(1).tcl =threads:$(THREADS)
 
-# The top's netlist holds the partitions as black boxes, so only its
-# floorplan, which reads their abstracts, waits for them.
-synth_INPUTS        = flow/settings.tcl flow/$(1).tcl flow/scripts/synth.tcl $($(1)_RTL)
+# The top's netlist holds the partitions as black boxes, read from their
+# RTL, so only its floorplan, which reads their abstracts and timing
+# models, waits for them, and its final stage, which merges their GDS. The
+# top takes the content of those views and of the partitions' settings
+# (their outlines), not the partitions' stage hashes: a partition stage
+# that runs again and writes the same views leaves the top as it is.
+PARTITION_VIEWS     = $(foreach p,$($(1)_PARTITIONS),flow/$(p).tcl $(BUILD)/$(p)/views/$(p).lef \
+                          $(foreach c,slow fast typical,$(BUILD)/$(p)/views/$(p)_$(c).lib))
+synth_INPUTS        = flow/settings.tcl flow/$(1).tcl flow/scripts/synth.tcl $($(1)_RTL) \
+                      $(foreach p,$($(1)_PARTITIONS),$($(p)_RTL))
 floorplan_INPUTS    = $(SESSION) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
                       flow/floorplan/pins.tcl flow/floorplan/$(1).tcl constraints/$(1).func.sdc \
-                      $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/stamps/abstract.hash)
+                      $(call PARTITION_VIEWS,$(1))
 pdn_INPUTS          = $(SESSION) flow/scripts/pdn.tcl flow/pdn/$($(1)_KIND).tcl
 global_place_INPUTS = $(SESSION) flow/scripts/global_place.tcl
 place_INPUTS        = $(SESSION) flow/scripts/place.tcl
@@ -49,7 +56,8 @@ cts_INPUTS          = $(SESSION) flow/scripts/cts.tcl flow/scripts/reports.tcl \
 route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl
 eco_INPUTS          = $(SESSION) flow/scripts/eco.tcl flow/scripts/reports.tcl \
                       flow/scripts/eco_buffer.tcl
-final_INPUTS        = $(SESSION) flow/scripts/final.tcl flow/scripts/reports.tcl
+final_INPUTS        = $(SESSION) flow/scripts/final.tcl flow/scripts/reports.tcl \
+                      $(foreach p,$($(1)_PARTITIONS),$(BUILD)/$(p)/9_final.gds)
 abstract_INPUTS     = $(SESSION) flow/scripts/abstract.tcl
 
 # ============================================================================
