@@ -100,8 +100,10 @@ eco_OUTPUT          := 8_eco.odb
 final_OUTPUT        := 9_final.odb
 abstract_OUTPUT     := views/done
 
-# Extraction and repair are sessions of their own
-ECO = ECO_STEP=extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/scripts/eco.tcl
+# Extraction, repair, extraction of the repaired database and the touch's
+# swaps are sessions of their own (flow/scripts/eco.tcl)
+ECO = ECO_STEP=extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/scripts/eco.tcl && \
+      ECO_STEP=touch_extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=touch $(OPENROAD) flow/scripts/eco.tcl
 
 # One session a corner, so that each view has its own clock-to-output
 ABSTRACT = (for corner in slow fast typical; do \

@@ -6,10 +6,34 @@ source flow/scripts/open.tcl
 source flow/scripts/reports.tcl
 set ::clock_tree_built 1
 
-# The stage runs in two sessions, extract and repair. A cell changes only
-# to another threshold flavour of the same layout, so no wire moves.
+# The stage runs in four sessions. extract and repair work on the routed
+# database: the repair swaps threshold flavours, then adds repeaters, clock
+# cell copies and delay cells and routes them (eco_buffer.tcl).
+# touch_extract and touch work on the repair's database: the repair timed
+# its new cells and wires on estimates, so the touch extracts the routed
+# result again and runs the swap rounds once more. A swap changes a cell
+# only to another threshold flavour of the same layout, so no wire moves,
+# and the touch saves the database only when it swapped a cell.
+#
+# In release 1.0.3 (a1bb5d9) the repair's corridor repeaters on
+# u_lane3/scan_out[8] came after its setup rounds: the top's sign-off read
+# -2.1 ps at SS there, with three L cells left on the path, and its hold
+# at FF was +0.1 ps after clock cell copies that the repair had timed
+# without wires.
 set step $::env(ECO_STEP)
-set spef $build_dir/8_eco_input.spef
+switch -- $step {
+    extract - repair {
+        set source_stage 8_route
+        set spef $build_dir/8_eco_input.spef
+    }
+    touch_extract - touch {
+        set source_stage 8_eco
+        set spef $build_dir/8_eco_touch.spef
+    }
+    default {
+        error "eco.tcl: unknown ECO_STEP '$step'"
+    }
+}
 
 # The repair session reads the routed parasitics before the SDC, as
 # sign-off does: the SDC's port budgets count from the register nearest
@@ -18,10 +42,10 @@ set spef $build_dir/8_eco_input.spef
 # top of ab4a752 it then stood about 20 ps later at SS than sign-off's,
 # and hold at scan_in[88] read +5.5 ps here and -16.2 ps at sign-off. The
 # SDC's set_load asks for the parasitics to be read once more after it.
-if {$step eq "extract"} {
-    open_stage 8_route
+if {$step in {extract touch_extract}} {
+    open_stage $source_stage
 } else {
-    read_db $build_dir/8_route.odb
+    read_db $build_dir/$source_stage.odb
     set_dont_use $dont_use_cells
     foreach corner $session_corners {
         read_spef -corner $corner $spef
@@ -39,7 +63,7 @@ set block [ord::get_db_block]
 
 # Extraction drops the router's patch wires from the database in memory, so
 # its session saves nothing
-if {$step eq "extract"} {
+if {$step in {extract touch_extract}} {
     file delete -force $spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
@@ -50,7 +74,7 @@ if {$step eq "extract"} {
 foreach corner $session_corners {
     read_spef -corner $corner $spef
 }
-report_corner_timing 8_eco_input
+report_corner_timing [expr {$step eq "touch" ? "8_eco_touch_input" : "8_eco_input"}]
 
 # ============================================================================
 # Flavours
@@ -188,7 +212,10 @@ set guard        10.0
 # vis_gain[5] into u_lane1 read +20.5 ps on the views and -29.1 ps flat
 # (49.6 ps apart; 169 ps transition at the lane's pin, and 90.5 ps in the
 # lane's input buffer behind it). The margin covers the first gap; the
-# second is open (runs/eco.rst).
+# second is open (runs/eco.rst). Paths that start at a partition's
+# output keep the same larger margin: in release 1.0.3 (a1bb5d9)
+# u_lane3/scan_out[8] into scan_out_retime_56 read -2.1 ps at the top's
+# sign-off and -24.8 ps flat (22.7 ps apart).
 set partition_setup_extra 40.0
 # Hold on paths that start at a partition's output: release 1.0.2 read
 # -1.8 ps flat at SS (and -1.0 at FF) on the lanes' blk_data into the
@@ -218,6 +245,12 @@ proc repair_round {kind margin direction other_margin} {
     }
     if {$kind eq "max" && [llength $partition_inputs]} {
         foreach path [find_timing_paths -path_delay max -to $partition_inputs -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max [expr {$margin + $partition_setup_extra}] -sort_by_slack] {
+            lappend work [path_cells $path]
+        }
+    }
+    if {$kind eq "max" && [llength $partition_outputs]} {
+        foreach path [find_timing_paths -path_delay max -through $partition_outputs -group_path_count 2000 \
                           -endpoint_path_count 1 -slack_max [expr {$margin + $partition_setup_extra}] -sort_by_slack] {
             lappend work [path_cells $path]
         }
@@ -271,6 +304,20 @@ for {set round 0} {$round < 4} {incr round} {
     if {$setup_swaps + $hold_swaps == 0} break
 }
 puts "8_eco: $faster cells faster for setup, $slower cells slower for hold"
+
+# The touch ends here: it adds no cell and moves no wire
+if {$step eq "touch"} {
+    report_corner_timing 8_eco_touch
+    if {$strengthened + $faster + $slower > 0} {
+        report_hold_buffers 8_eco_touch
+        report_check_types -max_slew -max_capacitance -violators > $report_dir/8_eco_drv.rpt
+        save_stage 8_eco
+        puts "8_eco: touch saved [expr {$strengthened + $faster + $slower}] swaps to 8_eco.odb"
+    } else {
+        puts "8_eco: touch swapped no cell; 8_eco.odb stays as the repair saved it"
+    }
+    exit
+}
 
 # Repeaters and delay cells where the swaps left slew, capacitance and
 # hold misses, at every level (eco_buffer.tcl). Until the packetizer's

@@ -52,6 +52,27 @@ proc hold_endpoints {target} {
     return $endpoints
 }
 
+# Endpoints of hold paths that start at a partition's output, under the
+# target with the extra hold margin of those paths (partition_hold_extra,
+# eco.tcl): endpoint, slack and target, worst first. Such a path often
+# runs from the partition's pin straight to a top register's data pin,
+# with no top cell that a swap could slow, so only a delay cell mends it:
+# in release 1.0.3 (a1bb5d9) the lanes' blk_data into the top's queue_data
+# read -1.4 ps flat at SS, where the top's sign-off read +0.1 ps or more.
+proc partition_hold_endpoints {target} {
+    global partition_outputs partition_hold_extra
+    set endpoints {}
+    if {![llength $partition_outputs]} {
+        return $endpoints
+    }
+    set target [expr {$target + $partition_hold_extra}]
+    foreach path [find_timing_paths -path_delay min -through $partition_outputs -group_path_count 5000 \
+                      -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+        lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $target]
+    }
+    return $endpoints
+}
+
 # Signal nets in the shorts of a detailed route's report
 proc shorted_nets {report} {
     global block
@@ -600,6 +621,8 @@ if {$clock_swaps} {
 }
 
 set misses      [hold_endpoints 0]
+set partition_hold_misses [partition_hold_endpoints $eco_hold_target]
+puts "8_eco: [llength $partition_hold_misses] hold endpoints behind a partition's output under [expr {$eco_hold_target + $partition_hold_extra}] ps"
 # Pins within a tenth of the kit's 320 ps slew limit count too: the
 # stage reads the route stage's extraction, and its own route changes the
 # neighbours of the nets it leaves. On the top of 58e12dc, wire9580/A was
@@ -611,6 +634,32 @@ set slew_pins   [limit_violators]
 set_max_transition $eco_slew_limit [current_design]
 puts "8_eco: [llength $slew_pins] pins within [expr {round($eco_slew_margin * 100)}] % of their slew limit or over their capacitance limit"
 set route_shorts [shorted_nets $report_dir/8_route_drc.rpt]
+
+# A partition's data input with a slow transition on a path into the
+# partition under the setup margin plus partition_setup_extra counts as
+# a slew pin too, and gets a repeater as one. The partitions' timing views
+# give each input one setup value, whatever its transition, while in the
+# flat assembly a slow transition slows the partition's input buffer: in
+# release 1.0.3 (a1bb5d9) gen_visibility[1].u_station.vis_gain[5] reached
+# u_lane1 from a BUFx12f in the west column, about 200 um up that column
+# and east along the corridor, and the wire and the lane's input buffer
+# behind the pin took 107.2 ps flat at SS, where the path read -24.6 ps
+# flat and +26.8 ps on the views with the final stage's parasitics, at a
+# 181.1 ps transition at the pin. On that top this is the only input under
+# the margin with a transition over the bound.
+set eco_partition_pin_slew 100.0
+set slow_partition_pins {}
+if {[llength $partition_inputs]} {
+    foreach path [find_timing_paths -path_delay max -to $partition_inputs -group_path_count 2000 \
+                      -endpoint_path_count 1 -slack_max [expr {$setup_margin + $partition_setup_extra}] -sort_by_slack] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin slew_max] > $eco_partition_pin_slew} {
+            lappend slow_partition_pins [get_full_name $pin]
+        }
+    }
+}
+puts "8_eco: [llength $slow_partition_pins] partition inputs over $eco_partition_pin_slew ps at slow on paths under [expr {$setup_margin + $partition_setup_extra}] ps"
+set slew_pins [lsort -unique [concat $slew_pins $slow_partition_pins]]
 
 # ============================================================================
 # Nets drawn across a partition
@@ -928,7 +977,7 @@ proc eco_move_clock {name x y} {
     return $nets
 }
 
-if {![llength $misses] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs] && ![llength $clone_plan] && ![dict size $upsized]} {
+if {![llength $misses] && ![llength $partition_hold_misses] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs] && ![llength $clone_plan] && ![dict size $upsized]} {
     return
 }
 
@@ -1172,11 +1221,22 @@ foreach entry $clone_plan {
 # Delay cells at hold misses
 # ============================================================================
 
+# Each endpoint under its target: the hold margin, or more behind a
+# partition's output (partition_hold_endpoints)
+set hold_targets [dict create]
+foreach entry [hold_endpoints $eco_hold_target] {
+    lassign $entry endpoint slack
+    dict set hold_targets $endpoint [list $slack $eco_hold_target]
+}
+foreach entry [partition_hold_endpoints $eco_hold_target] {
+    lassign $entry endpoint slack target
+    dict set hold_targets $endpoint [list $slack $target]
+}
 set added 0
 set delayed 0
 set skipped {}
-foreach entry [hold_endpoints $eco_hold_target] {
-    lassign $entry endpoint slack
+dict for {endpoint entry} $hold_targets {
+    lassign $entry slack target
     set pin [get_pins -quiet $endpoint]
     if {![llength $pin] || [get_property $pin direction] ne "input"} {
         lappend skipped "$endpoint (not a cell input)"
@@ -1191,7 +1251,7 @@ foreach entry [hold_endpoints $eco_hold_target] {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     for {set count 0} {$count < $eco_max_cells} {incr count} {
-        if {[get_property $pin slack_min] >= $eco_hold_target} break
+        if {[get_property $pin slack_min] >= $target} break
         insert_buffer -buffer_cell [lindex $eco_delay_cells 0] -load_pins [list $pin] -location $location \
             -buffer_name eco_hold -net_name eco_hold_net
         set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
@@ -1204,11 +1264,11 @@ foreach entry [hold_endpoints $eco_hold_target] {
                 replace_cell $cell $previous
                 break
             }
-            if {[get_property $pin slack_min] >= $eco_hold_target} break
+            if {[get_property $pin slack_min] >= $target} break
         }
     }
 }
-puts "8_eco: $added delay cells for $delayed endpoints under $eco_hold_target ps, [llength $skipped] skipped"
+puts "8_eco: $added delay cells for $delayed endpoints under $eco_hold_target ps (or [expr {$eco_hold_target + $partition_hold_extra}] ps behind a partition's output), [llength $skipped] skipped"
 foreach item $skipped {
     puts "8_eco: skipped $item"
 }
