@@ -636,30 +636,37 @@ puts "8_eco: [llength $slew_pins] pins within [expr {round($eco_slew_margin * 10
 set route_shorts [shorted_nets $report_dir/8_route_drc.rpt]
 
 # A partition's data input with a slow transition on a path into the
-# partition under the setup margin plus partition_setup_extra counts as
-# a slew pin too, and gets a repeater as one. The partitions' timing views
-# give each input one setup value, whatever its transition, while in the
-# flat assembly a slow transition slows the partition's input buffer: in
-# release 1.0.3 (a1bb5d9) gen_visibility[1].u_station.vis_gain[5] reached
-# u_lane1 from a BUFx12f in the west column, about 200 um up that column
-# and east along the corridor, and the wire and the lane's input buffer
-# behind the pin took 107.2 ps flat at SS, where the path read -24.6 ps
-# flat and +26.8 ps on the views with the final stage's parasitics, at a
-# 181.1 ps transition at the pin. On that top this is the only input under
-# the margin with a transition over the bound.
+# partition under the setup margin plus partition_setup_extra, fed across
+# a partition, gets one repeater in the corridor above its driver. The
+# partitions' timing views give each input one setup value, whatever its
+# transition, while in the flat assembly a slow transition slows the
+# partition's input buffer: in release 1.0.3 (a1bb5d9)
+# gen_visibility[1].u_station.vis_gain[5] reached u_lane1 from a BUFx12f
+# in the west column, about 125 um up that column and 72 um east along
+# the corridor, and the wire and the lane's input buffer behind the pin
+# took 107.2 ps flat at SS; the path read -24.6 ps flat and +26.8 ps on
+# the views with the final stage's parasitics, at a 181.1 ps transition
+# at the pin. On that top this is the only input under the margin with a
+# transition over the bound. A trial that gave it a corridor pair (the
+# slew step's form, with a second repeater above the pin) put 14.5 ps at
+# the pin but read 33.1 ps more on the views, -6.3 ps at sign-off's
+# corner after the touch: the second repeater only adds its delay. One
+# repeater at the corner, where the wire turns from the column into the
+# corridor, splits the wire where it is longest on both sides, and the
+# path must keep eco_pin_setup_guard on the views for it.
 set eco_partition_pin_slew 100.0
+set eco_pin_setup_guard    20.0
 set slow_partition_pins {}
 if {[llength $partition_inputs]} {
     foreach path [find_timing_paths -path_delay max -to $partition_inputs -group_path_count 2000 \
                       -endpoint_path_count 1 -slack_max [expr {$setup_margin + $partition_setup_extra}] -sort_by_slack] {
         set pin [get_property $path endpoint]
         if {[get_property $pin slew_max] > $eco_partition_pin_slew} {
-            lappend slow_partition_pins [get_full_name $pin]
+            lappend slow_partition_pins [list [get_full_name $pin] [get_property $path slack] [get_property $pin slew_max]]
         }
     }
 }
 puts "8_eco: [llength $slow_partition_pins] partition inputs over $eco_partition_pin_slew ps at slow on paths under [expr {$setup_margin + $partition_setup_extra}] ps"
-set slew_pins [lsort -unique [concat $slew_pins $slow_partition_pins]]
 
 # ============================================================================
 # Nets drawn across a partition
@@ -738,6 +745,32 @@ if {[llength $partition_boxes]} {
     }
 }
 set cross_nets [lmap entry $cross_runs {lindex $entry 0}]
+
+# The plan for the slow partition inputs: net, pin and the corner above
+# the driver
+set pin_runs {}
+foreach entry $slow_partition_pins {
+    lassign $entry name slack slew
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set what [format "%s (%.1f ps at slow, path slack %.1f ps)" $name $slew $slack]
+    if {[llength $driver] != 1 || [get_full_name $net] in $cross_nets || ![signal_net $net]} {
+        puts "8_eco: slow partition input $what left alone: no single cell driver, or on a crossing net"
+        continue
+    }
+    if {$slack < $eco_pin_setup_guard} {
+        puts "8_eco: slow partition input $what left alone: path slack under $eco_pin_setup_guard ps"
+        continue
+    }
+    lassign [pin_centre $driver] dx dy
+    if {![llength $partition_boxes] || ![across_partition [list $dx $dy] [pin_centre $pin]]} {
+        puts "8_eco: slow partition input $what left alone: no partition between it and its driver"
+        continue
+    }
+    lappend pin_runs [list [get_full_name $net] [list $name] [list $dx $corridor_y]]
+    puts "8_eco: slow partition input $what gets a repeater at [format %.1f $dx] [format %.1f $corridor_y] um"
+}
 set route_shorts [lmap name $route_shorts {
     if {$name in $cross_nets} continue
     set name
@@ -977,7 +1010,7 @@ proc eco_move_clock {name x y} {
     return $nets
 }
 
-if {![llength $misses] && ![llength $partition_hold_misses] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs] && ![llength $clone_plan] && ![dict size $upsized]} {
+if {![llength $misses] && ![llength $partition_hold_misses] && ![llength $pin_runs] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs] && ![llength $clone_plan] && ![dict size $upsized]} {
     return
 }
 
@@ -1174,17 +1207,19 @@ proc eco_corridor {runs buffer} {
 }
 
 set upper_unrouted {}
-if {[llength $far_runs] || [llength $cross_runs] || [llength $corridor_runs]} {
+if {[llength $far_runs] || [llength $cross_runs] || [llength $corridor_runs] || [llength $pin_runs]} {
     global_route -start_incremental -allow_congestion
     set old_insts [eco_placement_status]
     set far_nets [concat [eco_repeaters $cross_runs $far_buffer eco_cross] \
-                      [eco_corridor $corridor_runs $far_buffer] [eco_repeaters $far_runs $far_buffer]]
+                      [eco_corridor $corridor_runs $far_buffer] [eco_repeaters $far_runs $far_buffer] \
+                      [eco_repeaters $pin_runs $far_buffer eco_pin]]
     eco_legalize $old_insts
     set upper_unrouted [eco_unroute $old_insts $far_nets]
     set_routing_layers -signal $upper_layers -clock $clock_layers
     global_route -end_incremental -allow_congestion
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+puts "8_eco: [llength $pin_runs] repeaters in the corridor for slow partition inputs"
 puts "8_eco: [llength $cross_runs] repeaters in the corridor for crossing nets, [llength $corridor_runs] pairs in the corridor and [llength $far_runs] beside their drivers on $upper_layers, [llength $near_runs] at their loads, on [dict size $over_nets] nets over their slew or capacitance limit"
 
 global_route -start_incremental -allow_congestion
