@@ -107,10 +107,10 @@ fab_clk     SS      122.7 to 156.6      116.4 to 134.5
 fab_clk     FF      70.3 to 92.4        68.3 to 81.6
 ==========  ======  ==================  ==================
 
-These figures are from the build of 946a170. In release 1.0.3
+These figures are from the build of 946a170. In release 1.0.4
 (runs/release.rst), ``make clock-report`` gives a flat insertion of
-470.1 ps at SS and 286.5 ps at FF, and a skew across every core
-flip-flop and SRAM clock pin of 94.9 ps at SS and 67.8 ps at FF, against
+470.9 ps at SS and 288.6 ps at FF, and a skew across every core
+flip-flop and SRAM clock pin of 95.0 ps at SS and 69.6 ps at FF, against
 100 ps (release 1.0.2 read 101.5 ps, release 1.0.1 113.3 ps). In the
 build of 946a170 the model's maximum lay 51.5 ps below
 the flat figure, and the cause of that was not found, so the chip tree
@@ -320,35 +320,34 @@ The following limits apply to the views.
 9. Open items
 =============
 
-The block is not signed off. Release 1.0.3 is commit a1bb5d9, made by
-one ``make -j2 signoff`` on a copy of release 1.0.2's build folder
-(5440090, built from a clean checkout), which made the partitions again
-from their eco stage and the top from its floorplan (runs/release.rst,
-first part). Its top routes with no violation and passes routing, DRC,
-LVS, electrical, clocks and IR; it fails sign-off's slack check on one
-scan-out path. The figures of sections 3 and 6 come from earlier builds
-where they say so. The following items of release 1.0.3's
-``signoff/pending`` bear on integration:
+The block is not signed off. Release 1.0.4 is commit 181de64, made by
+one ``make -j2 signoff`` on a copy of release 1.0.3's build folder,
+which made the partitions again from their eco stage and the top from
+its route (runs/release.rst, first part); the partitions' earlier
+stages are release 1.0.2's, built from a clean checkout at 5440090. The
+lane passes its whole sign-off; the packetizer is open on its die-area
+goal alone, and the top on ``levels`` alone, which follows from it: the
+top passes slack (setup +18.6 ps at SS, hold +5.5 ps at FF), clocks,
+routing, DRC, LVS, electrical and IR. The figures of sections 3 and 6
+come from earlier builds where they say so. The following items of
+release 1.0.4's ``signoff/pending`` bear on integration:
 
 ==============================  ==============================================
 Item                            Figure
 ==============================  ==============================================
-``vcp_top:slack``               setup -2.1 ps at SS on one endpoint,
-                                ``u_lane3/scan_out[8]`` into the west-edge
-                                retiming flop ``scan_out_retime_56``
-``flat_timing``                 flat setup -24.8 ps (SS) on that path and on
-                                station 1's ``vis_gain[5]`` into ``u_lane1``
-                                (-24.6 ps); flat hold -1.4 ps (SS) and
-                                -0.9 ps (FF) from the lanes' ``blk_data``
-                                into the top's ``queue_data`` registers
+``flat_timing``                 flat setup -31.2 ps (SS) on five endpoints of
+                                one start register, station 1's
+                                ``vis_gain[5]`` into ``u_lane1``; the top's
+                                sign-off on the lane's view reads +18.6 ps
+                                there. Flat hold passes (+9.3 ps SS,
+                                +5.4 ps FF)
 ``floorplan_utilization``       packetizer at 45.5 % against 54 %
+``vcp_packetizer:goals``        packetizer 13,859 um2 against 12,800 um2
 ==============================  ==============================================
-
-Sign-off's hold at FF at the top is +0.1 ps in release 1.0.3, with no
-margin left.
 
 Two items concern the views themselves. The partition models leave out
 the derates (section 8.2), which makes the top's hierarchical sign-off
-optimistic across the partition pins. The views of release 1.0.3 were
+optimistic across the partition pins (49.8 ps on the ``vis_gain[5]``
+path above). The views of release 1.0.4 were
 written by ``make views`` for every level and read back by ``make
 views-check`` as part of ``make signoff`` (runs/release.rst).

@@ -77,3 +77,7 @@ release_1.0.3,vcp_lane,GDS (make -j2 signoff at a1bb5d9 on release 1.0.2's build
 release_1.0.3,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),25.2,0.0,5.4,0,0,13859,release.rst
 release_1.0.3,vcp_top,GDS (same run; top made again from its floorplan; SIGNOFF FAIL: slack (setup -2.1 ps SS on 1 scan-out endpoint); open levels; clocks/routing/DRC/LVS/electrical/IR pass),-2.1,-2.1,0.1,1344,0,66397,release.rst
 release_1.0.3_flat,vcp_top,flat timing of the assembly (same run; misses setup and hold),-24.8,-315.5,-1.4,,,,release.rst
+release_1.0.4,vcp_lane,GDS (make -j2 signoff at 181de64 on release 1.0.3's build folder; eco and later made again; SIGNOFF PASS),9.4,0.0,8.0,0,0,6831,release.rst
+release_1.0.4,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),25.2,0.0,8.0,0,0,13859,release.rst
+release_1.0.4,vcp_top,GDS (same run; top made again from its synthesis; SIGNOFF OPEN: levels only; slack/clocks/routing/DRC/LVS/electrical/IR pass),18.6,0.0,5.5,1176,0,66397,release.rst
+release_1.0.4_flat,vcp_top,flat timing of the assembly (same run; misses setup on 1 start register; hold passes),-31.2,-444.9,9.3,,,,release.rst

@@ -24,7 +24,7 @@ vcp_packetizer,core_area_um2,13354.7
 vcp_packetizer,die_area_um2,13859.2
 vcp_packetizer,excepted_endpoints,0
 vcp_packetizer,exceptions,3
-vcp_packetizer,hold_slack_ns,0.00539
+vcp_packetizer,hold_slack_ns,0.008045
 vcp_packetizer,period_ns,0.941
 vcp_packetizer,power_mw,31.9094
 vcp_packetizer,setup_slack_ns,0.02516
@@ -35,16 +35,16 @@ vcp_top,bench_cycles_per_packet,15.92
 vcp_top,bench_egress_load_pct,62.8
 vcp_top,bench_tile_latency_cycles,14
 vcp_top,bench_visibilities_per_cycle,8
-vcp_top,cell_area_um2,2425.79
+vcp_top,cell_area_um2,2434.93
 vcp_top,core_area_um2,64102.7
 vcp_top,die_area_um2,66397.1
 vcp_top,excepted_endpoints,322
 vcp_top,exceptions,13
-vcp_top,hold_slack_ns,9e-05
+vcp_top,hold_slack_ns,0.005475
 vcp_top,max_delays_ns,0.941
 vcp_top,period_ns,0.941
-vcp_top,power_mw,116.901
-vcp_top,setup_slack_ns,-0.002076
+vcp_top,power_mw,116.902
+vcp_top,setup_slack_ns,0.018555
 vcp_top,synth_cells,9113
 vcp_top,timed_endpoints,20190
-vcp_top,wire_length_um,329838
+vcp_top,wire_length_um,329631

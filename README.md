@@ -13,83 +13,82 @@ macros.
 <img src="doc/images/vcp_top_labelled.png" width="700"
      alt="vcp_top, routed: the four lanes and the packetizer under the corridor, the gain table SRAM in its column, and the top's standard-cell rows">
 
-The picture shows the floorplan of the routed top (the labelled picture
-is the same for every build of this outline; its last drawing is from
-release 1.0.2, and release 1.0.3's top was not drawn). It is drawn by `make images` from the routed DEF of the
-top and of both partitions (`flow/scripts/layout_labels.py`). The full
-layout of release 1.0.2, with the partitions merged from their GDS, is
-`doc/images/vcp_top.png`.
+The picture shows the floorplan of the routed top of release 1.0.4,
+drawn by `make images` from the routed DEF of the top and of both
+partitions (`flow/scripts/layout_labels.py`); it is the same for every
+build of this outline. The full layout of release 1.0.4, with the
+partitions merged from their GDS, is `doc/images/vcp_top.png`.
 
-**Release 1.0.3 is commit a1bb5d9, and the block is not signed off.**
-It was made by one `make -j2 signoff` at a1bb5d9 on a copy of release
-1.0.2's build folder: the partitions' stages up to their routes are
-release 1.0.2's (made clean at 5440090, inputs unchanged in content);
-everything that the changed eco stage feeds was made again in that
-command, the partitions from their eco stage on and the top from its
-floorplan on, with every sign-off run recorded (`runs/release.rst`,
+**Release 1.0.4 is commit 181de64, and the block is not signed off.**
+It was made by one `make -j2 signoff` at 181de64 on a copy of release
+1.0.3's build folder: the partitions' stages up to their routes are
+release 1.0.2's (made clean at 5440090, inputs unchanged in content), and
+the top's synthesis to clock tree were made in the same folder by an
+earlier, stopped make of f23012d whose inputs to those stages are the
+same in content; everything that the changed eco stage feeds was made
+in that command, the partitions from their eco stage on and the top from
+its route on, with every sign-off run recorded (`runs/release.rst`,
 first part). It is not a build from a clean checkout. Its sign-off:
 
 - `vcp_lane`: SIGNOFF PASS (setup +9.4 ps, hold +8.0 ps).
 - `vcp_packetizer`: SIGNOFF OPEN on its die-area goal alone (setup
-  +25.2 ps, hold +5.4 ps; slew, routing, DRC, LVS and IR pass).
-- `vcp_top`: SIGNOFF FAIL on slack: setup -2.1 ps at SS on one
-  endpoint, `u_lane3/scan_out[8]` into the west-edge retiming flop
-  `scan_out_retime_56`, whose wire the eco stage buffered through the
-  corridor after its setup rounds; open on the packetizer's run
-  (`levels`). Clocks now pass (clock-pin slew 56.0 ps at TT, was
-  61.4), with routing, DRC, LVS, electrical, hold (+0.1 ps), IR and
-  the rest.
-- Own checks: the clock report now passes (flat skew 94.9 ps at SS,
-  67.8 ps at FF; was 101.5). The flat timing fails: setup -24.8 ps at
-  SS, on the same scan-out path and on station 1's `vis_gain` into
-  `u_lane1`'s multipliers (-24.6 ps); hold -1.4 ps at SS and -0.9 ps at
-  FF on the lanes' `blk_data` into the top's `queue_data`. The
-  packetizer's listed utilization fails; the others pass (hold buffers,
-  SLVT share, scan flush, four-state on the RTL and the routed netlists,
-  lane16, freeze check, views check).
+  +25.2 ps, hold +8.0 ps; slew, routing, DRC, LVS and IR pass).
+- `vcp_top`: SIGNOFF OPEN on `levels` alone, which follows from the
+  packetizer's open goal. Every other check passes: slack (setup
+  +18.6 ps at SS, hold +5.5 ps at FF; release 1.0.3 failed at -2.1 ps),
+  clocks (clock-pin slew 58.3 ps at TT), routing, DRC, LVS, electrical
+  and IR (1.44 %).
+- Own checks: the flat timing fails on setup, -31.2 ps at SS on five
+  endpoints of one start register, station 1's `vis_gain[5]` into
+  `u_lane1`'s multipliers; its hold now passes (+9.3 ps at SS, +5.4 ps
+  at FF). The packetizer's listed utilization fails. The others pass
+  (clock report with flat skew 95.0 ps at SS, hold buffers, SLVT share,
+  scan flush, four-state on the RTL and the routed netlists, lane16,
+  freeze check, views check).
 
-Release 1.0.2 (5440090, one `make -j2 signoff` from a clean checkout),
-release 1.0.1 (b26b306) and release 1.0 (db3f42e) are recorded in the
-later parts of `runs/release.rst`.
+Release 1.0.3 (a1bb5d9), release 1.0.2 (5440090, one `make -j2
+signoff` from a clean checkout), release 1.0.1 (b26b306) and release 1.0
+(db3f42e) are recorded in the later parts of `runs/release.rst`.
 
 ## Targets and results
 
-Every figure comes from release 1.0.3 (`runs/release.rst`, first part):
-one `make -j2 signoff` at a1bb5d9 on a copy of release 1.0.2's build
+Every figure comes from release 1.0.4 (`runs/release.rst`, first part):
+one `make -j2 signoff` at 181de64 on a copy of release 1.0.3's build
 folder, which made the partitions again from their eco stage and the top
-from its floorplan; the partitions' stages before are release 1.0.2's,
-made clean at 5440090. The whole sign-off of every level ran with
+from its route; the partitions' stages before are release 1.0.2's, made
+clean at 5440090, and the top's before are an earlier make's of f23012d
+on the same inputs. The whole sign-off of every level ran with
 `--record` (`runs/signoff.csv`), and every own check ran in the same
 command. Figures on the fakeram macros rest on their typical view only
 and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (a1bb5d9) |
+| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (181de64) |
 | Cycles per packet | at most 16 | 15.92 | same |
 | Egress load | at least 62.5 % | 62.8 % | same |
 | Latency, last beat to header | at most 18 cycles | 14 | same |
-| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (a1bb5d9) |
-| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (a1bb5d9) |
+| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (181de64) |
+| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (181de64) |
 | Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 % | same (`runs/mutants.rst`) |
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +9.4 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (a1bb5d9) |
-| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +25.2 ps, hold +5.4 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer.toml --record`, same |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +9.4 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (181de64) |
+| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +25.2 ps, hold +8.0 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer.toml --record`, same |
 | Packetizer static IR drop | at most 1 % | 0.51 % (31.9 mW) | same |
 | Packetizer outline | at most 12,800 um2, 54 % at the floorplan | 13,859 um2, 45.5 %, misses (four floorplans at 54 % did not route) | `runs/packetizer_floorplan.rst` |
-| Top, whole sign-off | SIGNOFF PASS | FAIL on slack: setup -2.1 ps (SS) on 1 of 9,693 endpoints, `u_lane3/scan_out[8]` into `scan_out_retime_56`; open on the packetizer's level row; hold +0.1 ps (FF), clock-pin slew 56.0 ps (TT), port-register skew 38.6 ps, clocks, routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
+| Top, whole sign-off | SIGNOFF PASS | OPEN on the packetizer's level row alone: setup +18.6 ps (SS), hold +5.5 ps (FF), clock-pin slew 58.3 ps (TT), port-register skew 40.5 ps; slack, clocks, routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
 | Top static IR drop | at most 2 % | 1.44 % (116.9 mW) | same |
 | Top outline | at most 66,400 um2 | 66,397 um2 | same |
-| Flat timing, both modes, SS and FF | 0 | misses: setup -24.8 ps (func, SS; `u_lane3`'s scan output into `scan_out_retime_56`, and station 1's `vis_gain[5]` into `u_lane1`'s multipliers at -24.6 ps), hold -1.4 ps (SS) and -0.9 ps (FF), the lanes' `blk_data` into the top's `queue_data` | `make flat-timing` in `make signoff` (a1bb5d9) |
-| Core insertion delay, flat | at most 595 ps | 470.1 ps (SS), 286.5 ps (FF) | `make clock-report`, same |
-| Core skew, flops and SRAM clock pins | at most 100 ps | 94.9 ps (SS), both modes; 67.8 ps (FF) | same |
+| Flat timing, both modes, SS and FF | 0 | misses on setup: -31.2 ps (func, SS) on five endpoints of one start register, station 1's `vis_gain[5]` into `u_lane1`'s multipliers; hold passes (+9.3 ps SS, +5.4 ps FF) | `make flat-timing` in `make signoff` (181de64) |
+| Core insertion delay, flat | at most 595 ps | 470.9 ps (SS), 288.6 ps (FF) | `make clock-report`, same |
+| Core skew, flops and SRAM clock pins | at most 100 ps | 95.0 ps (SS), both modes; 69.6 ps (FF) | same |
 | Partition clock budgets | lane 210 to 290 ps, packetizer 260 to 370 ps at SS (`doc/budgets.rst`) | every instance within its budget at SS and FF, both modes | same |
-| Hold buffers | under 10 % of cell area | top 8.33 %, lane 4.67 %, packetizer 4.56 %, assembly 5.11 %, the eco stage's delay cells counted | `make hold-buffers`, same |
-| SLVT cells | at most 35 % | assembly 15.06 %, lane 20.68 %, packetizer 0.79 %, top 2.50 % | `make slvt-share`, same |
-| Top global-route overflow | none | 1,344 congested cells on four nets drawn across the lanes (route stage); the eco stage routes them round through the corridor (0 violations) | route and eco stages of the top, same |
+| Hold buffers | under 10 % of cell area | top 8.71 %, lane 4.67 %, packetizer 4.56 %, assembly 5.16 %, the eco stage's delay cells counted | `make hold-buffers`, same |
+| SLVT cells | at most 35 % | assembly 15.15 %, lane 20.68 %, packetizer 0.79 %, top 3.41 % | `make slvt-share`, same |
+| Top global-route overflow | none | 1,176 congested cells on four nets drawn across the lanes (route stage); the eco stage routes them round through the corridor (0 violations) | route and eco stages of the top, same |
 | Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass: every chain at every level runs from `scan_in[k]` to `scan_out[k]` (16, 24 and 108 chains), longest 202 flops | `make scan-flush`, same |
 | Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level | `make four-state`, `make four-state-routed`, same |
 
-Cell counts of release 1.0.3. The lane synthesizes to about 18,000
+Cell counts of release 1.0.4. The lane synthesizes to about 18,000
 cells at 32 baselines per lane, the top of its parameter range, against
 the estimate of 25,000.
 
@@ -97,9 +96,9 @@ the estimate of 25,000.
 |---|---|---|---|
 | `vcp_lane` (each of four) | 25,000 | 18,148 | 23,298 |
 | `vcp_packetizer` | 19,000 | 18,631 | 23,913 |
-| `vcp_top`, own cells | 10,000 | 9,113 | 14,545 |
-| unique | 54,000 | 45,892 | 61,756 |
-| flat assembly | 129,000 placed | 100,336 | 131,650 |
+| `vcp_top`, own cells | 10,000 | 9,113 | 14,706 |
+| unique | 54,000 | 45,892 | 61,917 |
+| flat assembly | 129,000 placed | 100,336 | 131,811 |
 
 Synthesized counts are the sign-off runs' `synth_cells`; placed counts
 are the final databases' cells with clock-tree, repair, hold and eco
@@ -151,20 +150,31 @@ of the partitions' SDC files) and the north-edge pin order in
 part of `make signoff`, holds the build to them. No run called for an RTL
 change.
 
-Closed in releases 1.0.3 and 1.0.2 and the builds before them
+Closed in releases 1.0.4, 1.0.3 and 1.0.2 and the builds before them
 (`runs/release.rst`, `runs/eco.rst`, `runs/closure.rst`):
 
 - Every level is built by one `make -j2 signoff` on the committed flow
-  from a clean checkout. The lane passes its whole sign-off, and the
-  packetizer is open only on its listed die-area goal (its slew misses
-  are gone with the eco stage's repeaters). The top passes routing,
-  DRC, LVS, electrical and IR (and slack in release 1.0.2, clocks in
-  release 1.0.3).
+  from a clean checkout (release 1.0.2). The lane passes its whole
+  sign-off, and the packetizer is open only on its listed die-area goal
+  (its slew misses are gone with the eco stage's repeaters). The top
+  passes every check but `levels`, which follows from the packetizer's
+  goal (release 1.0.4).
+- Top setup at sign-off (release 1.0.4): the eco stage ends with a
+  touch, which extracts the repaired database again and runs the swap
+  rounds on it, so the repair's own route block no longer leaves what it
+  timed on estimates (release 1.0.3's -2.1 ps on `u_lane3/scan_out[8]`;
+  +18.6 ps in release 1.0.4, whose touch read -36.7 ps before its swaps).
+  Top hold at FF: +0.1 ps in release 1.0.3, +5.5 ps in release 1.0.4.
+- Flat hold (release 1.0.4): the eco stage's delay cells give endpoints
+  behind a partition's output the hold margin plus 8 ps, since the
+  lanes' `blk_data` drives the top's `queue_data` registers with no top
+  cell between (-1.4 ps at SS in release 1.0.3, +9.3 ps in release
+  1.0.4).
 - Nets that the top's global route draws across a partition: the eco
   stage gives each a repeater in the corridor above its driver, and far
   slew runs across a partition go by the corridor with two repeaters;
   the incremental global route then plans both halves round the
-  partition (1,176 congested cells in release 1.0.2's route stage, 0
+  partition (1,176 congested cells in release 1.0.4's route stage, 0
   violations after the eco stage).
 - The eco stage's clock steps: clock cells whose registers all come out
   late take a faster flavour, those that drive a clock pin over 58 ps
@@ -174,45 +184,44 @@ Closed in releases 1.0.3 and 1.0.2 and the builds before them
 - Top clock-pin slew (release 1.0.3): where a leaf's far registers stay
   over 62.5 ps at slow after the flavour step, the eco stage copies the
   leaf onto its input net at the far group (61.4 ps at TT in release
-  1.0.2, 56.0 ps in release 1.0.3; the clocks check passes).
+  1.0.2, 58.3 ps in release 1.0.4; the clocks check passes).
 - Flat skew (release 1.0.3): the eco stage moves buffers of the
   partitions' clock-pin chains a flavour while its estimate of the flat
-  skew is over 90 ps (the packetizer's pin 6.3 ps later); 94.9 ps at SS
-  against 100 (101.5 in release 1.0.2).
+  skew is over 90 ps (the packetizer's pin 6.3 ps later); 95.0 ps at SS
+  in release 1.0.4 against 100 (101.5 in release 1.0.2).
+- The top takes the partitions' views, settings and GDS by content
+  (34b55be), so a partition stage that runs again and writes the same
+  views no longer makes the top again.
 - Scan chain *k* runs from `scan_in[k]` to `scan_out[k]` at every level
   in the routed databases; `make scan-flush` shifts every chain of every
   level on its final netlist.
 
 Open, with the cause of each:
 
-- **Top setup** (sign-off's slack check), -2.1 ps at SS on one endpoint,
-  `u_lane3/scan_out[8]` into `scan_out_retime_56`: the eco stage's route
-  block buffers long scan-out wires through the corridor after its setup
-  rounds, and no setup round follows; cells of the L and R flavours stay
-  on the path. A trial of setup rounds after the route block swapped no
-  cell; the cause of that was not traced.
-- **Flat timing** (own check): setup -24.8 ps at SS on the same path
-  (the lane's part under the derates) and on station 1's `vis_gain[5]`
-  into `u_lane1`'s multipliers (-24.6 ps: every top cell on it is SL, a
-  169 ps transition at the lane's pin, and the lanes' views read it
-  about 50 ps better than the flat assembly); hold -1.4 ps at SS and
-  -0.9 ps at FF on the lanes' `blk_data` into the top's `queue_data`,
-  paths with no top cell between the lane's pin and the register, which
-  the eco stage's delay cells do not give the extra margin.
-- **Top hold margin**: sign-off's hold at FF is +0.1 ps in release
-  1.0.3. The eco stage's clock-cell copies change clock wires that its
-  session times without parasitics; in trials on release 1.0.2's top,
-  copies of station 1's leaves put hold at FF at -6.4 and -8.7 ps
-  (`runs/eco.rst`). A second extraction after the copies is not built.
+- **Flat timing** (own check): setup -31.2 ps at SS on five endpoints of
+  one start register, station 1's `vis_gain[5]` into `u_lane1`'s
+  multipliers; the top's sign-off reads the path at +18.6 ps on the
+  lane's view, 49.8 ps apart. Two causes, read on release 1.0.3's build
+  (`runs/eco.rst`): the path's buffers were placed in the west column,
+  so about 500 um of wire runs from the register in the gain strip to
+  the lane's north pin where about 130 um would do, and the lane's view
+  carries no derates (36 ps of the gap, measured in a trial). Every top
+  cell on the path is SL. A repeater at the lane's pin made the path
+  worse in a trial; the eco stage's step for slow partition inputs
+  therefore acts only with 20 ps of slack on the views, and did not act
+  in release 1.0.4. A placement that keeps the station's cells between
+  its register and the lane is not built.
 - **The top's tree and route are not robust**: the scan stage's
   database is not byte-identical between runs, and builds of the same
   flow gave global routes with 0, 1,008, 1,176 and 1,344 congested cells
-  and top trees whose misses differ (the build of 24efdc2 passed the
-  flat checks that release 1.0.2 missed, and release 1.0.3's top copied
-  a leaf of station 1 that the trials on release 1.0.2's top left).
+  and top trees whose misses differ; the eco stage's repair read setup
+  -22.0 ps at SS on release 1.0.3's route and -28.3 ps on release
+  1.0.4's.
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
   12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
   `levels` row.
+- Release 1.0.4 is not a build from a clean checkout; the last one is
+  release 1.0.2 (5 h 51 min).
 
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure; the misses of the project's own checks stand there too, under keys
