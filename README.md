@@ -209,8 +209,11 @@ Open, with the cause of each:
   cell on the path is SL. A repeater at the lane's pin made the path
   worse in a trial; the eco stage's step for slow partition inputs
   therefore acts only with 20 ps of slack on the views, and did not act
-  in release 1.0.4. A placement that keeps the station's cells between
-  its register and the lane is not built.
+  in release 1.0.4. In a scratch trial on release 1.0.4's top, moving
+  the three detoured cells to the corridor by hand and routing their
+  nets again made the flat timing pass (+4.2 ps at SS; sign-off's setup
+  +22.9 ps, routing and electrical passing; `runs/eco.rst`, trial E); no
+  flow step does this yet.
 - **The top's tree and route are not robust**: the scan stage's
   database is not byte-identical between runs, and builds of the same
   flow gave global routes with 0, 1,008, 1,176 and 1,344 congested cells
