@@ -9,6 +9,8 @@
 # slow, take a faster flavour; those whose registers come out earlier
 # than the flat skew window allows take a slower one. A net of the route stage's violations that
 # a partition separates from its driver gets a repeater in the corridor.
+# Top buffers and inverters far off the way by the corridor on a path into
+# or out of a partition move to even spacing along that way.
 # A pin over its capacitance limit, or within a tenth of its slew limit,
 # that the SL flavour did not mend gets a repeater on its net: at its
 # loads when they are near the driver, a pair in the corridor when a
@@ -746,6 +748,210 @@ if {[llength $partition_boxes]} {
 }
 set cross_nets [lmap entry $cross_runs {lindex $entry 0}]
 
+# ============================================================================
+# Detoured cells on the top's paths into and out of a partition
+# ============================================================================
+
+# A chain of buffers on a path between the gain strip and a partition can
+# stand far from both its ends (why placement put it there was not
+# traced). In release 1.0.4 (181de64) the path from
+# gen_visibility[1].u_station.vis_gain[5], at (123.4, 57.0) um in the gain
+# column, to u_lane1's pin at (82.4, 141.2) um ran through three cells in
+# the west column (wire7600, _07823_, wire7596, x about 11 um): about
+# 370 um of wire from cell to cell where the way up the gain column and
+# along the corridor is 129 um. It read -28.3 ps on the views at the
+# eco's input, and after the repair +18.6 ps worst at the top's sign-off
+# but -31.2 ps flat. Moving the three cells to the corridor by hand
+# (trial E, runs/eco.rst) read +4.2 ps flat at SS.
+#
+# On each path into a partition's input, or out of a partition's output,
+# under eco_detour_slack on the views, the top's buffers and inverters
+# that drive only the next pin of the path can move. Between two fixed
+# points of the path (the launch register, a partition's pin, a cell
+# that does not move), the movable cells go to even spacing along the way
+# by the corridor: from the first point north to the corridor, along it,
+# and down to the second, when that way is shorter than the present one,
+# cell to cell, by more than eco_detour_gain. A place inside a partition
+# or a macro, or within eco_detour_halo of one, slides along the way to
+# the nearest free point. The moved cells' nets lose their wires and are
+# routed again in the incremental route below; the legalizer may move the
+# cells on from their places. The plan comes before the slow-input and
+# slew steps, which leave the moved cells' nets alone.
+set eco_detour_slack 80.0
+set eco_detour_gain  100.0
+set eco_detour_halo  0.5
+set detour_plan {}
+set detour_nets {}
+set detour_cells [dict create]
+
+set block_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend block_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+                             {expr {$value / double($dbu)}}]
+}
+
+proc eco_free_point {x y} {
+    global block_boxes eco_detour_halo
+    foreach box $block_boxes {
+        lassign $box west south east north
+        if {$x > $west - $eco_detour_halo && $x < $east + $eco_detour_halo &&
+            $y > $south - $eco_detour_halo && $y < $north + $eco_detour_halo} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The point at distance s along a polyline of corners
+proc eco_polyline_point {corners s} {
+    lassign [lindex $corners 0] x y
+    foreach corner [lrange $corners 1 end] {
+        lassign $corner nx ny
+        set length [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$s <= $length && $length > 0} {
+            set t [expr {$s / $length}]
+            return [list [expr {$x + $t * ($nx - $x)}] [expr {$y + $t * ($ny - $y)}]]
+        }
+        set s [expr {$s - $length}]
+        set x $nx
+        set y $ny
+    }
+    return [list $x $y]
+}
+
+# A cell on the path that may move: a top buffer or inverter whose output
+# drives only the next pin of the path, on a signal net
+proc eco_detour_movable {pin} {
+    global partitions detour_cells
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $partitions} {
+        return 0
+    }
+    if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name]]} {
+        return 0
+    }
+    if {[dict exists $detour_cells [get_full_name $cell]]} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || ![signal_net $net]} {
+        return 0
+    }
+    return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 1 &&
+                  ![llength [get_ports -quiet -of_objects $net]]}]
+}
+
+proc eco_detour_path {path} {
+    global corridor_y cross_nets eco_detour_gain detour_plan detour_nets detour_cells
+    # The path's nodes: each driving pin with its place, and the endpoint.
+    # A path from or to a port of the top is left alone.
+    set nodes {}
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" && $pin ne $endpoint} continue
+        if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+            return
+        }
+        lappend nodes [list $pin [pin_centre $pin] [expr {$pin ne $endpoint && [eco_detour_movable $pin]}]]
+    }
+    if {[llength $nodes] < 2} {
+        return
+    }
+    # The launch point never moves
+    lset nodes 0 2 0
+    set anchor 0
+    for {set index 1} {$index < [llength $nodes]} {incr index} {
+        if {[lindex $nodes $index 2]} continue
+        set moving [lrange $nodes [expr {$anchor + 1}] [expr {$index - 1}]]
+        set from [lindex $nodes $anchor 1]
+        set to [lindex $nodes $index 1]
+        set anchor $index
+        if {![llength $moving]} continue
+        set present 0.0
+        set previous $from
+        foreach node [concat $moving [list [list {} $to 0]]] {
+            lassign [lindex $node 1] x y
+            set present [expr {$present + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+            set previous [list $x $y]
+        }
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set corners [list $from [list $x0 $corridor_y] [list $x1 $corridor_y] $to]
+        set way [expr {abs($corridor_y - $y0) + abs($x1 - $x0) + abs($corridor_y - $y1)}]
+        if {$present - $way <= $eco_detour_gain} continue
+        set names [lmap node $moving {get_full_name [get_cells -of_objects [lindex $node 0]]}]
+        # Nets whose wires change: into the first cell, and out of each
+        set nets [list [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects [lindex $moving 0 0]] -filter "direction==input"]]]]
+        foreach node $moving {
+            lappend nets [get_full_name [get_nets -of_objects [lindex $node 0]]]
+        }
+        set clash {}
+        foreach net $nets {
+            if {$net in $cross_nets} {
+                lappend clash $net
+            }
+        }
+        if {[llength $clash]} {
+            puts "8_eco: detour of [join $names {, }] left alone: [join $clash {, }] crosses a partition"
+            continue
+        }
+        set places {}
+        set count [llength $moving]
+        for {set i 1} {$i <= $count} {incr i} {
+            set s [expr {$way * $i / ($count + 1.0)}]
+            set place {}
+            for {set step 0} {$step <= $way} {incr step} {
+                foreach t [list [expr {$s - $step}] [expr {$s + $step}]] {
+                    if {$t < 0 || $t > $way} continue
+                    set point [eco_polyline_point $corners $t]
+                    if {[eco_free_point {*}$point]} {
+                        set place $point
+                        break
+                    }
+                }
+                if {[llength $place]} break
+            }
+            if {![llength $place]} break
+            lappend places $place
+        }
+        if {[llength $places] != $count} {
+            puts "8_eco: detour of [join $names {, }] left alone: no free place on the way by the corridor"
+            continue
+        }
+        foreach node $moving name $names place $places {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $node 0]]]
+            lappend detour_plan [list [$inst getName] {*}$place]
+            dict set detour_cells $name 1
+        }
+        lappend detour_nets {*}$nets
+        puts [format "8_eco: %s on the path to %s: %.0f um cell to cell, %.0f um by the corridor; %s to %s" \
+                  [join $names {, }] [get_full_name $endpoint] $present $way [join $names {, }] \
+                  [join [lmap place $places {format "(%.1f %.1f)" {*}$place}] { }]]
+    }
+}
+
+# The paths of one search are gone once the next search runs, so each
+# search's paths are read before the next
+if {[llength $partition_boxes]} {
+    if {[llength $partition_inputs]} {
+        foreach path [find_timing_paths -path_delay max -to $partition_inputs -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max $eco_detour_slack -sort_by_slack] {
+            eco_detour_path $path
+        }
+    }
+    if {[llength $partition_outputs]} {
+        foreach path [find_timing_paths -path_delay max -through $partition_outputs -group_path_count 2000 \
+                          -endpoint_path_count 1 -slack_max $eco_detour_slack -sort_by_slack] {
+            eco_detour_path $path
+        }
+    }
+    set detour_nets [lsort -unique $detour_nets]
+}
+puts "8_eco: [llength $detour_plan] detoured cells on paths into or out of a partition under $eco_detour_slack ps to move by the corridor"
+
 # The plan for the slow partition inputs: net, pin and the corner above
 # the driver
 set pin_runs {}
@@ -757,6 +963,10 @@ foreach entry $slow_partition_pins {
     set what [format "%s (%.1f ps at slow, path slack %.1f ps)" $name $slew $slack]
     if {[llength $driver] != 1 || [get_full_name $net] in $cross_nets || ![signal_net $net]} {
         puts "8_eco: slow partition input $what left alone: no single cell driver, or on a crossing net"
+        continue
+    }
+    if {[get_full_name $net] in $detour_nets} {
+        puts "8_eco: slow partition input $what left alone: its cells move by the corridor"
         continue
     }
     if {$slack < $eco_pin_setup_guard} {
@@ -1010,7 +1220,7 @@ proc eco_move_clock {name x y} {
     return $nets
 }
 
-if {![llength $misses] && ![llength $partition_hold_misses] && ![llength $pin_runs] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs] && ![llength $clone_plan] && ![dict size $upsized]} {
+if {![llength $misses] && ![llength $partition_hold_misses] && ![llength $pin_runs] && ![llength $slew_pins] && ![llength $route_shorts] && ![llength $cross_runs] && ![llength $clone_plan] && ![dict size $upsized] && ![llength $detour_plan]} {
     return
 }
 
@@ -1123,6 +1333,10 @@ foreach name $slew_pins {
     }
     if {![signal_net $net]} {
         puts "8_eco: $name over its limit is on [get_full_name $net], not a signal net; left alone"
+        continue
+    }
+    if {$key in $detour_nets} {
+        puts "8_eco: $name is on $key, whose cells move by the corridor; no repeater"
         continue
     }
     if {[get_property $pin direction] eq "input"} {
@@ -1242,6 +1456,22 @@ if {[dict size $upsized]} {
     read_parasitics
 }
 puts "8_eco: [dict size $upsized] drivers larger on the top's paths into a partition"
+foreach entry $detour_plan {
+    lassign $entry name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "8_eco: detoured cell $name is not found"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched_nets [[$iterm getNet] getName]
+        }
+    }
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    dict unset old_insts [$inst getName]
+}
+puts "8_eco: [llength $detour_plan] detoured cells moved by the corridor"
 foreach entry $clone_plan {
     lassign $entry action name pins x y
     if {$action eq "move"} {
