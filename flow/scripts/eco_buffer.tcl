@@ -1166,18 +1166,29 @@ proc eco_clone_clock {name pins x y} {
 # most of the time: in release 1.0.2 (5440090) _07808_, an INVx1 of the SL
 # flavour between gen_visibility[1].u_station.vis_gain[20] and u_lane1,
 # drove 20.9 fF at a 232.8 ps slew (85.1 ps, and 94.4 ps in the BUFx2
-# after it). On a path into a partition under the setup margin plus
-# partition_setup_extra, each top buffer or inverter whose output slew is
-# over eco_size_slew takes the size two steps up in its flavour; it is an
-# old cell that the legalizer may move, and its nets are routed again in
-# the incremental route below.
-set eco_size_slew 100.0
+# after it). On a path into a partition under eco_size_slack, each top
+# buffer or inverter whose output slew is over eco_size_slew takes the
+# size two steps up in its flavour; it is an old cell that the legalizer
+# may move, and its nets are routed again in the incremental route below.
+#
+# The window was the setup margin plus partition_setup_extra (42 ps). In
+# trial F on release 1.0.4's top (runs/eco.rst), with the detoured cells
+# moved, the flat assembly's worst path was
+# gen_visibility[1].u_station.vis_gain[18] into u_lane1 at -2.8 ps at SS,
+# which the views read at +49.1 ps: _07810_, an INVx1 of the R flavour,
+# drove 11.9 fF to the lane's pin at a 191.8 ps slew (120.0 ps), and the
+# lane's input buffer behind the pin took 47.9 ps. The lane was signed
+# off with a BUFx4 driving each input, so a slow transition at its pin is
+# outside what its view was made for; the window is that of the detour
+# step.
+set eco_size_slew  100.0
+set eco_size_slack $eco_detour_slack
 set eco_sizes(INV) {1 2 3 4 5 6 8 11 13}
 set eco_sizes(BUF) {2 3 4 5 6f 8 10 12f 16f 24}
 set upsized {}
 if {[llength $partition_inputs]} {
     foreach path [find_timing_paths -path_delay max -to $partition_inputs -group_path_count 2000 \
-                      -endpoint_path_count 1 -slack_max [expr {$setup_margin + $partition_setup_extra}] -sort_by_slack] {
+                      -endpoint_path_count 1 -slack_max $eco_size_slack -sort_by_slack] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} continue
