@@ -10,7 +10,7 @@ was worked as a concrete case, and the plan or the specification was
 changed for it. The following table keeps the result. Runs are named as in the testbench
 (``+test=NAME``) and the flow (``runs/``). The state of a testbench run is
 its verdict in the bench check of the top's whole sign-off in release
-1.0.4 (181de64, ``runs/release.rst``, first part), which ran every test
+1.0.5 (0850667, ``runs/release.rst``, first part), which ran every test
 named here and passed. The state of a physical finding is taken from
 the whole sign-off of every level in that release and from
 ``signoff/pending``.
@@ -115,9 +115,9 @@ the whole sign-off of every level in that release and from
      - fast-corner hold of each partition (``runs/clock_tree.rst``) and
        ``make hold-buffers``
      - met: the packetizer holds +8.0 ps at FF at its sign-off in
-       release 1.0.4 (its SRAM write-data pins were at -6.5 ps before
+       release 1.0.5 (its SRAM write-data pins were at -6.5 ps before
        the eco stage, ``runs/closure.rst``); hold buffers are 4.67 %
-       (lane), 4.56 % (packetizer) and 8.71 % (top) of cell area
+       (lane), 4.61 % (packetizer) and 8.54 % (top) of cell area
        (``make hold-buffers``)
    * - R9
      - About 1,375 packetizer pins do not fit its north edge at two M5
@@ -135,10 +135,10 @@ the whole sign-off of every level in that release and from
      - A west column of the top holds the AHB slave and spreads the
        pins along the edge.
      - the top's pin placement and the floorplan check
-     - met: the top's routing and DRC checks pass in release 1.0.4;
-       its route stage's global route leaves 1,176 congested cells on
-       four nets drawn across the lanes, which the eco stage routes
-       round through the corridor (0 violations)
+     - met: the top's routing and DRC checks pass in release 1.0.5;
+       its route stage's global route leaves 1,176 congested cells, and
+       one net drawn across the lanes, which the eco stage routes round
+       through the corridor (0 violations)
    * - R11
      - Beats 0 to 240 of a tile arrive, then a 40-cycle gap, then an
        early ``dump_last``. Pair 0 is complete, so its packet could leave

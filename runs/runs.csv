@@ -81,3 +81,11 @@ release_1.0.4,vcp_lane,GDS (make -j2 signoff at 181de64 on release 1.0.3's build
 release_1.0.4,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),25.2,0.0,8.0,0,0,13859,release.rst
 release_1.0.4,vcp_top,GDS (same run; top made again from its synthesis; SIGNOFF OPEN: levels only; slack/clocks/routing/DRC/LVS/electrical/IR pass),18.6,0.0,5.5,1176,0,66397,release.rst
 release_1.0.4_flat,vcp_top,flat timing of the assembly (same run; misses setup on 1 start register; hold passes),-31.2,-444.9,9.3,,,,release.rst
+eco_trial_F,vcp_top,eco stage of 0850667 on release 1.0.4's routed top (scratch; detour step moved 5 cells; sign-off clocks/slack/electrical pass; flat setup -2.8 ps),22.5,0.0,4.7,1176,0,66397,eco.rst
+eco_trial_F2,vcp_top,eco stage of a83c9ea on release 1.0.4's routed top (scratch; 5 cells moved and 7 drivers larger; sign-off clocks/slack/electrical pass; flat timing passes),22.0,0.0,6.0,1176,0,66397,eco.rst
+release_1.0.5,vcp_lane,GDS (make -j2 signoff at 0850667 from a clean checkout with an empty build/; SIGNOFF PASS),6.6,0.0,8.0,0,0,6831,release.rst
+release_1.0.5,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),21.8,0.0,8.0,0,0,13859,release.rst
+release_1.0.5,vcp_top,GDS (same run; SIGNOFF FAIL: slack (hold -5.4 ps FF on 1 endpoint); open levels; clocks/routing/DRC/LVS/electrical/IR pass),2.5,0.0,-5.4,1176,0,66397,release.rst
+release_1.0.5_flat,vcp_top,flat timing of the assembly (same run; misses hold at FF on 1 endpoint; setup passes; flat skew 110.0 ps misses),0.2,0.0,-5.4,,,,release.rst
+build_a83c9ea,vcp_top,GDS (make -j2 signoff at a83c9ea on a copy of release 1.0.4's build folder; top made again from its eco stage; SIGNOFF OPEN: levels only),22.0,0.0,6.0,1176,0,66397,release.rst
+build_a83c9ea_flat,vcp_top,flat timing of the assembly (same run; passes; flat skew 95.0 ps),15.1,0.0,5.5,,,,release.rst
