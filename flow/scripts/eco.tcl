@@ -20,19 +20,52 @@ set ::clock_tree_built 1
 # -2.1 ps at SS there, with three L cells left on the path, and its hold
 # at FF was +0.1 ps after clock cell copies that the repair had timed
 # without wires.
+#
+# At a level with partitions a second pass follows (repair2,
+# touch_extract2, touch2): the repair once more, on the first pass's
+# result and its extraction. The first repair judges its clock steps
+# before its clock cell copies, and the incremental route draws each
+# copy's input net anew, without the tree's non-default rules. In release
+# 1.0.5 (0850667) station 1's net clknet_2_0_0 went from 6.95 to 12.57 fF
+# of wire and its sibling leaf clkbuf_4_2_0 from 24.2 to 37.2 ps at FF
+# (wire included), so the capture clock of a beat register's path came
+# 13.7 ps later and the top's sign-off hold read -5.4 ps at FF, on a path
+# whose two cells had no slower flavour for the touch. Station 2's
+# sibling leaf went from 36.5 to 49.8 ps and put seven vis_gain registers
+# at 483.2 ps, 15.3 ps past the late end, and the flat skew at 110.0 ps
+# (runs/release.rst). The second pass reads those wires extracted: its
+# clock steps act on them, and its delay cells mend what no flavour can.
 set step $::env(ECO_STEP)
 switch -- $step {
     extract - repair {
         set source_stage 8_route
         set spef $build_dir/8_eco_input.spef
+        set eco_pass 1
     }
     touch_extract - touch {
         set source_stage 8_eco
         set spef $build_dir/8_eco_touch.spef
+        set eco_pass 1
+    }
+    repair2 {
+        set source_stage 8_eco
+        set spef $build_dir/8_eco_touch.spef
+        set eco_pass 2
+    }
+    touch_extract2 - touch2 {
+        set source_stage 8_eco
+        set spef $build_dir/8_eco_touch2.spef
+        set eco_pass 2
     }
     default {
         error "eco.tcl: unknown ECO_STEP '$step'"
     }
+}
+# Report names of the pass: 8_eco, 8_eco_touch; 8_eco2, 8_eco2_touch
+set eco_tag [expr {$eco_pass == 1 ? "8_eco" : "8_eco2"}]
+if {$eco_pass == 2 && ![llength $partitions]} {
+    puts "8_eco: $step: no second pass at a level without partitions"
+    exit
 }
 
 # The repair session reads the routed parasitics before the SDC, as
@@ -42,7 +75,7 @@ switch -- $step {
 # top of ab4a752 it then stood about 20 ps later at SS than sign-off's,
 # and hold at scan_in[88] read +5.5 ps here and -16.2 ps at sign-off. The
 # SDC's set_load asks for the parasitics to be read once more after it.
-if {$step in {extract touch_extract}} {
+if {$step in {extract touch_extract touch_extract2}} {
     open_stage $source_stage
 } else {
     read_db $build_dir/$source_stage.odb
@@ -63,7 +96,7 @@ set block [ord::get_db_block]
 
 # Extraction drops the router's patch wires from the database in memory, so
 # its session saves nothing
-if {$step in {extract touch_extract}} {
+if {$step in {extract touch_extract touch_extract2}} {
     file delete -force $spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
@@ -74,7 +107,7 @@ if {$step in {extract touch_extract}} {
 foreach corner $session_corners {
     read_spef -corner $corner $spef
 }
-report_corner_timing [expr {$step eq "touch" ? "8_eco_touch_input" : "8_eco_input"}]
+report_corner_timing [expr {$step in {touch touch2} ? "${eco_tag}_touch_input" : "${eco_tag}_input"}]
 
 # ============================================================================
 # Flavours
@@ -306,11 +339,11 @@ for {set round 0} {$round < 4} {incr round} {
 puts "8_eco: $faster cells faster for setup, $slower cells slower for hold"
 
 # The touch ends here: it adds no cell and moves no wire
-if {$step eq "touch"} {
-    report_corner_timing 8_eco_touch
+if {$step in {touch touch2}} {
+    report_corner_timing ${eco_tag}_touch
     if {$strengthened + $faster + $slower > 0} {
-        report_hold_buffers 8_eco_touch
-        report_check_types -max_slew -max_capacitance -violators > $report_dir/8_eco_drv.rpt
+        report_hold_buffers ${eco_tag}_touch
+        report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_tag}_drv.rpt
         save_stage 8_eco
         puts "8_eco: touch saved [expr {$strengthened + $faster + $slower}] swaps to 8_eco.odb"
     } else {
@@ -323,14 +356,17 @@ if {$step eq "touch"} {
 # hold misses, at every level (eco_buffer.tcl). Until the packetizer's
 # read-back markers were traced to the clock nets' non-default rules, this
 # ran at the top only (runs/eco.rst).
+# A detailed route report of an earlier run of the stage must not stand
+# for this one's (the second pass reads the first's)
+file delete -force $report_dir/${eco_tag}_drc.rpt
 source flow/scripts/eco_buffer.tcl
 
 # ============================================================================
 # Reports
 # ============================================================================
 
-report_corner_timing 8_eco
-report_hold_buffers 8_eco
-report_check_types -max_slew -max_capacitance -violators > $report_dir/8_eco_drv.rpt
+report_corner_timing $eco_tag
+report_hold_buffers $eco_tag
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${eco_tag}_drv.rpt
 
 save_stage 8_eco

@@ -635,7 +635,10 @@ set_max_transition [expr {$eco_slew_limit * (1 - $eco_slew_margin)}] [current_de
 set slew_pins   [limit_violators]
 set_max_transition $eco_slew_limit [current_design]
 puts "8_eco: [llength $slew_pins] pins within [expr {round($eco_slew_margin * 100)}] % of their slew limit or over their capacitance limit"
-set route_shorts [shorted_nets $report_dir/8_route_drc.rpt]
+# The second pass reads the first pass's detailed route instead of the
+# route stage's
+set route_report [expr {$eco_pass == 1 ? "$report_dir/8_route_drc.rpt" : "$report_dir/8_eco_drc.rpt"}]
+set route_shorts [shorted_nets $route_report]
 
 # A partition's data input with a slow transition on a path into the
 # partition under the setup margin plus partition_setup_extra, fed across
@@ -727,7 +730,7 @@ proc across_partition {from to} {
 set cross_runs {}
 if {[llength $partition_boxes]} {
     set corridor_y [expr {[tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 3}]] + 1.0}]
-    foreach name [violation_nets $report_dir/8_route_drc.rpt] {
+    foreach name [violation_nets $route_report] {
         set net [get_nets $name]
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $driver] != 1} {
@@ -1554,7 +1557,7 @@ foreach item $skipped {
 # ============================================================================
 
 eco_legalize $old_insts
-check_placement -verbose -report_file_name $report_dir/8_eco_check.rpt
+check_placement -verbose -report_file_name $report_dir/${eco_tag}_check.rpt
 set unrouted [lsort -unique [concat $upper_unrouted [eco_unroute $old_insts $touched_nets]]]
 global_route -end_incremental -allow_congestion
 puts "8_eco: [llength $unrouted] nets to route again"
@@ -1580,7 +1583,7 @@ foreach net [$block getNets] {
 }
 puts "8_eco: non-default rules set aside on $ndr_nets nets for the detailed route"
 
-set eco_drc $report_dir/8_eco_drc.rpt
+set eco_drc $report_dir/${eco_tag}_drc.rpt
 set short_retries 0
 for {set attempt 0} {1} {incr attempt} {
     file delete -force $eco_drc
