@@ -89,3 +89,4 @@ release_1.0.5,vcp_top,GDS (same run; SIGNOFF FAIL: slack (hold -5.4 ps FF on 1 e
 release_1.0.5_flat,vcp_top,flat timing of the assembly (same run; misses hold at FF on 1 endpoint; setup passes; flat skew 110.0 ps misses),0.2,0.0,-5.4,,,,release.rst
 build_a83c9ea,vcp_top,GDS (make -j2 signoff at a83c9ea on a copy of release 1.0.4's build folder; top made again from its eco stage; SIGNOFF OPEN: levels only),22.0,0.0,6.0,1176,0,66397,release.rst
 build_a83c9ea_flat,vcp_top,flat timing of the assembly (same run; passes; flat skew 95.0 ps),15.1,0.0,5.5,,,,release.rst
+eco_trial_G,vcp_top,second eco pass of d1a45e4 on release 1.0.5's eco result (scratch; 9 delay cells; 41 cells moved; sign-off clocks/slack/electrical pass; flat timing and flat skew 97.0 ps pass),2.7,0.0,5.9,1176,0,66397,eco.rst
