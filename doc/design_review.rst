@@ -10,7 +10,7 @@ was worked as a concrete case, and the plan or the specification was
 changed for it. The following table keeps the result. Runs are named as in the testbench
 (``+test=NAME``) and the flow (``runs/``). The state of a testbench run is
 its verdict in the bench check of the top's whole sign-off in release
-1.0.5 (0850667, ``runs/release.rst``, first part), which ran every test
+1.0.6 (fc9caa2, ``runs/release.rst``, first part), which ran every test
 named here and passed. The state of a physical finding is taken from
 the whole sign-off of every level in that release and from
 ``signoff/pending``.
@@ -114,10 +114,10 @@ the whole sign-off of every level in that release and from
        kept along each macro pin edge.
      - fast-corner hold of each partition (``runs/clock_tree.rst``) and
        ``make hold-buffers``
-     - met: the packetizer holds +8.0 ps at FF at its sign-off in
-       release 1.0.5 (its SRAM write-data pins were at -6.5 ps before
+     - met: the packetizer holds +8.1 ps at FF at its sign-off in
+       release 1.0.6 (its SRAM write-data pins were at -6.5 ps before
        the eco stage, ``runs/closure.rst``); hold buffers are 4.67 %
-       (lane), 4.61 % (packetizer) and 8.54 % (top) of cell area
+       (lane), 4.61 % (packetizer) and 8.36 % (top) of cell area
        (``make hold-buffers``)
    * - R9
      - About 1,375 packetizer pins do not fit its north edge at two M5
@@ -135,8 +135,8 @@ the whole sign-off of every level in that release and from
      - A west column of the top holds the AHB slave and spreads the
        pins along the edge.
      - the top's pin placement and the floorplan check
-     - met: the top's routing and DRC checks pass in release 1.0.5;
-       its route stage's global route leaves 1,176 congested cells, and
+     - met: the top's routing and DRC checks pass in release 1.0.6;
+       its route stage's global route leaves 168 congested cells, and
        one net drawn across the lanes, which the eco stage routes round
        through the corridor (0 violations)
    * - R11

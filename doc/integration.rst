@@ -107,13 +107,13 @@ fab_clk     SS      122.7 to 156.6      116.4 to 134.5
 fab_clk     FF      70.3 to 92.4        68.3 to 81.6
 ==========  ======  ==================  ==================
 
-These figures are from the build of 946a170. In release 1.0.5
+These figures are from the build of 946a170. In release 1.0.6
 (runs/release.rst), ``make clock-report`` gives a flat insertion of
-483.2 ps at SS and 293.1 ps at FF, and a skew across every core
-flip-flop and SRAM clock pin of 110.0 ps at SS, over the 100 ps limit,
-and 73.6 ps at FF (release 1.0.4 read 95.0 ps at SS, release 1.0.2
-101.5 ps, release 1.0.1 113.3 ps; the cause of release 1.0.5's miss is
-in section 9). In the
+464.9 ps at SS and 289.2 ps at FF, and a skew across every core
+flip-flop and SRAM clock pin of 93.0 ps at SS, within the 100 ps limit,
+and 73.8 ps at FF (release 1.0.5 read 110.0 ps at SS, from the eco
+stage's clock leaf copies, which its second pass now mends; release
+1.0.4 95.0 ps, release 1.0.2 101.5 ps, release 1.0.1 113.3 ps). In the
 build of 946a170 the model's maximum lay 51.5 ps below
 the flat figure, and the cause of that was not found, so the chip tree
 should be balanced to the flat figures.
@@ -322,42 +322,38 @@ The following limits apply to the views.
 9. Open items
 =============
 
-The block is not signed off. Release 1.0.5 is commit 0850667, made by
+The block is not signed off. Release 1.0.6 is commit fc9caa2, made by
 one ``make -j2 signoff`` from a clean checkout with an empty ``build/``
 (runs/release.rst, first part). The lane passes its whole sign-off; the
-packetizer is open on its die-area goal alone; the top fails on hold at
-FF (-5.4 ps on one endpoint; setup +2.5 ps at SS) and is open on
-``levels``, which follows from the packetizer's goal; it passes clocks,
-routing, DRC, LVS, electrical and IR. The figures of sections 3 and 6
-come from earlier builds where they say so. The following items of
-``signoff/pending`` bear on integration:
+packetizer is open on its die-area goal alone; the top is open on
+``levels`` alone, which follows from the packetizer's goal, and passes
+slack (setup +17.3 ps at SS, hold +6.0 ps at FF), clocks, routing, DRC,
+LVS, electrical and IR. The project's own checks pass but for the
+packetizer's utilization: flat timing (setup +13.4 ps at SS, hold
++6.0 ps at FF) and flat skew (93.0 ps at SS). The figures of sections 3
+and 6 come from earlier builds where they say so. The following items
+of ``signoff/pending`` bear on integration:
 
 ==============================  ==============================================
 Item                            Figure
 ==============================  ==============================================
-``vcp_top:slack``,              hold -5.4 ps (FF) on ``beat_data[211]`` into
-``flat_timing``                 station 1's ``vis_data[83]``, in the top's
-                                sign-off and flat; flat setup passes
-                                (+0.2 ps SS). The capture clock is late since
-                                the eco stage's copy of a clock leaf takes its
-                                input from the leaf's input net and lengthens
-                                it
-``clock_skew``                  flat skew 110.0 ps (SS) against 100, for the
-                                same cause (station 2's leaves)
 ``floorplan_utilization``       packetizer at 45.5 % against 54 %
 ``vcp_packetizer:goals``        packetizer 13,859 um2 against 12,800 um2
+``vcp_top:levels``              follows from the packetizer's goal
 ==============================  ==============================================
 
-A build of a83c9ea (the head's eco stage) on release 1.0.4's route
-passes the top's slack (setup +22.0 ps, hold +6.0 ps), the flat timing
-and the flat skew (95.0 ps); it is not a clean build, and its clock
-copies stand where release 1.0.4's did.
+The top's route varies from build to build: release 1.0.5, from the same
+flow but for the eco stage's second pass, failed on hold at FF
+(-5.4 ps) and on the flat skew (110.0 ps) after clock leaf copies that
+release 1.0.6's route did not call for. The second pass mended both on
+release 1.0.5's route in a trial (runs/eco.rst, trial G); no release
+build has yet exercised it on such a route.
 
 Two items concern the views themselves. The partition models leave out
 the derates (section 8.2), which makes the top's hierarchical sign-off
 optimistic across the partition pins (49.8 ps on station 1's
 ``vis_gain[5]`` path into ``u_lane1`` in release 1.0.4; a slow
 transition at a partition's input, outside the BUFx4 drive that the
-partition was signed off with, adds to it). The views of release 1.0.5
+partition was signed off with, adds to it). The views of release 1.0.6
 were written by ``make views`` for every level and read back by ``make
 views-check`` as part of ``make signoff`` (runs/release.rst).

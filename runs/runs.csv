@@ -90,3 +90,7 @@ release_1.0.5_flat,vcp_top,flat timing of the assembly (same run; misses hold at
 build_a83c9ea,vcp_top,GDS (make -j2 signoff at a83c9ea on a copy of release 1.0.4's build folder; top made again from its eco stage; SIGNOFF OPEN: levels only),22.0,0.0,6.0,1176,0,66397,release.rst
 build_a83c9ea_flat,vcp_top,flat timing of the assembly (same run; passes; flat skew 95.0 ps),15.1,0.0,5.5,,,,release.rst
 eco_trial_G,vcp_top,second eco pass of d1a45e4 on release 1.0.5's eco result (scratch; 9 delay cells; 41 cells moved; sign-off clocks/slack/electrical pass; flat timing and flat skew 97.0 ps pass),2.7,0.0,5.9,1176,0,66397,eco.rst
+release_1.0.6,vcp_lane,GDS (make -j2 signoff at fc9caa2 from a clean checkout with an empty build/; SIGNOFF PASS),5.6,0.0,8.0,0,0,6831,release.rst
+release_1.0.6,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),36.4,0.0,8.1,0,0,13859,release.rst
+release_1.0.6,vcp_top,GDS (same run; SIGNOFF OPEN: levels only; slack/clocks/routing/DRC/LVS/electrical/IR pass),17.3,0.0,6.0,168,0,66397,release.rst
+release_1.0.6_flat,vcp_top,flat timing of the assembly (same run; passes in both modes at SS and FF; flat skew 93.0 ps passes),13.4,0.0,6.0,,,,release.rst

@@ -13,99 +13,98 @@ macros.
 <img src="doc/images/vcp_top_labelled.png" width="700"
      alt="vcp_top, routed: the four lanes and the packetizer under the corridor, the gain table SRAM in its column, and the top's standard-cell rows">
 
-The picture shows the floorplan of the routed top of release 1.0.5,
+The picture shows the floorplan of the routed top of release 1.0.6,
 drawn by `make images` from the routed DEF of the top and of both
 partitions (`flow/scripts/layout_labels.py`); it is the same for every
-build of this outline. The full layout of release 1.0.5, with the
+build of this outline. The full layout of release 1.0.6, with the
 partitions merged from their GDS, is `doc/images/vcp_top.png`.
 
-**Release 1.0.5 is commit 0850667, and the block is not signed off.**
-It was made by one `make -j2 signoff` from a clean clone of 0850667 with
-an empty `build/`: every stage of every level ran in that command, from
-synthesis on, with every sign-off run recorded (`runs/release.rst`,
-first part; 3 h 58 min). Its sign-off:
+**Release 1.0.6 is commit fc9caa2, and the block is not signed off**,
+for one listed cause: the packetizer's outline. It was made by one
+`make -j2 signoff` from a clean clone with an empty `build/`: every
+stage of every level ran in that command, from synthesis on, with every
+sign-off run recorded (`runs/release.rst`, first part; 4 h 4 min). The
+clone was taken at d1a45e4 and moved to fc9caa2 before any sign-off run
+began; the two differ only in run records and `signoff/pending`, no
+input of a build stage. Its sign-off:
 
-- `vcp_lane`: SIGNOFF PASS (setup +6.6 ps, hold +8.0 ps).
-- `vcp_packetizer`: SIGNOFF OPEN on its die-area goal alone (setup
-  +21.8 ps, hold +8.0 ps; slew, routing, DRC, LVS and IR pass).
-- `vcp_top`: SIGNOFF FAIL on slack: hold -5.4 ps at FF on one endpoint,
-  `beat_data[211]` into station 1's `vis_data[83]`; setup passes
-  (+2.5 ps at SS). Open on `levels`, which follows from the packetizer's
-  goal. Clocks (clock-pin slew 54.0 ps at TT), routing, DRC, LVS,
-  electrical and IR (1.44 %) pass.
-- Own checks: the flat timing fails on the same hold endpoint (-5.4 ps
-  at FF; setup passes, +0.2 ps at SS), and the clock report fails on
-  the flat skew (110.0 ps at SS against 100). Both come from the eco
-  stage's clock leaf copies, whose wire on the leaf's input net made the
-  other leaves on that net later than the stage had timed them
-  (`runs/release.rst`). The packetizer's listed utilization fails. The
-  others pass (hold buffers, SLVT share, scan flush, four-state on the
-  RTL and the routed netlists, lane16, freeze check, views check).
+- `vcp_lane`: SIGNOFF PASS (setup +5.6 ps, hold +8.0 ps).
+- `vcp_packetizer`: SIGNOFF OPEN on its die-area goal alone, 13,859 um2
+  against 12,800 um2 (setup +36.4 ps, hold +8.1 ps; slew, routing, DRC,
+  LVS and IR pass). The goal stays listed: four floorplans at the
+  outline's 54 % did not route (`runs/packetizer_floorplan.rst`).
+- `vcp_top`: SIGNOFF OPEN on `levels` alone, which follows from the
+  packetizer's goal. Slack (setup +17.3 ps at SS, hold +6.0 ps at FF),
+  clocks (clock-pin slew 50.3 ps at TT), routing, DRC, LVS, electrical
+  and IR (1.44 %) pass.
+- Own checks: every one passes but the packetizer's listed utilization
+  (45.5 % against 54 %): flat timing in both modes at SS and FF (setup
+  +13.4 ps, hold +6.0 ps at FF), the clock report (flat skew 93.0 ps at
+  SS against 100, insertion 464.9 ps), hold buffers, SLVT share, scan
+  flush, four-state on the RTL and the routed netlists, lane16, freeze
+  check, views check.
 
-The head of `main` adds one change to the eco stage after the release
-commit (a83c9ea, a wider window for larger drivers into the partitions).
-A `make -j2 signoff` of a83c9ea on a copy of release 1.0.4's build
-folder, which made both partitions' eco stages and the top from its eco
-stage again (not a clean build; `runs/release.rst`, second part), gave
-`vcp_lane` SIGNOFF PASS, `vcp_packetizer` OPEN on its goal and
-`vcp_top` OPEN on `levels` alone (setup +22.0 ps, hold +6.0 ps), and
-every own check passed but the packetizer's listed utilization: flat
-timing +15.1 ps setup and +5.5 ps hold at FF, flat skew 95.0 ps. That
-build's top comes from release 1.0.4's route, whose clock copy left
-the flat skew within its limit; it does not show that the copies'
-cause is gone.
+Release 1.0.6 adds the eco stage's second pass at the top (d1a45e4):
+the repair runs once more on the first pass's extracted result, so its
+clock steps and delay cells act on the wires that the first pass's
+incremental route drew. Release 1.0.5's top failed on hold at FF
+(-5.4 ps) and its flat skew read 110.0 ps, both from clock leaf copies
+whose input wires the first pass had timed on estimates; trial G ran the
+second pass on that release's own route and read hold +5.9 ps and flat
+skew 97.0 ps (`runs/eco.rst`). Release 1.0.6's route called for no
+clock copy, so the release itself does not exercise that mend.
 
-Releases 1.0.4 (181de64), 1.0.3 (a1bb5d9), 1.0.2 (5440090, from a clean
-checkout), 1.0.1 (b26b306) and 1.0 (db3f42e, from a clean checkout) are
-recorded in the later parts of `runs/release.rst`.
+Releases 1.0.5 (0850667, from a clean checkout), 1.0.4 (181de64), 1.0.3
+(a1bb5d9), 1.0.2 (5440090, from a clean checkout), 1.0.1 (b26b306) and
+1.0 (db3f42e, from a clean checkout) are recorded in the later parts of
+`runs/release.rst`.
 
 ## Targets and results
 
-Every figure comes from release 1.0.5 (`runs/release.rst`, first part):
-one `make -j2 signoff` from a clean clone of 0850667 with an empty
-`build/`. The whole sign-off of every level ran with `--record`
-(`runs/signoff.csv`), and every own check ran in the same command.
-Where the build of a83c9ea (second part) reads otherwise, its figure
-is given beside. Figures on the fakeram macros rest on their typical
-view only and are estimates.
+Every figure comes from release 1.0.6 (`runs/release.rst`, first part):
+one `make -j2 signoff` from a clean clone with an empty `build/`, at
+fc9caa2 for every sign-off run and own check. The whole sign-off of
+every level ran with `--record` (`runs/signoff.csv`), and every own
+check ran in the same command. Figures on the fakeram macros rest on
+their typical view only and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (0850667) |
+| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (fc9caa2) |
 | Cycles per packet | at most 16 | 15.92 | same |
 | Egress load | at least 62.5 % | 62.8 % | same |
 | Latency, last beat to header | at most 18 cycles | 14 | same |
-| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (0850667) |
-| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (0850667) |
+| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (fc9caa2) |
+| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (fc9caa2) |
 | Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 % | same (`runs/mutants.rst`) |
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +6.6 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (0850667) |
-| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +21.8 ps, hold +8.0 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer.toml --record`, same |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +5.6 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (fc9caa2) |
+| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +36.4 ps, hold +8.1 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer.toml --record`, same |
 | Packetizer static IR drop | at most 1 % | 0.59 % (31.9 mW) | same |
 | Packetizer outline | at most 12,800 um2, 54 % at the floorplan | 13,859 um2, 45.5 %, misses (four floorplans at 54 % did not route) | `runs/packetizer_floorplan.rst` |
-| Top, whole sign-off | SIGNOFF PASS | FAIL on slack: hold -5.4 ps (FF) on one endpoint, setup +2.5 ps (SS); open on the packetizer's level row; clock-pin slew 54.0 ps (TT), port-register skew 41.8 ps; clocks, routing, DRC, LVS and electrical pass. The build of a83c9ea: OPEN on the level row alone, setup +22.0 ps, hold +6.0 ps | `signoff run signoff/vcp_top.toml --record`, same |
-| Top static IR drop | at most 2 % | 1.44 % (116.9 mW) | same |
+| Top, whole sign-off | SIGNOFF PASS | OPEN on the packetizer's level row alone: setup +17.3 ps (SS), hold +6.0 ps (FF); clock-pin slew 50.3 ps (TT), port-register skew 39.9 ps; slack, clocks, routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
+| Top static IR drop | at most 2 % | 1.44 % (116.8 mW) | same |
 | Top outline | at most 66,400 um2 | 66,397 um2 | same |
-| Flat timing, both modes, SS and FF | 0 | misses on hold: -5.4 ps (FF) on one endpoint, `beat_data[211]` into station 1's `vis_data[83]`; setup passes (+0.2 ps SS), hold at SS +6.3 ps. The build of a83c9ea passes (setup +15.1 ps SS, hold +9.3 ps SS, +5.5 ps FF) | `make flat-timing` in `make signoff` (0850667; a83c9ea) |
-| Core insertion delay, flat | at most 595 ps | 483.2 ps (SS), 293.1 ps (FF) | `make clock-report`, same |
-| Core skew, flops and SRAM clock pins | at most 100 ps | 110.0 ps (SS), both modes, misses; 73.6 ps (FF). The build of a83c9ea: 95.0 ps (SS) | same |
+| Flat timing, both modes, SS and FF | 0 | passes: setup +13.4 ps (SS, func), hold +8.3 ps (SS) and +6.0 ps (FF) | `make flat-timing` in `make signoff` (fc9caa2) |
+| Core insertion delay, flat | at most 595 ps | 464.9 ps (SS), 289.2 ps (FF) | `make clock-report`, same |
+| Core skew, flops and SRAM clock pins | at most 100 ps | 93.0 ps (SS), both modes; 73.8 ps (FF) | same |
 | Partition clock budgets | lane 210 to 290 ps, packetizer 260 to 370 ps at SS (`doc/budgets.rst`) | every instance within its budget at SS and FF, both modes | same |
-| Hold buffers | under 10 % of cell area | top 8.54 %, lane 4.67 %, packetizer 4.61 %, assembly 5.15 %, the eco stage's delay cells counted | `make hold-buffers`, same |
-| SLVT cells | at most 35 % | assembly 15.06 %, lane 20.68 %, packetizer 0.78 %, top 2.57 % | `make slvt-share`, same |
-| Top global-route overflow | none | 1,176 congested cells (route stage); the eco stage routes its one crossing net round through the corridor (0 violations) | route and eco stages of the top, same |
+| Hold buffers | under 10 % of cell area | top 8.36 %, lane 4.67 %, packetizer 4.61 %, assembly 5.12 %, the eco stage's delay cells counted | `make hold-buffers`, same |
+| SLVT cells | at most 35 % | assembly 15.10 %, lane 20.68 %, packetizer 0.74 %, top 2.98 % | `make slvt-share`, same |
+| Top global-route overflow | none | 168 congested cells (route stage); the eco stage routes its one crossing net round through the corridor (0 violations) | route and eco stages of the top, same |
 | Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass: every chain at every level runs from `scan_in[k]` to `scan_out[k]` (16, 24 and 108 chains), longest 202 flops | `make scan-flush`, same |
 | Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level | `make four-state`, `make four-state-routed`, same |
 
-Cell counts of release 1.0.5. The lane synthesizes to about 18,000
+Cell counts of release 1.0.6. The lane synthesizes to about 18,000
 cells at 32 baselines per lane, the top of its parameter range, against
 the estimate of 25,000.
 
 | Level | Synthesized, estimate | Synthesized | Placed and routed |
 |---|---|---|---|
 | `vcp_lane` (each of four) | 25,000 | 18,148 | 23,298 |
-| `vcp_packetizer` | 19,000 | 18,631 | 23,890 |
-| `vcp_top`, own cells | 10,000 | 9,113 | 14,659 |
-| unique | 54,000 | 45,892 | 61,847 |
-| flat assembly | 129,000 placed | 100,336 | 131,741 |
+| `vcp_packetizer` | 19,000 | 18,631 | 23,911 |
+| `vcp_top`, own cells | 10,000 | 9,113 | 14,547 |
+| unique | 54,000 | 45,892 | 61,756 |
+| flat assembly | 129,000 placed | 100,336 | 131,650 |
 
 Synthesized counts are the sign-off runs' `synth_cells`; placed counts
 are the final databases' cells with clock-tree, repair, hold and eco
@@ -157,17 +156,24 @@ of the partitions' SDC files) and the north-edge pin order in
 part of `make signoff`, holds the build to them. No run called for an RTL
 change.
 
-Closed in releases 1.0.5, 1.0.4, 1.0.3 and 1.0.2 and the builds before
-them (`runs/release.rst`, `runs/eco.rst`, `runs/closure.rst`):
+Closed in releases 1.0.6, 1.0.5, 1.0.4, 1.0.3 and 1.0.2 and the builds
+before them (`runs/release.rst`, `runs/eco.rst`, `runs/closure.rst`):
 
 - Every level is built by one `make -j2 signoff` on the committed flow
-  from a clean checkout (release 1.0.5 in 3 h 58 min; release 1.0.2
-  before it). The lane passes its whole sign-off, and the packetizer is
-  open only on its listed die-area goal (its slew misses are gone with
-  the eco stage's repeaters). The top passed every check but `levels`,
-  which follows from the packetizer's goal, in release 1.0.4 and in the
-  build of a83c9ea; release 1.0.5's top misses hold at FF by 5.4 ps
-  (open, below).
+  from a clean checkout (release 1.0.6 in 4 h 4 min; releases 1.0.5 and
+  1.0.2 before it). The lane passes its whole sign-off, and the
+  packetizer is open only on its listed die-area goal (its slew misses
+  are gone with the eco stage's repeaters). In release 1.0.6 the top
+  passes every check but `levels`, which follows from the packetizer's
+  goal, and every own check passes but the packetizer's listed
+  utilization.
+- Top hold at FF and flat skew after clock leaf copies (release 1.0.5,
+  -5.4 ps and 110.0 ps): the eco stage runs its repair a second time at
+  the top, on the first pass's extracted result, so that its clock
+  steps and delay cells read the wires of the copies' input nets. On
+  release 1.0.5's own route (trial G, `runs/eco.rst`) the top's hold
+  went to +5.9 ps at FF, the flat skew to 97.0 ps, and sign-off's
+  slack, clocks and electrical checks passed.
 - Flat setup into the partitions (release 1.0.5 and the build of
   a83c9ea): the eco stage moves top buffers and inverters that stand far
   off the way by the corridor on a path into or out of a partition to
@@ -175,8 +181,8 @@ them (`runs/release.rst`, `runs/eco.rst`, `runs/closure.rst`):
   paths under 80 ps two sizes up, since the partitions were signed off
   with a BUFx4 driving each input. On release 1.0.4's route the flat
   setup went from -31.2 ps to +15.1 ps (`runs/eco.rst`, trials F and
-  F2, and the build of a83c9ea); release 1.0.5's flat setup passes at
-  +0.2 ps.
+  F2, and the build of a83c9ea); release 1.0.5's flat setup passed at
+  +0.2 ps, release 1.0.6's at +13.4 ps.
 - Top setup at sign-off (release 1.0.4): the eco stage ends with a
   touch, which extracts the repaired database again and runs the swap
   rounds on it, so the repair's own route block no longer leaves what it
@@ -202,14 +208,15 @@ them (`runs/release.rst`, `runs/eco.rst`, `runs/closure.rst`):
 - Top clock-pin slew (release 1.0.3): where a leaf's far registers stay
   over 62.5 ps at slow after the flavour step, the eco stage copies the
   leaf onto its input net at the far group (61.4 ps at TT in release
-  1.0.2, 58.3 ps in release 1.0.4, 54.0 ps in release 1.0.5; the clocks
-  check passes). The copies' input wire is the cause of release 1.0.5's
-  open hold and skew misses (below).
+  1.0.2, 58.3 ps in release 1.0.4, 54.0 ps in release 1.0.5, 50.3 ps in
+  release 1.0.6; the clocks check passes). The copies' input wire was the
+  cause of release 1.0.5's hold and skew misses, which the second pass
+  mends (above).
 - Flat skew (release 1.0.3): the eco stage moves buffers of the
   partitions' clock-pin chains a flavour while its estimate of the flat
   skew is over 90 ps (the packetizer's pin 6.3 ps later); 95.0 ps at SS
   in release 1.0.4 against 100 (101.5 in release 1.0.2; 110.0 in release
-  1.0.5, open below).
+  1.0.5; 93.0 ps in release 1.0.6, the packetizer's own spread).
 - The top takes the partitions' views, settings and GDS by content
   (34b55be), so a partition stage that runs again and writes the same
   views no longer makes the top again.
@@ -219,40 +226,32 @@ them (`runs/release.rst`, `runs/eco.rst`, `runs/closure.rst`):
 
 Open, with the cause of each:
 
-- **Top hold at FF and flat skew** (release 1.0.5): the top's sign-off
-  fails on hold at FF, -5.4 ps on one endpoint (`beat_data[211]` into
-  station 1's `vis_data[83]`), the flat timing on the same endpoint, and
-  the clock report on the flat skew, 110.0 ps at SS against 100. Both
-  come from the eco stage's clock leaf copies: a copy stands at the far
-  group of pins and takes its input from the leaf's input net, so that
-  net gets a wire out to the copy (7.97 to 18.20 fF on station 2's, 6.95
-  to 12.57 fF on station 1's), and the other leaves on it come out later
-  than the stage had timed them (station 2's `vis_gain` registers
-  15.3 ps past its late end). The stage judges its clock steps before
-  the copies, times the copies' wires on estimates, and its touch swaps
-  only data cells. Not built: a copy whose input wire is timed before
-  the clock steps are judged, or the clock steps again after the
-  touch's extraction.
 - **The top's tree and route are not robust**: the scan stage's
   database is not byte-identical between runs, and builds of the same
-  flow gave global routes with 0, 1,008, 1,176 and 1,344 congested cells
-  and top trees whose misses differ (release 1.0.4's top passed slack
-  and the flat skew, release 1.0.5's misses both). At a fixed thread
-  count the eco stage is repeatable: the build of a83c9ea wrote the same
-  eco database as trial F2 on the same input, byte for byte.
+  flow gave global routes with 0, 168, 1,008, 1,176 and 1,344 congested
+  cells and top trees whose misses differ (releases 1.0.4 and 1.0.6
+  passed slack and the flat skew, release 1.0.5 missed both). At a fixed
+  thread count the eco stage is repeatable: the build of a83c9ea wrote
+  the same eco database as trial F2 on the same input, byte for byte.
+- **The second pass is shown on one route only**: release 1.0.6's route
+  called for no clock leaf copy, so the release does not exercise the
+  mend of release 1.0.5's misses; trial G, on release 1.0.5's route,
+  does.
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
   12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
   `levels` row.
-- The head of `main` (a83c9ea's eco change, and the records after it)
-  has no clean build: its build on release 1.0.4's folder made only the
-  eco stages and what follows them.
+- The head of `main` differs from the release commit fc9caa2 only in
+  run records, documents and `signoff/pending`.
 
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure; the misses of the project's own checks stand there too, under keys
 without a colon.
 
 Known weaknesses of the verification: four mutants survive, with the
-reasons in `runs/mutants.rst`, and no formal proof was run for them. The
+reasons in `runs/mutants.rst`, and no formal proof was run for them. The eco stage's second pass ends with a touch as
+the first does: what its own route changes is judged again only by
+flavour swaps on data cells, and no third pass follows (in release 1.0.6
+and in trial G it added no clock copy, and its touch read no miss). The
 partitions' Liberty views ignore the SDC's derates and give each
 constraint as one scalar. The routed four-state test covers only the
 top's control outputs. The final stage's corner report reads the SDC
