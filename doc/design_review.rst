@@ -10,7 +10,7 @@ was worked as a concrete case, and the plan or the specification was
 changed for it. The following table keeps the result. Runs are named as in the testbench
 (``+test=NAME``) and the flow (``runs/``). The state of a testbench run is
 its verdict in the bench check of the top's whole sign-off in release
-1.0.6 (fc9caa2, ``runs/release.rst``, first part), which ran every test
+1.0.6 (fc9caa2, ``runs/release.rst``, the part on release 1.0.6), which ran every test
 named here and passed. The state of a physical finding is taken from
 the whole sign-off of every level in that release and from
 ``signoff/pending``.
@@ -183,3 +183,88 @@ tail buffer and the exponent table, the 218 ps macro read with its 10 %
 derate, 420 ps of planned insertion against 595 ps and 70 ps of planned
 skew against 100 ps, the split of the IR drop limit, and the partition
 sizes at 54 % utilization with the macros' real sizes.
+
+3. Findings on the release 1.1 plan
+===================================
+
+The plan for release 1.1 (a repeatable build, the top routed without
+overflow, the packetizer's clock tree and one sized packetizer outline)
+had its own review. Its findings are listed in the following table. No
+release 1.1 build has been made yet, so each state is that of the run
+or test named, and a finding whose run has not been made is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 22 22 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - P1
+     - A delay at the packetizer's clock root fixes no skew. Release
+       1.0.5 read 274.3 to 369.0 ps (94.7 ps) against 260 to 370 ps and
+       95 ps, the spread set by two queue clock pins (268.2 and
+       361.0 ps) outside the flip-flops' 288.2 to 345.5 ps.
+     - high
+     - The queue clock pins are built into the flip-flops' range, and
+       the packetizer's clock window and skew at SS and FF join the
+       gate of every outline trial.
+     - ``make partition-clock`` on each trial and on the release
+       (``runs/packetizer_clock.rst``)
+     - open
+   * - P2
+     - An incremental placement after the clock tree moves flip-flops
+       and clock cells, which undoes the tree and the scan order (2,095
+       of 3,353 scan-input hold buffers when chains stepped between
+       clock gates).
+     - high
+     - Cells are padded at global placement so that the legalization
+       after the tree moves little. No incremental placement follows
+       the tree.
+     - the trial gate's legalization growth and hold-buffer count
+       (``runs/packetizer_floorplan.rst``)
+     - open
+   * - P3
+     - Keeping the top's cells in their columns still left 840
+       congested cells on nets joining the west column and the gain
+       table, and 1,176 and 168 in releases 1.0.5 and 1.0.6. An
+       east-west path below the corridor has no layer, and the rebuild
+       of 7e11bd2 failed routing, DRC and LVS on ``scan_out[88]``.
+     - high
+     - One end of each crossing net, or a buffer on it, stands in the
+       corridor before global route. A check after placement and
+       after the clock tree fails on a top net with pins on both sides
+       of a lane below the corridor. A route or eco stage whose
+       detailed route ends with violations fails.
+     - the crossing check and its bad-input test, and zero global-route
+       overflow in two clean builds (``runs/top_congestion.rst``)
+     - open
+   * - P4
+     - At 12,800 um2 the two-column packetizer outline can not hold both
+       the 43.7 um channel and the 26.6 um north strip that routed, and
+       two trials at 54 % already gave the placer the lane's 0.67
+       density and failed.
+     - high
+     - A trial is made only from a sized plan of the strip's and the
+       channel's track demand measured on the routed 45.5 % database,
+       with M5 and M6 over the queues counted. At most two trials are
+       made, or the outline stays listed.
+     - the sizing record and each trial's gate figures
+       (``runs/packetizer_floorplan.rst``)
+     - open
+   * - P5
+     - Clean builds 0850667 and fc9caa2 changed no partition input, yet
+       the packetizer's setup read +21.8 and +36.4 ps and its late clock
+       end 369.0 and 361.2 ps. A second top build from the same views can
+       not show that.
+     - high
+     - Every stage of every level is run twice on the same input at
+       the pinned thread count and must write the same database, and
+       two clean builds must give identical partition views and top
+       databases.
+     - ``make repeat-check`` stage by stage (``runs/repeatability.rst``),
+       and both clean builds' hashes in the release record
+     - open

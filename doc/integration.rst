@@ -324,13 +324,18 @@ The following limits apply to the views.
 
 The block is not signed off. Release 1.0.6 is commit fc9caa2, made by
 one ``make -j2 signoff`` from a clean checkout with an empty ``build/``
-(runs/release.rst, first part). The lane passes its whole sign-off; the
-packetizer is open on its die-area goal alone; the top is open on
-``levels`` alone, which follows from the packetizer's goal, and passes
-slack (setup +17.3 ps at SS, hold +6.0 ps at FF), clocks, routing, DRC,
-LVS, electrical and IR. The project's own checks pass but for the
-packetizer's utilization: flat timing (setup +13.4 ps at SS, hold
-+6.0 ps at FF) and flat skew (93.0 ps at SS). The figures of sections 3
+(runs/release.rst, the part on release 1.0.6). The lane passes its whole
+sign-off; the packetizer is open on its die-area goal alone; the top is
+open on ``levels`` alone, which follows from the packetizer's goal, and
+passes slack (setup +17.3 ps at SS, hold +6.0 ps at FF), clocks,
+routing, DRC, LVS, electrical and IR. The project's own checks pass but
+for the packetizer's utilization: flat timing (setup +13.4 ps at SS,
+hold +6.0 ps at FF) and flat skew (93.0 ps at SS). That result is a
+property of one build: a second clean build of the same stage inputs
+(7e11bd2) failed the top's routing, DRC and LVS on the port net
+``scan_out[88]`` (runs/release.rst, the rebuild of release 1.0.6), so
+the views of release 1.0.6 must not be taken as the views that the
+commit builds. The figures of sections 3
 and 6 come from earlier builds where they say so. The following items
 of ``signoff/pending`` bear on integration:
 

@@ -358,8 +358,21 @@ if {$step in {touch touch2}} {
 # ran at the top only (runs/eco.rst).
 # A detailed route report of an earlier run of the stage must not stand
 # for this one's (the second pass reads the first's)
-file delete -force $report_dir/${eco_tag}_drc.rpt
+file delete -force $report_dir/${eco_tag}_drc.rpt $build_dir/${eco_tag}_failed.odb
 source flow/scripts/eco_buffer.tcl
+
+# A detailed route that ends with violations fails the stage, and its
+# database is kept aside so that no later session starts from it
+set eco_drc $report_dir/${eco_tag}_drc.rpt
+if {[file exists $eco_drc]} {
+    set handle [open $eco_drc]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    if {$violations > 0} {
+        save_stage ${eco_tag}_failed
+        error "$eco_tag: detailed route left $violations violations (see $eco_drc)"
+    }
+}
 
 # ============================================================================
 # Reports

@@ -5,7 +5,14 @@
 source flow/scripts/open.tcl
 source flow/scripts/reports.tcl
 set ::clock_tree_built 1
-open_stage 8_eco
+
+# The SDC waits for the parasitics, as at sign-off: its port budgets count
+# from the register nearest the mean clock arrival (at_mean_arrival), which
+# read before the SPEF is chosen on clock nets without wire delay, so the
+# port paths' hold here was not sign-off's
+read_db $build_dir/8_eco.odb
+set_dont_use $dont_use_cells
+source $::platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 
@@ -49,6 +56,12 @@ if {$routed_nets > 0} {
         file delete $build_dir/9_final_$corner.spef
     }
 }
+foreach corner $session_corners {
+    read_spef -corner $corner $spef
+}
+
+# The SDC's set_load asks for the parasitics once more after it
+read_constraints constraints/$level.func.sdc
 foreach corner $session_corners {
     read_spef -corner $corner $spef
 }

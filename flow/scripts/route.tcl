@@ -87,31 +87,34 @@ report_hold_buffers 8_route_repaired
 # Detailed route
 # ============================================================================
 
-# A level whose global route overflows is not detail-routed: on this
-# machine its router took over an hour for the first pass alone. Its
-# database goes on to GDS with global routes only, so that sign-off still
-# judges everything else, and the miss is recorded.
+# A level whose global route overflows past its allowance is not
+# detail-routed: on this machine its router took over an hour for the
+# first pass alone. Such a stage fails, as does one whose detailed route
+# ends with violations, and its database is kept as 8_route_failed.odb so
+# that no later stage starts from it.
 set drc_report $report_dir/8_route_drc.rpt
-file delete -force $drc_report
-if {$overflow <= $overflow_allowed} {
-    detailed_route \
-        -output_drc $drc_report \
-        -droute_end_iter 20 \
-        -drc_report_iter_step 8 \
-        -verbose 1
+file delete -force $drc_report $build_dir/8_route_failed.odb
+if {$overflow > $overflow_allowed} {
+    save_stage 8_route_failed
+    error "8_route: not detail-routed, global route overflows in $overflow cells, over $overflow_allowed (see $congestion_report)"
+}
 
-    set violations 0
-    if {[file exists $drc_report]} {
-        set handle [open $drc_report]
-        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-        close $handle
-    }
-    puts "8_route: $violations routing violations"
-    if {$violations > 0} {
-        puts "8_route: MISS detailed route left $violations violations (see $drc_report)"
-    }
-} else {
-    puts "8_route: MISS not detail-routed, global route overflows in $overflow cells"
+detailed_route \
+    -output_drc $drc_report \
+    -droute_end_iter 20 \
+    -drc_report_iter_step 8 \
+    -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+puts "8_route: $violations routing violations"
+if {$violations > 0} {
+    save_stage 8_route_failed
+    error "8_route: detailed route left $violations violations (see $drc_report)"
 }
 
 # ============================================================================

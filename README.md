@@ -15,58 +15,42 @@ macros.
 
 The picture shows the floorplan of the routed top of release 1.0.6,
 drawn by `make images` from the routed DEF of the top and of both
-partitions (`flow/scripts/layout_labels.py`); it is the same for every
-build of this outline. The full layout of release 1.0.6, with the
+partitions (`flow/scripts/layout_labels.py`). The full layout, with the
 partitions merged from their GDS, is `doc/images/vcp_top.png`.
 
-**Release 1.0.6 is commit fc9caa2, and the block is not signed off**,
-for one listed cause: the packetizer's outline. It was made by one
-`make -j2 signoff` from a clean clone with an empty `build/`: every
-stage of every level ran in that command, from synthesis on, with every
-sign-off run recorded (`runs/release.rst`, first part; 4 h 4 min). The
-clone was taken at d1a45e4 and moved to fc9caa2 before any sign-off run
-began; the two differ only in run records and `signoff/pending`, no
-input of a build stage. Its sign-off:
+## Status
 
-- `vcp_lane`: SIGNOFF PASS (setup +5.6 ps, hold +8.0 ps).
-- `vcp_packetizer`: SIGNOFF OPEN on its die-area goal alone, 13,859 um2
-  against 12,800 um2 (setup +36.4 ps, hold +8.1 ps; slew, routing, DRC,
-  LVS and IR pass). The goal stays listed: four floorplans at the
-  outline's 54 % did not route (`runs/packetizer_floorplan.rst`).
-- `vcp_top`: SIGNOFF OPEN on `levels` alone, which follows from the
-  packetizer's goal. Slack (setup +17.3 ps at SS, hold +6.0 ps at FF),
-  clocks (clock-pin slew 50.3 ps at TT), routing, DRC, LVS, electrical
-  and IR (1.44 %) pass.
-- Own checks: every one passes but the packetizer's listed utilization
-  (45.5 % against 54 %): flat timing in both modes at SS and FF (setup
-  +13.4 ps, hold +6.0 ps at FF), the clock report (flat skew 93.0 ps at
-  SS against 100, insertion 464.9 ps), hold buffers, SLVT share, scan
-  flush, four-state on the RTL and the routed netlists, lane16, freeze
-  check, views check.
+**The block is not signed off.** Release 1.0.6 (commit fc9caa2) was
+built by one `make -j2 signoff` from a clean checkout: the lane passed
+its whole sign-off, the packetizer was open on its die-area goal alone,
+and the top on `levels` alone. A second clean build of the same stage
+inputs (7e11bd2) did not repeat that result, so release 1.0.6's top is a
+property of one build, not of the commit (`runs/release.rst`, the
+rebuild of release 1.0.6):
 
-Release 1.0.6 adds the eco stage's second pass at the top (d1a45e4):
-the repair runs once more on the first pass's extracted result, so its
-clock steps and delay cells act on the wires that the first pass's
-incremental route drew. Release 1.0.5's top failed on hold at FF
-(-5.4 ps) and its flat skew read 110.0 ps, both from clock leaf copies
-whose input wires the first pass had timed on estimates; trial G ran the
-second pass on that release's own route and read hold +5.9 ps and flat
-skew 97.0 ps (`runs/eco.rst`). Release 1.0.6's route called for no
-clock copy, so the release itself does not exercise that mend.
+| Figure | Release 1.0.6 | Clean rebuild of 7e11bd2 |
+|---|---|---|
+| `vcp_lane` | PASS, setup +5.6 ps SS | PASS, setup +3.7 ps SS |
+| `vcp_packetizer` | OPEN (goal), setup +36.4 ps, 23,911 placed cells, route 6,746 s | OPEN (goal), setup +28.8 ps, 23,867 placed cells, route 8,539 s |
+| `vcp_top` | OPEN (levels) | FAIL: routing, drc, lvs |
+| top route stage congestion report | 168 cells | 504 entries |
+| top eco stage | 2,063 s, 0 violations | 4,392 s, 129 violations left in `8_eco_drc.rpt` and `8_eco2_drc.rpt` |
+| flat setup SS / flat skew SS | +13.4 ps / 93.0 ps | +1.3 ps / 94.7 ps |
+| top hold buffers | 8.36 % | 9.14 % |
 
-Releases 1.0.5 (0850667, from a clean checkout), 1.0.4 (181de64), 1.0.3
-(a1bb5d9), 1.0.2 (5440090, from a clean checkout), 1.0.1 (b26b306) and
-1.0 (db3f42e, from a clean checkout) are recorded in the later parts of
-`runs/release.rst`.
+The rebuild's top failed on one net, the port net `scan_out[88]`, which
+its global route drew east-west across `u_lane0` and `u_lane1`, where
+the top has no horizontal layer. No release has been built from the
+head of `main` since.
 
 ## Targets and results
 
-Every figure comes from release 1.0.6 (`runs/release.rst`, first part):
-one `make -j2 signoff` from a clean clone with an empty `build/`, at
-fc9caa2 for every sign-off run and own check. The whole sign-off of
-every level ran with `--record` (`runs/signoff.csv`), and every own
-check ran in the same command. Figures on the fakeram macros rest on
-their typical view only and are estimates.
+Every figure in this table comes from release 1.0.6 (`runs/release.rst`,
+the part on release 1.0.6): one `make -j2 signoff` from a clean clone
+with an empty `build/`, at fc9caa2 for every sign-off run and own check,
+with every sign-off run recorded (`runs/signoff.csv`). Figures on the
+fakeram macros rest on their typical view only and are estimates. The
+rebuild above shows how far the top's figures can move between builds.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
@@ -110,7 +94,63 @@ Synthesized counts are the sign-off runs' `synth_cells`; placed counts
 are the final databases' cells with clock-tree, repair, hold and eco
 buffers, without fillers and taps (the final stage's count).
 
-## Building and testing
+## Open items
+
+Each open item is listed with its cause. Every miss of the sign-off
+command stands in `signoff/pending` with its figure, and the misses of
+the project's own checks stand there too, under keys without a colon.
+
+- **The build is not repeatable.** The scan stage's database was not
+  byte-identical between two runs on one input (`runs/closure.rst`),
+  two clean builds with no partition input changed gave different
+  packetizer figures, and builds of one flow gave top global routes with
+  0, 168, 1,008, 1,176 and 1,344 congested cells. A second clean build
+  of release 1.0.6's inputs failed at the top (above).
+- **Top nets across the lanes.** A top net with pins on both sides of
+  a lane below the corridor can only be routed east-west over the
+  lane, where the top has no layer (`runs/top_congestion.rst`).
+- **Packetizer clock.** The packetizer's own skew at SS (92.8 to
+  94.7 ps) takes almost all of the flat 100 ps, from two queue SRAM
+  clock pins outside the flip-flops' insertion range.
+- **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
+  12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
+  `levels` row.
+- **The top's output ports** had no transition limit, so `scan_out`
+  ports read slews up to about 1 ns at SS in the final database, and
+  neither sign-off nor the eco stage repaired them.
+
+Known weaknesses of the verification: four mutants survive, with the
+reasons in `runs/mutants.rst`, and no formal proof was run for them.
+The eco stage's second pass ends with a touch as the first does, and no
+third pass follows. The partitions' Liberty views ignore the SDC's
+derates and give each constraint as one scalar. The routed four-state
+test covers only the top's control outputs. The route stage's corner
+report after its repair (`8_route_repaired`) is timed on global-route
+estimates before the detailed route.
+
+## Closed
+
+The fixes of releases 1.0.2 to 1.0.6 are listed in `runs/release.rst`
+(changes by release). Since release 1.0.6:
+
+- The final stage reads the routed parasitics before the SDC, as
+  sign-off does, so its corner report's port paths are timed from the
+  same mean clock arrival as sign-off's.
+- A route or eco stage whose detailed route ends with violations, or a
+  route stage that skips the detailed route on an overflow over its
+  allowance, fails and keeps its database aside as `8_route_failed.odb`,
+  `8_eco_failed.odb` or `8_eco2_failed.odb`, so that no later stage
+  starts from it.
+
+RTL freeze is declared at commit 3ae676b. From it on, `rtl/`, the
+partitions' port budgets (the `[[timing.port]]` tables of
+`signoff/vcp_lane.toml` and `signoff/vcp_packetizer.toml` and the commands
+of the partitions' SDC files) and the north-edge pin order in
+`signoff/north_pin_order.txt` do not change, and `make freeze-check`,
+part of `make signoff`, holds the build to them. No run called for an RTL
+change.
+
+## Tools and commands
 
 The tools come with the machine image and are used where they are
 installed: `signoff` (the project's sign-off command), Yosys with
@@ -145,122 +185,3 @@ Nothing is fetched at build time.
 | `doc/` | specification, interface, integration notes and design review; the layout pictures in `doc/images/` are generated by `make images` (`flow/scripts/layout_image.py` and `flow/scripts/layout_labels.py`) |
 | `runs/` | run table and the records of the runs that decided something |
 | `scripts/` | CI driver and the target checks |
-
-## Status
-
-RTL freeze is declared at commit 3ae676b. From it on, `rtl/`, the
-partitions' port budgets (the `[[timing.port]]` tables of
-`signoff/vcp_lane.toml` and `signoff/vcp_packetizer.toml` and the commands
-of the partitions' SDC files) and the north-edge pin order in
-`signoff/north_pin_order.txt` do not change, and `make freeze-check`,
-part of `make signoff`, holds the build to them. No run called for an RTL
-change.
-
-Closed in releases 1.0.6, 1.0.5, 1.0.4, 1.0.3 and 1.0.2 and the builds
-before them (`runs/release.rst`, `runs/eco.rst`, `runs/closure.rst`):
-
-- Every level is built by one `make -j2 signoff` on the committed flow
-  from a clean checkout (release 1.0.6 in 4 h 4 min; releases 1.0.5 and
-  1.0.2 before it). The lane passes its whole sign-off, and the
-  packetizer is open only on its listed die-area goal (its slew misses
-  are gone with the eco stage's repeaters). In release 1.0.6 the top
-  passes every check but `levels`, which follows from the packetizer's
-  goal, and every own check passes but the packetizer's listed
-  utilization.
-- Top hold at FF and flat skew after clock leaf copies (release 1.0.5,
-  -5.4 ps and 110.0 ps): the eco stage runs its repair a second time at
-  the top, on the first pass's extracted result, so that its clock
-  steps and delay cells read the wires of the copies' input nets. On
-  release 1.0.5's own route (trial G, `runs/eco.rst`) the top's hold
-  went to +5.9 ps at FF, the flat skew to 97.0 ps, and sign-off's
-  slack, clocks and electrical checks passed.
-- Flat setup into the partitions (release 1.0.5 and the build of
-  a83c9ea): the eco stage moves top buffers and inverters that stand far
-  off the way by the corridor on a path into or out of a partition to
-  even spacing along it, and takes drivers of slow partition inputs on
-  paths under 80 ps two sizes up, since the partitions were signed off
-  with a BUFx4 driving each input. On release 1.0.4's route the flat
-  setup went from -31.2 ps to +15.1 ps (`runs/eco.rst`, trials F and
-  F2, and the build of a83c9ea); release 1.0.5's flat setup passed at
-  +0.2 ps, release 1.0.6's at +13.4 ps.
-- Top setup at sign-off (release 1.0.4): the eco stage ends with a
-  touch, which extracts the repaired database again and runs the swap
-  rounds on it, so the repair's own route block no longer leaves what it
-  timed on estimates (release 1.0.3's -2.1 ps on `u_lane3/scan_out[8]`;
-  +18.6 ps in release 1.0.4, whose touch read -36.7 ps before its swaps).
-  Top hold at FF: +0.1 ps in release 1.0.3, +5.5 ps in release 1.0.4.
-- Flat hold (release 1.0.4): the eco stage's delay cells give endpoints
-  behind a partition's output the hold margin plus 8 ps, since the
-  lanes' `blk_data` drives the top's `queue_data` registers with no top
-  cell between (-1.4 ps at SS in release 1.0.3, +9.3 ps in release
-  1.0.4).
-- Nets that the top's global route draws across a partition: the eco
-  stage gives each a repeater in the corridor above its driver, and far
-  slew runs across a partition go by the corridor with two repeaters;
-  the incremental global route then plans both halves round the
-  partition (1,176 congested cells in release 1.0.4's route stage, 0
-  violations after the eco stage).
-- The eco stage's clock steps: clock cells whose registers all come out
-  late take a faster flavour, those that drive a clock pin over 58 ps
-  at slow too, and those whose registers come out before the flat skew
-  window a slower one (89.1 ps flat skew in a trial on the build of
-  24efdc2, where 109.0 ps had missed).
-- Top clock-pin slew (release 1.0.3): where a leaf's far registers stay
-  over 62.5 ps at slow after the flavour step, the eco stage copies the
-  leaf onto its input net at the far group (61.4 ps at TT in release
-  1.0.2, 58.3 ps in release 1.0.4, 54.0 ps in release 1.0.5, 50.3 ps in
-  release 1.0.6; the clocks check passes). The copies' input wire was the
-  cause of release 1.0.5's hold and skew misses, which the second pass
-  mends (above).
-- Flat skew (release 1.0.3): the eco stage moves buffers of the
-  partitions' clock-pin chains a flavour while its estimate of the flat
-  skew is over 90 ps (the packetizer's pin 6.3 ps later); 95.0 ps at SS
-  in release 1.0.4 against 100 (101.5 in release 1.0.2; 110.0 in release
-  1.0.5; 93.0 ps in release 1.0.6, the packetizer's own spread).
-- The top takes the partitions' views, settings and GDS by content
-  (34b55be), so a partition stage that runs again and writes the same
-  views no longer makes the top again.
-- Scan chain *k* runs from `scan_in[k]` to `scan_out[k]` at every level
-  in the routed databases; `make scan-flush` shifts every chain of every
-  level on its final netlist.
-
-Open, with the cause of each:
-
-- **The top's tree and route are not robust**: the scan stage's
-  database is not byte-identical between runs, and builds of the same
-  flow gave global routes with 0, 168, 1,008, 1,176 and 1,344 congested
-  cells and top trees whose misses differ (releases 1.0.4 and 1.0.6
-  passed slack and the flat skew, release 1.0.5 missed both). At a fixed
-  thread count the eco stage is repeatable: the build of a83c9ea wrote
-  the same eco database as trial F2 on the same input, byte for byte.
-- **The second pass is shown on one route only**: release 1.0.6's route
-  called for no clock leaf copy, so the release does not exercise the
-  mend of release 1.0.5's misses; trial G, on release 1.0.5's route,
-  does.
-- **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
-  12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
-  `levels` row.
-- The head of `main` differs from the release commit fc9caa2 only in
-  run records, documents and `signoff/pending`.
-
-Every miss of the sign-off command stands in `signoff/pending` with its
-figure; the misses of the project's own checks stand there too, under keys
-without a colon.
-
-Known weaknesses of the verification: four mutants survive, with the
-reasons in `runs/mutants.rst`, and no formal proof was run for them. The eco stage's second pass ends with a touch as
-the first does: what its own route changes is judged again only by
-flavour swaps on data cells, and no third pass follows (in release 1.0.6
-and in trial G it added no clock copy, and its touch read no miss). The
-partitions' Liberty views ignore the SDC's derates and give each
-constraint as one scalar. The routed four-state test covers only the
-top's control outputs. The final stage's corner report reads the SDC
-before the SPEF, so its hold figure is not sign-off's. The route
-stage's corner report after its repair (`8_route_repaired`) is timed on
-global-route estimates before the detailed route, as `route.tcl` reads;
-it read setup -137 ps at SS on release 1.0.4's top, where the eco
-stage's extraction read -28.3 ps. The top's
-`scan_out` ports read slews up to about 1 ns at SS in the final
-database; no limit applies to an output port in the SDC or the kit, so
-neither sign-off nor the eco stage repairs them (the stage reports them
-as left alone).
