@@ -141,7 +141,40 @@ set sram_clock_step   10
 set sram_clock_buffer BUFx4_ASAP7_75t_$primary_vt
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+proc buffer_sram_clock {sram} {
+    global sram_clock_buffer dbu
+    set box [[$sram findITerm clk] getBBox]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins [$sram getName]/clk]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock_net \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Flip-flop window
+# A level that sets sram_clock_guard keeps each SRAM clock pin that far
+# inside its flip-flops' arrival range, so that the SRAMs do not widen the
+# partition's skew. The SRAM clock pin takes 25 fF, which on a leaf's input
+# net slowed that leaf and its neighbours by up to 60 ps, so every SRAM gets
+# its first buffer before the window and the registers are read.
+set window_low  ""
+set window_high ""
+if {[info exists sram_clock_guard]} {
+    foreach {sram net_name} $sram_clocks {
+        buffer_sram_clock $sram
+    }
+    estimate_parasitics -placement
+    set flop_arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
+        lappend flop_arrivals [get_property $pin arrival_max_rise]
+    }
+    set window_low  [expr {[tcl::mathfunc::min {*}$flop_arrivals] + $sram_clock_guard}]
+    set window_high [expr {[tcl::mathfunc::max {*}$flop_arrivals] - $sram_clock_guard}]
+}
+
 set handle [open $report_dir/7_cts_macro_clocks.rpt a]
+if {$window_low ne ""} {
+    puts $handle [format "flip-flop window %.1f to %.1f ps, %d ps inside the flip-flops" $window_low $window_high $sram_clock_guard]
+}
 foreach {sram net_name} $sram_clocks {
     set sram_name [$sram getName]
     set clock_pin [get_pins $sram_name/clk]
@@ -158,16 +191,24 @@ foreach {sram net_name} $sram_clocks {
         error "SRAM $sram_name: no register behind its read data"
     }
     set target [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours] - $sram_clock_lead}]
-    set box    [[$sram findITerm clk] getBBox]
     set added  0
-    while {[get_property $clock_pin arrival_max_rise] < $target - $sram_clock_step && $added < 24} {
-        insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $clock_pin] \
-            -buffer_name sram_clock_buffer -net_name sram_clock_net \
-            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+
+    # In the window the pin goes to its floor, the earliest place for the
+    # hold of the write data. It stays earlier only as far as a read path
+    # needs, since each ps later costs the read paths a ps of setup.
+    if {$window_low ne ""} {
+        set added   1
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set slack   [get_property [find_timing_paths -from $clock_pin -path_delay max] slack]
+        set limit   [expr {min($window_low, $arrival + $slack - $sram_read_margin)}]
+        set target  [expr {min(max($target, $limit), $window_high)}]
+    }
+    while {[get_property $clock_pin arrival_max_rise] < $target - ($window_low eq "" ? $sram_clock_step : 0) && $added < 24} {
+        buffer_sram_clock $sram
         incr added
     }
     puts $handle [format "%-40s %2d buffers, clock %.1f ps, neighbours %.1f ps (%d flops)" $sram_name $added \
-        [get_property $clock_pin arrival_max_rise] [expr {$target + $sram_clock_lead}] [llength $neighbours]]
+        [get_property $clock_pin arrival_max_rise] [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours]}] [llength $neighbours]]
 }
 
 close $handle
