@@ -50,13 +50,13 @@ set unstitched_endpoints {}
 # Clock tree
 # ============================================================================
 
-# The queue SRAM clock pins are kept 10 ps inside the flip-flops' arrival
+# The queue SRAM clock pins go to the middle of the flip-flops' arrival
 # range. At a fixed lead before their read registers they reached 268.2
 # and 361.0 ps against flip-flops from 288.2 to 345.5 ps at SS, which set
-# the partition's skew (runs/packetizer_clock.rst). A pin goes earlier than
-# the range only for a read path that would keep less than 47 ps (5 % of
-# the period) of setup.
-set sram_clock_guard 10
+# the partition's skew (runs/packetizer_clock.rst). A pin goes earlier only
+# for a read path that would keep less than 47 ps (5 % of the period) of
+# setup.
+set sram_clock_centred 1
 set sram_read_margin 47
 
 # ============================================================================

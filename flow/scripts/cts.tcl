@@ -149,15 +149,14 @@ proc buffer_sram_clock {sram} {
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
-# Flip-flop window
-# A level that sets sram_clock_guard keeps each SRAM clock pin that far
-# inside its flip-flops' arrival range, so that the SRAMs do not widen the
-# partition's skew. The SRAM clock pin takes 25 fF, which on a leaf's input
-# net slowed that leaf and its neighbours by up to 60 ps, so every SRAM gets
-# its first buffer before the window and the registers are read.
-set window_low  ""
-set window_high ""
-if {[info exists sram_clock_guard]} {
+# Flip-flop range
+# A level that sets sram_clock_centred puts each SRAM clock pin in the
+# middle of its flip-flops' arrival range, so that the SRAMs do not widen
+# the partition's skew. The SRAM clock pin takes 25 fF, which on a leaf's
+# input net slowed that leaf and its neighbours by up to 60 ps, so every
+# SRAM gets its first buffer before the range and the registers are read.
+set flop_range {}
+if {[info exists sram_clock_centred] && $sram_clock_centred} {
     foreach {sram net_name} $sram_clocks {
         buffer_sram_clock $sram
     }
@@ -167,13 +166,12 @@ if {[info exists sram_clock_guard]} {
         if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
         lappend flop_arrivals [get_property $pin arrival_max_rise]
     }
-    set window_low  [expr {[tcl::mathfunc::min {*}$flop_arrivals] + $sram_clock_guard}]
-    set window_high [expr {[tcl::mathfunc::max {*}$flop_arrivals] - $sram_clock_guard}]
+    set flop_range [list [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
 }
 
 set handle [open $report_dir/7_cts_macro_clocks.rpt a]
-if {$window_low ne ""} {
-    puts $handle [format "flip-flop window %.1f to %.1f ps, %d ps inside the flip-flops" $window_low $window_high $sram_clock_guard]
+if {[llength $flop_range]} {
+    puts $handle [format "flip-flops %.1f to %.1f ps" {*}$flop_range]
 }
 foreach {sram net_name} $sram_clocks {
     set sram_name [$sram getName]
@@ -193,19 +191,23 @@ foreach {sram net_name} $sram_clocks {
     set target [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours] - $sram_clock_lead}]
     set added  0
 
-    # In the window the pin goes to its floor, the earliest place for the
-    # hold of the write data. It stays earlier only as far as a read path
-    # needs, since each ps later costs the read paths a ps of setup.
-    if {$window_low ne ""} {
-        set added   1
-        set arrival [get_property $clock_pin arrival_max_rise]
-        set slack   [get_property [find_timing_paths -from $clock_pin -path_delay max] slack]
-        set limit   [expr {min($window_low, $arrival + $slack - $sram_read_margin)}]
-        set target  [expr {min(max($target, $limit), $window_high)}]
+    # A centred pin stops at the buffer count nearest the middle of the
+    # range. It stays earlier only as far as a read path needs, since each
+    # ps later costs the read paths a ps of setup.
+    if {[llength $flop_range]} {
+        set added  1
+        set middle [expr {([lindex $flop_range 0] + [lindex $flop_range 1]) / 2}]
+        set slack  [get_property [find_timing_paths -from $clock_pin -path_delay max] slack]
+        set target [expr {min($middle, [get_property $clock_pin arrival_max_rise] + $slack - $sram_read_margin)}]
     }
-    while {[get_property $clock_pin arrival_max_rise] < $target - ($window_low eq "" ? $sram_clock_step : 0) && $added < 24} {
+    set stop [expr {$target - $sram_clock_step}]
+    while {[get_property $clock_pin arrival_max_rise] < $stop && $added < 24} {
+        set before [get_property $clock_pin arrival_max_rise]
         buffer_sram_clock $sram
         incr added
+        if {[llength $flop_range]} {
+            set stop [expr {$target - ([get_property $clock_pin arrival_max_rise] - $before) / 2}]
+        }
     }
     puts $handle [format "%-40s %2d buffers, clock %.1f ps, neighbours %.1f ps (%d flops)" $sram_name $added \
         [get_property $clock_pin arrival_max_rise] [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours]}] [llength $neighbours]]
