@@ -71,12 +71,12 @@ trial B, tree        SS     285.4 to 323.6   38.2   311.8    298.3    294.1    3
 trial B, tree        FF     169.1 to 191.8   22.7   185.0    176.2    175.1    187.4
 trial B, global rt.  SS     293.3 to 337.4   44.1   329.5    306.9    315.0    330.1
 trial B, global rt.  FF     175.3 to 207.7   32.3   197.2    181.3    192.2    194.0
-release 1.0.6        SS     288.2 to 345.5   92.8   --       --       361.0    268.2
+946a170, routed      SS     288.2 to 345.5   92.8   --       --       361.0    268.2
 ===================  =====  ===============  =====  =======  =======  =======  =======
 
 Trial B after global route is within the budget of 260 to 370 ps and
-95 ps at SS and 150 to 225 ps and 65 ps at FF. The release row is the
-routed figure of the clock budgets in the budgets document.
+95 ps at SS and 150 to 225 ps and 65 ps at FF. The 946a170 row is the routed measurement behind the clock budgets in
+the budgets document.
 
 Setup and hold of the same runs are given in the following table. The
 baseline's global-route figures come from its own route stage.
