@@ -75,8 +75,8 @@ trial B, global rt.  FF     175.3 to 207.7   32.3   197.2    181.3    192.2    1
 ===================  =====  ===============  =====  =======  =======  =======  =======
 
 Trial B after global route is within the budget of 260 to 370 ps and
-95 ps at SS and 150 to 225 ps and 65 ps at FF. The 946a170 row is the routed measurement behind the clock budgets in
-the budgets document.
+95 ps at SS and 150 to 225 ps and 65 ps at FF. The 946a170 row is the
+routed measurement behind the clock budgets in the budgets document.
 
 Setup and hold of the same runs are given in the following table. The
 baseline's global-route figures come from its own route stage.
