@@ -141,7 +141,38 @@ set sram_clock_step   10
 set sram_clock_buffer BUFx4_ASAP7_75t_$primary_vt
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+proc buffer_sram_clock {sram} {
+    global sram_clock_buffer dbu
+    set box [[$sram findITerm clk] getBBox]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins [$sram getName]/clk]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock_net \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Flip-flop range
+# A level that sets sram_clock_centred puts each SRAM clock pin in the
+# middle of its flip-flops' arrival range, so that the SRAMs do not widen
+# the partition's skew. The SRAM clock pin takes 25 fF, which on a leaf's
+# input net slowed that leaf and its neighbours by up to 60 ps, so every
+# SRAM gets its first buffer before the range and the registers are read.
+set flop_range {}
+if {[info exists sram_clock_centred] && $sram_clock_centred} {
+    foreach {sram net_name} $sram_clocks {
+        buffer_sram_clock $sram
+    }
+    estimate_parasitics -placement
+    set flop_arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} continue
+        lappend flop_arrivals [get_property $pin arrival_max_rise]
+    }
+    set flop_range [list [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
+}
+
 set handle [open $report_dir/7_cts_macro_clocks.rpt a]
+if {[llength $flop_range]} {
+    puts $handle [format "flip-flops %.1f to %.1f ps" {*}$flop_range]
+}
 foreach {sram net_name} $sram_clocks {
     set sram_name [$sram getName]
     set clock_pin [get_pins $sram_name/clk]
@@ -158,16 +189,28 @@ foreach {sram net_name} $sram_clocks {
         error "SRAM $sram_name: no register behind its read data"
     }
     set target [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours] - $sram_clock_lead}]
-    set box    [[$sram findITerm clk] getBBox]
     set added  0
-    while {[get_property $clock_pin arrival_max_rise] < $target - $sram_clock_step && $added < 24} {
-        insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $clock_pin] \
-            -buffer_name sram_clock_buffer -net_name sram_clock_net \
-            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+
+    # A centred pin stops at the buffer count nearest the middle of the
+    # range. It stays earlier only as far as a read path needs, since each
+    # ps later costs the read paths a ps of setup.
+    if {[llength $flop_range]} {
+        set added  1
+        set middle [expr {([lindex $flop_range 0] + [lindex $flop_range 1]) / 2}]
+        set slack  [get_property [find_timing_paths -from $clock_pin -path_delay max] slack]
+        set target [expr {min($middle, [get_property $clock_pin arrival_max_rise] + $slack - $sram_read_margin)}]
+    }
+    set stop [expr {$target - $sram_clock_step}]
+    while {[get_property $clock_pin arrival_max_rise] < $stop && $added < 24} {
+        set before [get_property $clock_pin arrival_max_rise]
+        buffer_sram_clock $sram
         incr added
+        if {[llength $flop_range]} {
+            set stop [expr {$target - ([get_property $clock_pin arrival_max_rise] - $before) / 2}]
+        }
     }
     puts $handle [format "%-40s %2d buffers, clock %.1f ps, neighbours %.1f ps (%d flops)" $sram_name $added \
-        [get_property $clock_pin arrival_max_rise] [expr {$target + $sram_clock_lead}] [llength $neighbours]]
+        [get_property $clock_pin arrival_max_rise] [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours]}] [llength $neighbours]]
 }
 
 close $handle
