@@ -507,8 +507,13 @@ if {$level_kind eq "top"} {
 
 # The SI pins and scan outputs were held low by tie cells, which now drive
 # nothing and go with their nets.
+#
+# They go in net name order. A handle sorts by its address, which moves
+# from run to run, and the order of removal sets the database's free list,
+# and with it the ids of every cell and net that repair adds below.
 set removed_ties 0
-foreach net [lsort -unique $released] {
+foreach name [lsort -unique [lmap net $released {$net getName}]] {
+    set net [$block findNet $name]
     if {[llength [$net getBTerms]]} continue
     set iterms [$net getITerms]
     if {[llength $iterms] > 1} continue
