@@ -4,6 +4,10 @@
 
 SHELL   := /bin/bash
 THREADS ?= 6
+
+# STAGE names the stage of make repeat-check. It is taken here, since the
+# stage rules below hold their own STAGE.
+REPEAT_STAGE := $(if $(filter command line environment,$(origin STAGE)),$(STAGE))
 BUILD   := build
 LEVELS  := vcp_lane vcp_packetizer vcp_top
 
@@ -76,7 +80,7 @@ RUN = mkdir -p $(BUILD)/$(1)/logs && start=$$SECONDS && export LEVEL=$(1) THREAD
 OPENROAD = openroad -no_init -no_splash -exit
 
 # level, stage, stage before, output, command
-define STAGE
+override define STAGE
 $(BUILD)/$(1)/stamps/$(2).hash: FORCE $(if $(3),$(BUILD)/$(1)/$($(3)_OUTPUT)) \
         $(if $(filter floorplan,$(2)),$(foreach p,$($(1)_PARTITIONS),$(p)-abstract))
 	@flow/stamp.sh $$@ $(if $(3),$(BUILD)/$(1)/stamps/$(3).hash) $$(call $(2)_INPUTS,$(1))
@@ -192,6 +196,18 @@ $(addsuffix -views,$(LEVELS)): %-views: %-abstract
 # views as make views left them and builds nothing.
 views-check:
 	@THREADS=$(THREADS) bash scripts/views_check.sh
+
+# ============================================================================
+# Repeatability
+# ============================================================================
+
+.PHONY: repeat-check
+
+# One stage run twice from its saved input in build/, each run in a folder
+# of its own under build/repeat, never in the level's own folder. Fails
+# when the two databases differ, and names the first difference.
+repeat-check:
+	@THREADS=$(THREADS) bash scripts/repeat_check.sh $(LEVEL) $(REPEAT_STAGE)
 
 # ============================================================================
 # Continuous integration

@@ -66,6 +66,17 @@ fi
 expect_failure liberty_slew_ns "is not in ps" tclsh tests/cases/liberty_slew_ns.tcl
 expect_failure liberty_slew_no_inputs "0 of 0 inputs" tclsh tests/cases/liberty_slew_no_inputs.tcl
 
+# Repeatability check: a second run with one cell moved, a stage without
+# its input, and a digest line that fits no statement
+expect_failure repeat_moved_cell "FAIL, first difference in content, component" \
+    env THREADS=6 REPEAT_DIR=$logs/repeat REPEAT_AFTER=tests/cases/repeat_moved_cell.tcl \
+    bash scripts/repeat_check.sh vcp_lane pdn
+expect_failure repeat_missing_input "build/vcp_absent/2_floorplan.odb is missing" \
+    env REPEAT_DIR=$logs/repeat_missing bash scripts/repeat_check.sh vcp_absent pdn
+expect_failure repeat_unparsed_def "unparsed line" \
+    env DIGEST_DB=build/vcp_lane/2_floorplan.odb DIGEST_OUT=$logs/repeat_unparsed \
+    $openroad tests/cases/repeat_unparsed_def.tcl
+
 # Verdicts of the sign-off runs that make signoff reads: a run that left
 # no verdict file, or a failing one, fails the whole sign-off
 verdicts=$logs/signoff_verdicts
