@@ -3,7 +3,16 @@
 # ============================================================================
 
 SHELL   := /bin/bash
-THREADS ?= 6
+
+# Every stage runs at six threads, the count in its hash, so that a stage
+# writes the same database in every build. Another count given to make is
+# set aside.
+ifneq ($(filter-out undefined default,$(origin THREADS)),)
+ifneq ($(strip $(THREADS)),6)
+$(warning THREADS=$(THREADS) is set aside: every stage runs at 6 threads)
+endif
+endif
+override THREADS := 6
 
 # STAGE names the stage of make repeat-check. It is taken here, since the
 # stage rules below hold their own STAGE.
