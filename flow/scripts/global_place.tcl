@@ -16,6 +16,14 @@ set place_options {}
 if {[info exists routability_driven] && $routability_driven} {
     lappend place_options -routability_driven
 }
+
+# Padding in sites on each side of every cell, at global placement only,
+# leaves whitespace beside the cells for the clock and hold buffers, so that
+# the legalizer after the tree moves few cells and keeps the tree and chains
+if {[info exists place_padding]} {
+    lappend place_options -pad_left $place_padding -pad_right $place_padding
+}
+
 global_placement -timing_driven {*}$place_options -density $target_density
 
 estimate_parasitics -placement
