@@ -65,3 +65,120 @@ missed for the causes above; the miss stands in signoff/pending.
 
 Not run: a global route after the tree of the 103.25 x 123.39 um outline,
 which was given up on its legalization figures alone.
+
+Track demand and sizing at 12,800 um2
+=====================================
+
+The 45.5 % outline routes, so its tracks were counted to find how far
+the channel and the north strip can shrink. ``scripts/track_demand.tcl``
+splits the partition into four regions by query of the queue SRAMs: the
+strip above the columns (core width, 95.76 to 122.31 um), the channel
+between the queue pin edges (34.33 to 77.99 um wide), and the two
+columns, over which only M5 and M6 are free. Free tracks are the track
+grid less the supply straps and their spacing. A cut is a line across a
+region every 1 um, and its crossings are the wires of one direction that
+pass it.
+
+The figures below come from a global route, with the route stage's
+settings, of the tree database of the build at 7e11bd2 (7_cts.odb, the
+45.5 % outline, two threads). The routed database of that build
+(8_route.odb) was measured in the same way after this record was first
+written, and is given in the note at the end.
+
+=======  =========  =======  ===========  ==========  ========  ========
+Region   Direction  Layers   Free tracks  Peak        Peak      Mean
+                             on a cut     crossings   usage     usage
+=======  =========  =======  ===========  ==========  ========  ========
+strip    H          M2 M4    1,503        667         44.4 %    27.3 %
+                    M6
+strip    V          M3 M5    5,198        2,587       49.8 %    41.9 %
+channel  H          M2 M4    5,371        1,841       34.3 %    30.3 %
+                    M6
+channel  V          M3 M5    2,064        1,407       68.2 %    55.8 %
+west     H          M6       1,263        229         18.1 %    7.7 %
+west     V          M5       642          145         22.6 %    10.5 %
+east     H          M6       1,263        263         20.8 %    12.1 %
+east     V          M5       651          150         23.0 %    10.1 %
+=======  =========  =======  ===========  ==========  ========  ========
+
+The strip's horizontal peak lies at x = 29.6 um, over the west column
+where the beats of lanes 0 and 1 turn east. The channel carries 1,300 to
+1,400 vertical wires on every cut from 30 um up to the strip, which are
+the queues' data along their pin edges, so that load is set by the queues
+and does not fall with the channel's width. M5 and M6 over the columns
+are used to about a fifth.
+
+The global router gets 75 % of the free tracks (layer adjustment 0.25).
+With 10 % margin on the demand, a cut may be loaded to 0.75 / 1.1 =
+68.2 %. The channel has 47.27 free vertical tracks per um of width and
+the strip 56.61 free horizontal tracks per um of height. The outline is
+(channel + 68.66 um) x (strip + 96.84 um), within 112.32 x 123.39 um.
+
+====================================  ========  ========  ===============  =====
+Tracks counted                        Channel   Strip     Outline          Fits
+                                      (min)     (min)
+====================================  ========  ========  ===============  =====
+strip and channel alone               43.7 um   17.3 um   112.32 x 114.12  no
+                                                          = 12,818 um2
+with M5 and M6 over the columns       25.3 um   none      12,800 um2 with  yes
+                                                          any split
+====================================  ========  ========  ===============  =====
+
+Alone, the channel needs 1,407 / (0.682 x 47.27) = 43.7 um, which is the
+slot's full width, and the strip 667 / (0.682 x 56.61) = 17.3 um, where
+12,800 um2 leaves 17.1 um. With the columns counted at the same limit,
+the channel needs (1,697 / 0.682 - 1,293) / 47.27 = 25.3 um (channel and
+both columns at y = 95.3 um), and the strip's turn (667 crossings, plus
+164 on M6 over the west column) holds in the 1,263 M6 tracks over the
+column alone. The tracks therefore fit at 12,800 um2 only if the router
+moves the queues' data onto M5 over the columns and the turn onto M6 over
+them, which it does today for about a fifth of those tracks.
+
+The cells do not follow the tracks. After the tree the 45.5 % outline
+holds 3,869 um2 of cells (1,696 hold buffers), 1,993 um2 of them in the
+strip (68 % of it) and 1,876 um2 in the channel. At 12,800 um2 the
+placer keeps 5,079 um2 free around the macros and their halos, so the
+post-tree cells fill 76 % of it, against the 0.67 at which the lane
+routes, for every split of the outline between channel and strip.
+
+Trial P1
+========
+
+Trial P1 keeps the channel at 43.66 um and lowers the strip to 17.10 um
+(112.32 x 113.94 um, 12,797.6 um2), with one site of padding on each
+side of every cell at global placement. It was built from c91ca18 with
+``die_height 113.940`` and ``place_padding 1`` in the packetizer's
+settings, from synthesis through the clock tree and hold repair at four
+threads (6 min 42 s), and its tree database was globally routed with the
+route stage's settings. The gate and the 45.5 % outline's build
+(7e11bd2) are compared in the following table.
+
+==============================  ===============  ===============  ========
+Figure                          45.5 % outline   Trial P1         Gate
+==============================  ===============  ===============  ========
+utilization, floorplan check    45.5 %           53.2 %           54 %
+placer density                  0.62             0.78 (padded)    --
+legalization at placement       +4 % HPWL        +9 % HPWL        --
+legalization after the tree     +6 % HPWL        +27 % HPWL       < 10 %
+                                                 (2.9 um mean)
+setup after the tree, SS        +26.4 ps         -47.2 ps         > -47 ps
+hold after the tree, FF         +6.8 ps          +6.1 ps          --
+hold buffers                    1,696            1,604            --
+global route                    3 cells,         not finished     0
+                                6 min            in 2 h 30 min
+clock window and skew, SS, FF   not measured     not measured     budget
+==============================  ===============  ===============  ========
+
+Trial P1 misses the legalization gate and the setup gate at the tree,
+before routing. Its global route was still in the seventh of ten extra
+congestion iterations after 2 h 30 min (the 45.5 % outline needs four
+and 2 min 29 s at two threads), so it was stopped and its overflow was
+not read. The clock window was not measured on it. Padding leaves
+whitespace beside the cells only where there is area to spare, and the
+strip's cells, which need 1,993 um2 in a strip of 1,884 um2, spill into
+the channel and are moved again after the tree.
+
+No second trial was run. Both splits of 12,800 um2 leave the same free
+area and the same 76 % post-tree fill, and the tracks fit only with the
+columns counted, so the outline stays at 45.5 % and listed in
+signoff/pending with the figures above.
