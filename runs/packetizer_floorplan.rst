@@ -79,29 +79,30 @@ grid less the supply straps and their spacing. A cut is a line across a
 region every 1 um, and its crossings are the wires of one direction that
 pass it.
 
-The figures below come from a global route, with the route stage's
-settings, of the tree database of the build at 7e11bd2 (7_cts.odb, the
-45.5 % outline, two threads). The routed database of that build
-(8_route.odb) was measured in the same way after this record was first
-written, and is given in the note at the end.
+The figures below come from the build at 7e11bd2 (the 45.5 % outline,
+two threads): a global route, with the route stage's settings, of its
+tree database (7_cts.odb), and its detailed routes (8_route.odb). The
+wire read from the detailed routes is within 3 % of the detailed
+router's own total on every layer from M3 to M6.
 
-=======  =========  =======  ===========  ==========  ========  ========
-Region   Direction  Layers   Free tracks  Peak        Peak      Mean
-                             on a cut     crossings   usage     usage
-=======  =========  =======  ===========  ==========  ========  ========
-strip    H          M2 M4    1,503        667         44.4 %    27.3 %
+=======  =========  =======  ===========  =====================  =====================
+Region   Direction  Layers   Free tracks  Global route           Detailed routes
+                             on a cut     peak (mean)            peak (mean)
+=======  =========  =======  ===========  =====================  =====================
+strip    H          M2 M4    1,503        667  44.4 % (27.3 %)   672  44.7 % (27.9 %)
                     M6
-strip    V          M3 M5    5,198        2,587       49.8 %    41.9 %
-channel  H          M2 M4    5,371        1,841       34.3 %    30.3 %
+strip    V          M3 M5    5,198        2,587  49.8 % (41.9 %) 2,737  52.7 % (43.5 %)
+channel  H          M2 M4    5,371        1,841  34.3 % (30.3 %) 1,847  34.4 % (30.3 %)
                     M6
-channel  V          M3 M5    2,064        1,407       68.2 %    55.8 %
-west     H          M6       1,263        229         18.1 %    7.7 %
-west     V          M5       642          145         22.6 %    10.5 %
-east     H          M6       1,263        263         20.8 %    12.1 %
-east     V          M5       651          150         23.0 %    10.1 %
-=======  =========  =======  ===========  ==========  ========  ========
+channel  V          M3 M5    2,064        1,407  68.2 % (55.8 %) 1,469  71.2 % (57.0 %)
+west     H          M6       1,263        229  18.1 % (7.7 %)    246  19.5 % (9.3 %)
+west     V          M5       642          145  22.6 % (10.5 %)   151  23.5 % (10.9 %)
+east     H          M6       1,263        263  20.8 % (12.1 %)   284  22.5 % (13.9 %)
+east     V          M5       651          150  23.0 % (10.1 %)   155  23.8 % (10.5 %)
+=======  =========  =======  ===========  =====================  =====================
 
-The strip's horizontal peak lies at x = 29.6 um, over the west column
+The strip's horizontal peak lies at x = 29.6 um (30.6 um on the
+detailed routes), over the west column
 where the beats of lanes 0 and 1 turn east. The channel carries 1,300 to
 1,400 vertical wires on every cut from 30 um up to the strip, which are
 the queues' data along their pin edges, so that load is set by the queues
@@ -114,30 +115,36 @@ With 10 % margin on the demand, a cut may be loaded to 0.75 / 1.1 =
 the strip 56.61 free horizontal tracks per um of height. The outline is
 (channel + 68.66 um) x (strip + 96.84 um), within 112.32 x 123.39 um.
 
-====================================  ========  ========  ===============  =====
-Tracks counted                        Channel   Strip     Outline          Fits
-                                      (min)     (min)
-====================================  ========  ========  ===============  =====
-strip and channel alone               43.7 um   17.3 um   112.32 x 114.12  no
-                                                          = 12,818 um2
-with M5 and M6 over the columns       25.3 um   none      12,800 um2 with  yes
-                                                          any split
-====================================  ========  ========  ===============  =====
+The sizing from the detailed routes is given in the following table,
+with the global route's figure in parentheses.
 
-Alone, the channel needs 1,407 / (0.682 x 47.27) = 43.7 um, which is the
-slot's full width, and the strip 667 / (0.682 x 56.61) = 17.3 um, where
-12,800 um2 leaves 17.1 um. With the columns counted at the same limit,
-the channel needs (1,697 / 0.682 - 1,293) / 47.27 = 25.3 um (channel and
-both columns at y = 95.3 um), and the strip's turn (667 crossings, plus
-164 on M6 over the west column) holds in the 1,263 M6 tracks over the
-column alone. The tracks therefore fit at 12,800 um2 only if the router
-moves the queues' data onto M5 over the columns and the turn onto M6 over
-them, which it does today for about a fifth of those tracks.
+====================================  ===========  ===========  =================  =====
+Tracks counted                        Channel      Strip        Outline            Fits
+                                      (min)        (min)
+====================================  ===========  ===========  =================  =====
+strip and channel alone               45.6 um      17.4 um      114.24 x 114.25    no
+                                      (43.7 um)    (17.3 um)    = 13,052 um2
+with M5 and M6 over the columns       26.3 um      none         12,800 um2 with    yes
+                                      (25.3 um)                 any split
+====================================  ===========  ===========  =================  =====
+
+Alone, the channel needs 1,469 / (0.682 x 47.27) = 45.6 um, wider than
+the 43.66 um that the slot allows (the routed channel is itself loaded
+above the margin, with 3 congested global-route cells), and the strip 672 / (0.682 x 56.61) =
+17.4 um, where 12,800 um2 leaves 17.1 um. With the columns counted at the
+same limit, the channel needs (1,730 / 0.682 - 1,293) / 47.27 = 26.3 um
+(channel and both columns at y = 95.3 um), and the strip's turn (672
+crossings, plus at most 246 on M6 over the west column) holds in the 1,263 M6
+tracks over the column alone. The tracks therefore fit at 12,800 um2 only
+if the router moves the queues' data onto M5 over the columns and the
+turn onto M6 over them, which it does today for about a fifth of those
+tracks.
 
 The cells do not follow the tracks. After the tree the 45.5 % outline
 holds 3,869 um2 of cells (1,696 hold buffers), 1,993 um2 of them in the
 strip (68 % of it) and 1,876 um2 in the channel. At 12,800 um2 the
-placer keeps 5,079 um2 free around the macros and their halos, so the
+placer keeps 5,079 um2 free around the macros and their halos (trial
+P1's core of 12,313.7 um2 less 7,235.0 um2 fixed), so the
 post-tree cells fill 76 % of it, against the 0.67 at which the lane
 routes, for every split of the outline between channel and strip.
 
