@@ -94,3 +94,5 @@ release_1.0.6,vcp_lane,GDS (make -j2 signoff at fc9caa2 from a clean checkout wi
 release_1.0.6,vcp_packetizer,GDS (same run; SIGNOFF OPEN: die-area goal only),36.4,0.0,8.1,0,0,13859,release.rst
 release_1.0.6,vcp_top,GDS (same run; SIGNOFF OPEN: levels only; slack/clocks/routing/DRC/LVS/electrical/IR pass),17.3,0.0,6.0,168,0,66397,release.rst
 release_1.0.6_flat,vcp_top,flat timing of the assembly (same run; passes in both modes at SS and FF; flat skew 93.0 ps passes),13.4,0.0,6.0,,,,release.rst
+packetizer_clock_trial_B,vcp_packetizer,global route and its repair (scratch; 1174501 on 7e11bd2's 6_scan.odb; queue clock pins centred; skew 44.1 ps SS and 32.3 ps FF),60.0,0.0,1.3,13,,,packetizer_clock.rst
+packetizer_outline_trial_P1,vcp_packetizer,clock tree and hold repair (scratch; c91ca18 with 112.32 x 113.94 um and one site of padding; legalization +27 % HPWL; global route stopped in its seventh extra iteration),-47.2,,6.1,,,,packetizer_floorplan.rst

@@ -53,6 +53,22 @@ expect_failure macro_overlap "overlaps" \
 expect_failure unconnected_supply "supply pins unconnected" \
     $openroad tests/cases/unconnected_supply.tcl
 
+# Track demand by region
+if $openroad tests/cases/track_demand_no_column.tcl > $logs/track_demand_no_column_input.log 2>&1; then
+    expect_failure track_demand_no_column "region east column is missing" \
+        env TRACK_DB=build/tests/track_demand_no_column.odb TRACK_ROUTES=global $openroad scripts/track_demand.tcl
+else
+    echo "FAIL  track_demand_no_column: the bad input could not be built"
+    failed=$((failed + 1))
+fi
+
+# Eco step table
+mkdir -p $logs/eco_steps/vcp_lane/logs $logs/eco_steps/vcp_packetizer/logs $logs/eco_steps/vcp_top/logs
+for level in vcp_lane vcp_packetizer vcp_top; do
+    cp tests/cases/eco_log_no_steps.log $logs/eco_steps/$level/logs/eco.log
+done
+expect_failure eco_log_no_steps "holds no step line" python3 scripts/eco_steps.py $logs/eco_steps
+
 # Floorplan and scan targets
 if $openroad tests/cases/moved_pin.tcl > $logs/moved_pin_input.log 2>&1; then
     expect_failure moved_pin "pin blk_valid is on the south edge" \

@@ -100,21 +100,28 @@ Each open item is listed with its cause. Every miss of the sign-off
 command stands in `signoff/pending` with its figure, and the misses of
 the project's own checks stand there too, under keys without a colon.
 
-- **The build is not repeatable.** The scan stage's database was not
-  byte-identical between two runs on one input (`runs/closure.rst`),
-  two clean builds with no partition input changed gave different
-  packetizer figures, and builds of one flow gave top global routes with
-  0, 168, 1,008, 1,176 and 1,344 congested cells. A second clean build
-  of release 1.0.6's inputs failed at the top (above).
+- **The build is not shown repeatable.** Builds of one flow gave
+  different partition figures and top global routes with 0, 168, 1,008,
+  1,176 and 1,344 congested cells, and a second clean build of release
+  1.0.6's inputs failed at the top (above). The scan stage's cause is
+  found and removed (below); the stage-by-stage results so far are in
+  `runs/repeatability.rst`, and no two clean builds of one commit have
+  been compared yet.
 - **Top nets across the lanes.** A top net with pins on both sides of
   a lane below the corridor can only be routed east-west over the
   lane, where the top has no layer (`runs/top_congestion.rst`).
 - **Packetizer clock.** The packetizer's own skew at SS (92.8 to
-  94.7 ps) takes almost all of the flat 100 ps, from two queue SRAM
-  clock pins outside the flip-flops' insertion range.
+  94.7 ps in releases 1.0.5 and 1.0.6) took almost all of the flat
+  100 ps, from two queue SRAM clock pins outside the flip-flops'
+  insertion range. The clock tree stage now centres the queue clock pins
+  in that range (below); it is shown through global route only.
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
-  12,800 um2 (`runs/packetizer_floorplan.rst`), and with it the top's
-  `levels` row.
+  12,800 um2, and with it the top's `levels` row. The track demand
+  measured on the routed 45.5 % database leaves no fit at 12,800 um2
+  unless M5 and M6 over the queue columns take the channel's traffic,
+  and trial P1 at 53.2 % failed its gate after the clock tree (wire
+  length +27 % in legalization, setup -47.2 ps at SS)
+  (`runs/packetizer_floorplan.rst`).
 - **The top's output ports** had no transition limit, so `scan_out`
   ports read slews up to about 1 ns at SS in the final database, and
   neither sign-off nor the eco stage repaired them.
@@ -141,6 +148,21 @@ The fixes of releases 1.0.2 to 1.0.6 are listed in `runs/release.rst`
   allowance, fails and keeps its database aside as `8_route_failed.odb`,
   `8_eco_failed.odb` or `8_eco2_failed.odb`, so that no later stage
   starts from it.
+- The scan stage removed its unused tie cells in the order of their
+  handles' addresses, which set the ids that the following repair gave
+  its repeaters, so two runs on one input wrote different databases. It
+  removes them in name order now, and two runs write the same database
+  (`runs/repeatability.rst`). The thread count is pinned at six in the
+  Makefile, and `make repeat-check` runs one stage twice from its saved
+  input and fails when the two databases differ.
+- The clock tree stage gives each of the packetizer's queue SRAMs its
+  first buffer before any arrival is read (a 25 fF clock pin on a leaf's
+  input net had slowed the neighbouring leaves by up to 60 ps) and aims
+  each queue clock pin at the middle of the flip-flops' range. In trial
+  B on 7e11bd2's scan database the packetizer's skew after global route
+  read 44.1 ps at SS and 32.3 ps at FF, against 81.8 and 49.9 ps from
+  the build's own tree (`runs/packetizer_clock.rst`). No detailed route
+  of it has been made.
 
 RTL freeze is declared at commit 3ae676b. From it on, `rtl/`, the
 partitions' port budgets (the `[[timing.port]]` tables of
@@ -169,6 +191,9 @@ Nothing is fetched at build time.
 | `make partition-clock` | each partition's own clock insertion on its routed database, the ground of its clock budget |
 | `make four-state`, `make scan-flush`, `make lane16` | the reset test in Icarus on the RTL (`tests/four_state/run.sh routed` runs it on the routed netlists), the scan shift through every chain of the routed netlists, the workload at 16 baselines per lane |
 | `make freeze-check`, `make freeze-tests` | the RTL freeze check against the freeze commit, and its bad-input tests |
+| `make repeat-check LEVEL=vcp_lane STAGE=scan` | one stage run twice from its saved input, each in its own folder under `build/repeat/`, failing when the two databases differ and naming the first difference (`runs/repeatability.rst`) |
+| `python3 scripts/eco_steps.py` | the eco stage's step counts of every level from its logs, as a table |
+| `LEVEL=vcp_packetizer TRACK_DB=build/vcp_packetizer/8_route.odb TRACK_ROUTES=detailed openroad -exit scripts/track_demand.tcl` | the packetizer's track demand by region and layer (`runs/packetizer_floorplan.rst`) |
 | `make north-pin-order`, `make ir-sources` | the north pin order written from the top floorplan, and the top's IR feed points under the bumps |
 
 ## Repository
