@@ -1,0 +1,107 @@
+======================
+Repeatable flow stages
+======================
+
+1. Requirement
+==============
+
+Two runs of a stage on the same input database, at the same thread count,
+must write the same database byte for byte. Every stage runs at six
+threads: the Makefile sets ``THREADS`` to 6 whatever is given to make,
+warns when another count was asked for, and keeps the count in each
+stage's hash.
+
+2. Check
+========
+
+``make repeat-check LEVEL=<level> STAGE=<stage>`` runs one stage twice from
+its saved input in ``build/<level>/`` (the stage before's database and
+stamp), each run in a folder of its own under ``build/repeat/``, through
+the same make rule as the build. The two databases are compared by
+SHA-256. Where they differ, ``scripts/db_digest.tcl`` writes each database
+as DEF and sorts it into one line per object: components with master,
+location, orientation and status, pins, nets with their sorted
+connections, one line per routed wire segment, and the remaining DEF
+statements. The check then names the first object whose lines differ,
+or, where the content agrees, the first component, pin or net whose
+place in the database order or whose connection order differs. A missing
+input, a run that stops, or a DEF line that the digest cannot place fails
+the check.
+
+A database read and written again by ``write_db``, and written twice in
+one session, kept its hash (``1b4d2c10a4e3af37`` for trial A's first scan
+database in each case), so a byte difference always comes from the
+stage itself. The place stage's two runs also matched the database that
+the partition build had written.
+
+The flow tests hold the check to three bad inputs, which CI runs on the
+lane's floorplan and power grid databases:
+
+=====================  ==========================================================
+Case                   Failure expected
+=====================  ==========================================================
+repeat_moved_cell      second run of the lane's pdn stage with one tap cell moved
+                       one site east: ``first difference in content, component
+                       PHY_EDGE_ROW_1_2_Left_0`` at x 19818 and 19872
+repeat_missing_input   a level without its input database
+repeat_unparsed_def    a stray ``FOREIGN`` statement after ``END DESIGN``
+=====================  ==========================================================
+
+3. Scan stage
+=============
+
+Two runs of the scan stage of 7e11bd2 on the lane's placed database of
+that commit (``5_place.odb``, ``34fa1c6b50bf8704``) wrote the same chains
+and databases of the same size (12,374,677 bytes) that differed byte for
+byte. Their DEF differed in the order of two nets' connections only, both
+on the scan enable tree that ``repair_design`` builds::
+
+    - net9314 ( load_slew9314 A ) ( wire9305 A ) ( u_peak.g_entry\[9\]...
+    - net9314 ( wire9305 A ) ( load_slew9314 A ) ( u_peak.g_entry\[9\]...
+
+Databases written just before ``repair_design`` already differed in bytes
+but not in DEF. The tie cells and nets that stitching frees were removed
+in the order of ``lsort -unique`` on their handles, and a handle's text
+holds its address, which changes from run to run. The removal order sets
+the database's free list, which the file keeps and from which
+``repair_design`` takes the ids of its repeaters and nets, so the order
+of connections on their nets followed.
+
+The fix removes the ties and nets in the order of their names (a58c4b4).
+No other part of the scan stage, nor ``scan_check.tcl`` or
+``scan_swap.tcl``, sorts or walks handles by address: chains are ordered by
+location with ties broken in database order, and ports by index.
+
+4. Results
+==========
+
+Every trial below ran on a copy of the inputs that the partition build of
+7e11bd2 wrote, at six threads, one trial at a time. The hashes are the
+first 16 digits of the SHA-256 of each run's database.
+
+===========  ==============  =========  ==================  ==================  ==========================
+Level        Stage           Commit     Run 1               Run 2               Difference
+===========  ==============  =========  ==================  ==================  ==========================
+vcp_lane     scan (trial A)  7e11bd2    1b4d2c10a4e3af37    f9e593f8e51bd9c1    connection order, net9314
+vcp_lane     scan (trial B)  7e11bd2    87df68bec9bbc6ad    e5cf0717c00c39db    connection order, net9288
+vcp_lane     scan            a58c4b4    4152d9aafd89e546    identical
+vcp_lane     floorplan       fba0c4f    fde29f72ec512584    identical
+vcp_lane     pdn             fba0c4f    1800b44049f72f49    identical
+vcp_lane     global_place    fba0c4f    b74426ff8d17e583    identical
+vcp_lane     place           fba0c4f    34fa1c6b50bf8704    identical
+===========  ==============  =========  ==================  ==================  ==========================
+
+Trial A ran the stage by hand and compared the DEF. Trial B ran
+``make repeat-check`` with the scan script of 7e11bd2, which failed with::
+
+    repeat-check: vcp_lane scan: FAIL, same content, first difference in
+    database order, net net9288: run 1 'net net9288 load_slew9287/A
+    load_slew9288/A ...', run 2 'net net9288 load_slew9288/A load_slew9287/A ...'
+
+5. Not checked
+==============
+
+The lane's cts, route, eco, final and abstract stages, every stage of
+the packetizer, and every stage of the top were not run twice here, so
+their repeatability is open. The clean-build differences of the
+packetizer (setup +21.8 and +36.4 ps) are not yet traced to a stage.
