@@ -214,7 +214,9 @@ or test named, and a finding whose run has not been made is open.
        gate of every outline trial.
      - ``make partition-clock`` on each trial and on the release
        (``runs/packetizer_clock.rst``)
-     - open
+     - open: the stage centres the queue pins; trial B read 44.1 ps
+       skew at SS and 32.3 ps at FF after global route, not routed in
+       detail
    * - P2
      - An incremental placement after the clock tree moves flip-flops
        and clock cells, which undoes the tree and the scan order (2,095
@@ -226,7 +228,8 @@ or test named, and a finding whose run has not been made is open.
        the tree.
      - the trial gate's legalization growth and hold-buffer count
        (``runs/packetizer_floorplan.rst``)
-     - open
+     - open: padding is a setting no level uses; trial P1 with one
+       site grew 27 % in legalization, against 10 %
    * - P3
      - Keeping the top's cells in their columns still left 840
        congested cells on nets joining the west column and the gain
@@ -241,7 +244,8 @@ or test named, and a finding whose run has not been made is open.
        detailed route ends with violations fails.
      - the crossing check and its bad-input test, and zero global-route
        overflow in two clean builds (``runs/top_congestion.rst``)
-     - open
+     - open: the route and eco stages fail on violations; the
+       placement fix and the check are not built
    * - P4
      - At 12,800 um2 the two-column packetizer outline can not hold both
        the 43.7 um channel and the 26.6 um north strip that routed, and
@@ -254,7 +258,8 @@ or test named, and a finding whose run has not been made is open.
        made, or the outline stays listed.
      - the sizing record and each trial's gate figures
        (``runs/packetizer_floorplan.rst``)
-     - open
+     - no fit at 12,800 um2 on the measured demand, and trial P1
+       failed its gate, so the outline stays listed
    * - P5
      - Clean builds 0850667 and fc9caa2 changed no partition input, yet
        the packetizer's setup read +21.8 and +36.4 ps and its late clock
@@ -267,4 +272,7 @@ or test named, and a finding whose run has not been made is open.
        databases.
      - ``make repeat-check`` stage by stage (``runs/repeatability.rst``),
        and both clean builds' hashes in the release record
-     - open
+     - open: the scan stage's cause is removed, and the lane's
+       floorplan to scan stages repeat; the later stages, the
+       packetizer's and the top's are not yet run twice, and no two
+       clean builds are compared

@@ -19,8 +19,8 @@ start() {
 
 # Flow steps in order, each stopping the rest on failure
 ci_flow() {
-    make ci-flow THREADS=4 &&
-        make vcp_packetizer-early_views vcp_lane-early_views vcp_top-synth THREADS=4
+    make ci-flow &&
+        make vcp_packetizer-early_views vcp_lane-early_views vcp_top-synth
 }
 
 # Judge one finished check by its exit code and last line
