@@ -52,6 +52,11 @@ set_timing_derate -late  1.10 -cell_check $gain_sram
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# An output port has no transition limit of its own, so repair left the
+# west-edge scan_out wires at up to about 1 ns at SS. Every output takes
+# the kit's 320 ps, the limit that the neighbours' inputs are held to.
+set_max_transition 320 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 set core_outside   [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fab_clk]

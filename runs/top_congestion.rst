@@ -56,3 +56,71 @@ rows in the upper 40 um                 -13.5 ps    -31.8 ps    8.34 %     --
 =====================================  ==========  ==========  =========  ===========
 
 Not run in these trials: detailed routing, and flat timing.
+
+Nets across a partition below the corridor
+==========================================
+
+The corridor is the only place where a top net can run east-west, since
+a partition takes M1 to M6 and the top's M7 runs north-south. Placement
+and repair nevertheless join the west column and the gain strip
+directly, and the scan stage drove a scan_out port of the top's own
+chains from beside its last flop, so the route stage drew such nets
+straight over ``u_lane0`` and ``u_lane1`` (scan_out[88] near y = 68 um in
+the clean build of 7e11bd2).
+
+Check
+-----
+
+``scripts/check_crossing.tcl`` fails on a top net with pins west and east
+of a partition, both level with it and below the corridor, and names
+each net. A partition's own pins count as corridor pins. It reads
+``build/vcp_top/$CHECK_STAGE.odb`` (5_place by default) and fails on a
+missing database. On the bad input of ``tests/cases/crossing_moved_cell.tcl``,
+which moves one cell of the west column 60 um east of ``u_lane0``, it
+failed as expected::
+
+    check_crossing: build/tests/crossing_moved_cell.odb, 14241 nets, 2 cross a partition below the corridor
+    FAIL _00054_ crosses u_lane0: ahb_hreadyout$_SDFFE_PN1P_/QN (6.5 113.3) to _06034_/A (123.2 113.0)
+
+Fix
+---
+
+At the top the place stage splits every such net after its repair: a
+repeater in the corridor above the driver takes every load outside the
+driver's gap, and one more above each far gap takes that gap's loads.
+Each net then runs straight up a column or along the corridor. A second
+repair and setup round (without buffer removal) follows, and a second
+pass takes any crossing it adds. The scan stage puts each scan_out
+retiming flop in the corridor above its pin and the port buffer at the
+pin. A port buffer of the top's own chains goes back to its pin, and a
+wire from a last flop across a partition gets a repeater pair in the
+corridor. Every output port carries a 320 ps transition limit in both
+SDC files, which read without STA warnings.
+
+Trials
+------
+
+Trials ran in a scratch worktree of 7e11bd2 at four threads, on early
+views of the partitions written from their 6_scan databases of a build
+of 7e11bd2 (estimates). The top's synthesis, floorplan, power grid and
+global placement are shared. The following table gives the check and
+the placed timing at SS.
+
+=========================  ==============  ==============  ==================
+Trial                      Crossing nets,  Crossing nets,  Setup WNS / TNS,
+                           5_place         6_scan          6_scan
+=========================  ==============  ==============  ==================
+7e11bd2 as it stands       96              98              -50.2 / -157.2 ps
+corridor repeaters         0               12              -14.9 / -104.1 ps
+=========================  ==============  ==============  ==================
+
+The place stage split 139 nets with 278 repeaters, and setup at 5_place
+moved from -176.2 to -190.4 ps (TNS -552.0 to -932.2 ps). At 6_scan 12
+crossings remain: ten nets of repeaters that the scan stage's own repair
+put on scan wires, one corridor repeater that the legalizer moved below
+the corridor floor in the west column (3.4, 137.0 um), and ``core_clk``
+before the tree, whose gain table clock pin lies 0.2 um below the floor.
+
+Not run: the clock tree, global route and detailed route of either
+trial, so there are no overflow, congested-cell, hold or hold-buffer
+figures, and the check has not been run on a 7_cts database.

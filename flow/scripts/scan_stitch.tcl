@@ -426,14 +426,114 @@ for {set k 0} {$k < [llength $planned]} {incr k} {
 
 # At the top, a partition's chain would drive its scan_out pin straight
 # across the die, against a port budget of a quarter period in every mode.
-# A flop of the top beside the pin takes the partition's scan_out on both D
-# and SI, so the wire across the die gets a whole cycle, and the chain one
-# more flop and one more inversion. The flop joins the top's clock net of
-# the chain's domain before the tree is built.
+# A flop of the top takes the partition's scan_out on both D and SI, so the
+# wire across the die gets a whole cycle, and the chain one more flop and
+# one more inversion. The flop joins the top's clock net of the chain's
+# domain before the tree is built.
+#
+# The scan_out pins lie on the west edge below the corridor, where no top
+# wire can pass a partition east-west (it takes M1 to M6, and the top's M7
+# runs north-south). The flop therefore stands in the corridor above its
+# pin, where the partition's wire reaches it along the corridor, and the
+# port buffer at the pin, so the port is driven from beside it. On the top
+# of 7e11bd2 scan_out[88] was driven from beside its chain's last flop in
+# the gain strip, and the route stage drew the port net across u_lane0 and
+# u_lane1 near y = 68 um.
 set retiming_flops {}
 if {$level_kind eq "top"} {
     set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$primary_vt]
     set enable_net  [[$block findBTerm scan_en] getNet]
+
+    set partition_easts {}
+    set corridor_floor  0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $partitions} continue
+        lappend partition_easts [[$inst getBBox] xMax]
+        set corridor_floor [expr {max($corridor_floor, [[$inst getBBox] yMax])}]
+    }
+    set corridor_y [expr {$corridor_floor + 2 * round($row_height * $dbu)}]
+
+    proc place_in_corridor {inst bterm} {
+        global block corridor_y
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set core    [$block getCoreArea]
+        set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        $inst setLocation $x [expr {max($corridor_y, [$pin_box yMin])}]
+        $inst setPlacementStatus PLACED
+    }
+
+    # Gap between partitions below the corridor that holds (x, y), or -1
+    # in the corridor
+    proc corridor_gap {x y} {
+        global partition_easts corridor_floor
+        if {$y >= $corridor_floor} {
+            return -1
+        }
+        set gap 0
+        foreach east $partition_easts {
+            if {$east <= $x} {
+                incr gap
+            }
+        }
+        return $gap
+    }
+
+    # A repeater in the corridor at x on net, taking all its loads
+    set corridor_repeaters {}
+    proc corridor_repeater {net x} {
+        global block buffer_master pass_buffer corridor_y corridor_repeaters
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        set serial [llength $corridor_repeaters]
+        set inst [odb::dbInst_create $block $buffer_master scan_out_corridor_$serial]
+        set output [odb::dbNet_create $block scan_out_corridor_link_$serial]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm [lindex $pass_buffer 1]] connect $net
+        [$inst findITerm [lindex $pass_buffer 2]] connect $output
+        $inst setLocation $x $corridor_y
+        $inst setPlacementStatus PLACED
+        lappend corridor_repeaters $inst
+        return $output
+    }
+
+    # The top's own chains: the port buffer that the stitch put beside the
+    # last flop goes to the pin, and where the last flop lies below the
+    # corridor across a partition from the pin, its wire takes a repeater
+    # in the corridor above the flop and one above the pin
+    set corridor_pairs 0
+    foreach bterm [scan_ports scan_out] {
+        set port_net [$bterm getNet]
+        set source   [lindex [scan_path_driver $port_net] 0]
+        if {[scan_is_partition_pin $source]} continue
+        set driver ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [scan_buffer_kind [[$driver getMaster] getName]] ne "buffer"} continue
+        place_at_pin $driver $bterm
+        set net  [[$driver findITerm [lindex $pass_buffer 1]] getNet]
+        set last ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set last [$iterm getInst]
+            }
+        }
+        if {$last eq ""} continue
+        lassign [centre [$last getBBox]] last_x last_y
+        lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+        set last_gap [corridor_gap $last_x $last_y]
+        if {$last_gap < 0 || $last_gap == [corridor_gap $pin_x $pin_y]} continue
+        set net [corridor_repeater $net $last_x]
+        corridor_repeater $net [[$driver getBBox] xMin]
+        incr corridor_pairs
+    }
 
     foreach bterm [scan_ports scan_out] {
         set port_net [$bterm getNet]
@@ -494,11 +594,12 @@ if {$level_kind eq "top"} {
         [$flop findITerm QN] connect $output_net
         $buffer_input connect $output_net
 
-        place_at_pin $flop $bterm
+        place_in_corridor $flop $bterm
         place_at_pin $buffer $bterm
         lappend retiming_flops $flop
         lappend port_buffers $buffer
     }
+    puts "6_scan: $corridor_pairs scan_out wires of the top's own chains through corridor repeater pairs"
 }
 
 # ============================================================================
