@@ -160,6 +160,19 @@ $(level)-check: $(level)-place ; \
 
 $(LEVELS): %: %-final %-check
 
+# Top nets with pins on both sides of a partition below the corridor, on
+# the placed, stitched and clock-tree databases
+.PHONY: vcp_top-crossing crossing-tests
+CROSSING_STAGES := place:5_place scan:6_scan cts:7_cts
+$(foreach entry,$(CROSSING_STAGES),$(eval \
+vcp_top-crossing-$(word 2,$(subst :, ,$(entry))): vcp_top-$(word 1,$(subst :, ,$(entry))) ; \
+	@$$(call RUN,vcp_top,crossing_$(word 2,$(subst :, ,$(entry))),CHECK_STAGE=$(word 2,$(subst :, ,$(entry))) $(OPENROAD) scripts/check_crossing.tcl)))
+vcp_top-crossing: $(foreach entry,$(CROSSING_STAGES),vcp_top-crossing-$(word 2,$(subst :, ,$(entry))))
+
+crossing-tests: vcp_top-place
+	@mkdir -p $(BUILD)/tests && LEVEL=vcp_top $(OPENROAD) tests/cases/crossing_moved_cell.tcl > $(BUILD)/tests/crossing_input.log 2>&1 && \
+	! CHECK_DB=build/tests/crossing_moved_cell.odb LEVEL=vcp_top $(OPENROAD) scripts/check_crossing.tcl
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

@@ -224,7 +224,9 @@ Ports                Clock    Input (max)   Output (max)   Neighbour
 ===================  =======  ============  =============  ====================
 
 Minimum delays are zero. Inputs are timed with a ``BUFx4_ASAP7_75t_R``
-driver and outputs with a 5 fF load. In scan shift every port has 25 %
+driver and outputs with a 5 fF load. Every output port carries a 320 ps
+transition limit, the limit of the kit's cells to which the neighbours' inputs
+are held. In scan shift every port has 25 %
 of the period of its own clock. ``core_rst_n`` is asynchronous and is
 timed only to the first stage of its synchronizer, within one core
 period.

@@ -108,8 +108,16 @@ the project's own checks stand there too, under keys without a colon.
   `runs/repeatability.rst`, and no two clean builds of one commit have
   been compared yet.
 - **Top nets across the lanes.** A top net with pins on both sides of
-  a lane below the corridor can only be routed east-west over the
-  lane, where the top has no layer (`runs/top_congestion.rst`).
+  a lane below the corridor can only be routed east-west over the lane,
+  where the top has no layer. The place stage now splits such nets with
+  corridor repeaters, and the scan stage puts the `scan_out` retiming
+  flops in the corridor and the port buffers at their pins, but on
+  early views of 7e11bd2's partitions 12 crossing nets were still left
+  at the scan stage (most on the scan stage's own repair repeaters),
+  and no clock tree, global route or detailed route of that top has been
+  made (`runs/top_congestion.rst`). `make vcp_top-crossing` runs the
+  check after the place, scan and clock tree stages; it is not yet part
+  of `make signoff`.
 - **Packetizer clock.** The packetizer's own skew at SS (92.8 to
   94.7 ps in releases 1.0.5 and 1.0.6) took almost all of the flat
   100 ps, from two queue SRAM clock pins outside the flip-flops'
@@ -123,8 +131,9 @@ the project's own checks stand there too, under keys without a colon.
   length +27 % in legalization, setup -47.2 ps at SS)
   (`runs/packetizer_floorplan.rst`).
 - **The top's output ports** had no transition limit, so `scan_out`
-  ports read slews up to about 1 ns at SS in the final database, and
-  neither sign-off nor the eco stage repaired them.
+  ports read slews up to about 1 ns at SS in release 1.0.6. Both top
+  SDC files now give every output 320 ps; no routed top has been built
+  with it.
 
 Known weaknesses of the verification: four mutants survive, with the
 reasons in `runs/mutants.rst`, and no formal proof was run for them.
