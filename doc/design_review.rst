@@ -244,8 +244,10 @@ or test named, and a finding whose run has not been made is open.
        detailed route ends with violations fails.
      - the crossing check and its bad-input test, and zero global-route
        overflow in two clean builds (``runs/top_congestion.rst``)
-     - open: the route and eco stages fail on violations; the
-       placement fix and the check are not built
+     - open: the route and eco stages fail on violations; the check
+       fails on its bad input; on early views the place stage left 0
+       crossing nets and the scan stage 12; no clock tree or route of
+       that top has been made
    * - P4
      - At 12,800 um2 the two-column packetizer outline can not hold both
        the 43.7 um channel and the 26.6 um north strip that routed, and
