@@ -62,11 +62,14 @@ floorplan_INPUTS    = $(SESSION) flow/scripts/floorplan.tcl flow/scripts/scan_sw
                       $(call PARTITION_VIEWS,$(1))
 pdn_INPUTS          = $(SESSION) flow/scripts/pdn.tcl flow/pdn/$($(1)_KIND).tcl
 global_place_INPUTS = $(SESSION) flow/scripts/global_place.tcl
-place_INPUTS        = $(SESSION) flow/scripts/place.tcl
-scan_INPUTS         = $(SESSION) flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl
+# The top's place, scan, clock tree and route stages keep its nets off the
+# partitions below the corridor (flow/scripts/corridor.tcl)
+CORRIDOR            = $(if $($(1)_PARTITIONS),flow/scripts/corridor.tcl)
+place_INPUTS        = $(SESSION) flow/scripts/place.tcl $(CORRIDOR)
+scan_INPUTS         = $(SESSION) flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl $(CORRIDOR)
 cts_INPUTS          = $(SESSION) flow/scripts/cts.tcl flow/scripts/reports.tcl \
-                      $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl)
-route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl
+                      $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl) $(CORRIDOR)
+route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl $(CORRIDOR)
 eco_INPUTS          = $(SESSION) flow/scripts/eco.tcl flow/scripts/reports.tcl \
                       flow/scripts/eco_buffer.tcl
 final_INPUTS        = $(SESSION) flow/scripts/final.tcl flow/scripts/reports.tcl \

@@ -237,7 +237,17 @@ check_supply_pins
 # Hold buffers crowd the packetizer's north corners, where the lanes' beats
 # enter above the queue columns, past the legalizer's default reach of
 # about 27 um; it may move a cell 100 um across and 50 um up or down.
-detailed_placement -max_displacement [expr {[info exists legal_displacement] ? $legal_displacement : {100 50}}]
+# At the top, nets that the repair took across a partition below the
+# corridor are split again, and the corridor's cells stay in it
+# (flow/scripts/corridor.tcl).
+set legal_options [list -max_displacement [expr {[info exists legal_displacement] ? $legal_displacement : {100 50}}]]
+if {$level_kind eq "top"} {
+    source flow/scripts/corridor.tcl
+    corridor_step 7_cts after_repair
+    corridor_legalize 7_cts {*}$legal_options
+} else {
+    detailed_placement {*}$legal_options
+}
 check_placement -verbose -report_file_name $report_dir/7_cts_check.rpt
 check_macros
 

@@ -71,7 +71,17 @@ if {$overflow <= $overflow_allowed} {
     unset_dont_use [get_lib_cells HB*]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     set_dont_use $dont_use_cells
-    detailed_placement -max_displacement [expr {[info exists legal_displacement] ? $legal_displacement : {100 50}}]
+    set legal_options [list -max_displacement [expr {[info exists legal_displacement] ? $legal_displacement : {100 50}}]]
+    if {$level_kind eq "top"} {
+        # Nets that the repair took across a partition below the corridor
+        # are split again, and the corridor's cells stay in it
+        # (flow/scripts/corridor.tcl)
+        source flow/scripts/corridor.tcl
+        corridor_step 8_route after_repair
+        corridor_legalize 8_route {*}$legal_options
+    } else {
+        detailed_placement {*}$legal_options
+    }
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_route_congestion_repair.rpt
 }
 

@@ -444,14 +444,7 @@ if {$level_kind eq "top"} {
     set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$primary_vt]
     set enable_net  [[$block findBTerm scan_en] getNet]
 
-    set partition_easts {}
-    set corridor_floor  0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $partitions} continue
-        lappend partition_easts [[$inst getBBox] xMax]
-        set corridor_floor [expr {max($corridor_floor, [[$inst getBBox] yMax])}]
-    }
-    set corridor_y [expr {$corridor_floor + 2 * round($row_height * $dbu)}]
+    source flow/scripts/corridor.tcl
 
     proc place_in_corridor {inst bterm} {
         global block corridor_y
@@ -635,8 +628,18 @@ foreach name [lsort -unique [lmap net $released {$net getName}]] {
 # the top, so they get repeaters; nets that place already repaired stay as
 # they are.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
+
+# At the top the chains, scan_en and the port wires reach across the
+# columns and the gain strip, so they are split at the corridor before
+# repair (flow/scripts/corridor.tcl); on early views of 7e11bd2 repair put
+# repeaters on ten scan wires from the west column to the gain strip
+# across u_lane0 and u_lane1 instead. A second pass takes any crossing
+# that the repair adds.
+if {$level_kind eq "top"} {
+    corridor_step 6_scan before_repair
+}
+estimate_parasitics -placement
 
 # The functional SDC holds scan_en by case analysis, which hides the slew of
 # its one port buffer driving every SE pin (87 ns in the lane's first
@@ -644,6 +647,9 @@ set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+if {$level_kind eq "top"} {
+    corridor_step 6_scan after_repair
+}
 set repeaters [expr {[llength [$block getInsts]] - $cells_before}]
 
 global_connect
@@ -652,7 +658,11 @@ set legal_options {}
 if {[info exists legal_displacement]} {
     lappend legal_options -max_displacement $legal_displacement
 }
-detailed_placement {*}$legal_options
+if {$level_kind eq "top"} {
+    corridor_legalize 6_scan {*}$legal_options
+} else {
+    detailed_placement {*}$legal_options
+}
 check_placement -verbose -report_file_name $report_dir/6_scan_check.rpt
 
 # ============================================================================
