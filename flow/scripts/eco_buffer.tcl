@@ -1382,9 +1382,11 @@ dict for {name loads} $over_nets {
     }
     lassign [pin_centre $driver] dx dy
     array unset group
-    foreach load [lsort -unique $loads] {
-        lassign [pin_centre $load] x y
-        lappend group([expr {int($x / $slew_group_um)}],[expr {int($y / $slew_group_um)}]) [get_full_name $load]
+    # Loads go by name: a pin handle sorts by its address, which moves from
+    # run to run, and the order sets which loads share a repeater
+    foreach name_of_load [lsort -unique [lmap load $loads {get_full_name $load}]] {
+        lassign [pin_centre [get_pins $name_of_load]] x y
+        lappend group([expr {int($x / $slew_group_um)}],[expr {int($y / $slew_group_um)}]) $name_of_load
     }
     foreach key [lsort [array names group]] {
         set members $group($key)
