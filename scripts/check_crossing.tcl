@@ -83,7 +83,13 @@ proc net_points {net} {
 # it, both level with it (below its north edge and not below its south
 # edge). The partition takes M1 to M6 and the top's M7 runs north-south,
 # so such a net has no route but by the corridor.
+# Before the clock tree stage a clock net joins its sinks directly and is
+# not what gets routed: the tree stage replaces it with its buffers' nets.
+# There such a net is listed as left to the tree and does not fail; from
+# 7_cts on every clock net counts as a signal net does.
+set before_tree [expr {$stage in {5_place 6_scan}}]
 set crossing {}
+set left_to_tree {}
 set checked 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -104,7 +110,11 @@ foreach net [$block getNets] {
             }
         }
         if {$west_pin ne "" && $east_pin ne ""} {
-            lappend crossing [list [$net getName] $name $west_pin $east_pin]
+            if {$before_tree && [$net getSigType] eq "CLOCK"} {
+                lappend left_to_tree [list [$net getName] $name $west_pin $east_pin]
+            } else {
+                lappend crossing [list [$net getName] $name $west_pin $east_pin]
+            }
             break
         }
     }
@@ -126,12 +136,23 @@ puts $handle [format "%-48s  %-14s  %-56s  %s" net partition "west pin" "east pi
 foreach entry $crossing {
     puts $handle [format "%-48s  %-14s  %-56s  %s" {*}$entry]
 }
+if {[llength $left_to_tree]} {
+    puts $handle ""
+    puts $handle "Clock nets before the tree, left to the clock tree stage (not counted)"
+    foreach entry $left_to_tree {
+        puts $handle [format "%-48s  %-14s  %-56s  %s" {*}$entry]
+    }
+}
 close $handle
 
 puts "check_crossing: $database, $checked nets, [llength $crossing] cross a partition below the corridor"
 foreach entry $crossing {
     lassign $entry net name west_pin east_pin
     puts "FAIL $net crosses $name: $west_pin to $east_pin"
+}
+foreach entry $left_to_tree {
+    lassign $entry net name west_pin east_pin
+    puts "clock net $net before the tree, left to the clock tree stage: $west_pin to $east_pin across $name"
 }
 if {[llength $crossing]} {
     exit 1
