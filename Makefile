@@ -234,6 +234,12 @@ views-check:
 repeat-check:
 	@THREADS=$(THREADS) bash scripts/repeat_check.sh $(LEVEL) $(REPEAT_STAGE)
 
+# Two build folders compared stage by stage (scripts/compare_builds.sh):
+# make compare-builds FIRST=<build> SECOND=<build> [COMPARE_LEVELS=...]
+.PHONY: compare-builds
+compare-builds:
+	@bash scripts/compare_builds.sh $(FIRST) $(SECOND) $(COMPARE_LEVELS)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -397,7 +403,7 @@ lane16:
 # Every level rebuilt to GDS, then the whole sign-off of the partitions and
 # the top, and the project's own checks; each writes its report, and the
 # target fails if any does
-SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) targets scan-flush four-state four-state-routed \
+SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) vcp_top-crossing targets scan-flush four-state four-state-routed \
                   lane16 freeze-check views-check
 
 # A partition's run starts as soon as its own views are built, beside the

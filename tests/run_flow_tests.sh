@@ -93,6 +93,21 @@ expect_failure repeat_unparsed_def "unparsed line" \
     env DIGEST_DB=build/vcp_lane/2_floorplan.odb DIGEST_OUT=$logs/repeat_unparsed \
     $openroad tests/cases/repeat_unparsed_def.tcl
 
+# Two builds compared stage by stage: the lane's first three databases
+# copied into two folders, then one changed and one removed
+compare=$logs/compare_builds
+rm -rf $compare
+for side in a b; do
+    mkdir -p $compare/$side/vcp_lane
+    cp build/vcp_lane/2_floorplan.odb build/vcp_lane/3_pdn.odb build/vcp_lane/4_global_place.odb \
+        $compare/$side/vcp_lane/
+done
+cp build/vcp_lane/2_floorplan.odb $compare/b/vcp_lane/3_pdn.odb
+expect_failure compare_builds_differs "first difference at 3_pdn.odb" \
+    bash scripts/compare_builds.sh $compare/a $compare/b vcp_lane
+expect_failure compare_builds_missing "5_place.odb (missing)" \
+    bash scripts/compare_builds.sh $compare/a $compare/a vcp_lane
+
 # Verdicts of the sign-off runs that make signoff reads: a run that left
 # no verdict file, or a failing one, fails the whole sign-off
 verdicts=$logs/signoff_verdicts
