@@ -57,11 +57,13 @@ set scan_clock_step_um 20
 # height away, into the corridor or a column
 set legal_displacement {150 150}
 
-# A handful of nets from the AHB slave in the west column to the gain
-# table's strip took 840 to 1,176 congested cells on M2 over u_lane0 and u_lane1 in
-# the trial's global route (runs/top_congestion.rst); the detailed router
-# is still run on them
-set overflow_allowed 2000
+# Nets from the west column to the gain table's strip took 840 to 1,176
+# congested cells on M2 over u_lane0 and u_lane1 in earlier global routes.
+# The corridor split (flow/scripts/corridor.tcl) keeps every top net off
+# the lanes below the corridor, and on the 7e11bd2 partitions' views both
+# of the route stage's global routes ended with no overflow
+# (runs/top_congestion.rst), so any overflow stops the route stage.
+set overflow_allowed 0
 
 # At the flow's 8 ps the repair at global route took the top's hold
 # buffers to 10.18 % of its cell area, over the 10 % target, most of them

@@ -124,3 +124,63 @@ before the tree, whose gain table clock pin lies 0.2 um below the floor.
 Not run: the clock tree, global route and detailed route of either
 trial, so there are no overflow, congested-cell, hold or hold-buffer
 figures, and the check has not been run on a 7_cts database.
+
+Split after every repair, and the corridor kept in legalization
+---------------------------------------------------------------
+
+The split moved to ``flow/scripts/corridor.tcl``, which only the top's
+stages read (the Makefile puts it in the top's place, scan, clock tree
+and route stage hashes only), and it now runs at four points: after the
+place stage's repair, as before; in the scan stage before its repair, on
+the stitched chains, ``scan_en`` and the port wires, and again after it;
+after the clock tree stage's repair and hold buffers; and after the
+route stage's repair on global-route parasitics. A second change widens
+the split: a net whose driver stands below the corridor is split when a
+load stands in the corridor above another column, not only when a load
+stands below it in another gap. On early views the scan stage's repair
+had drawn the wire from a last flop in the corridor to a west-edge port
+as an L bent below the corridor, and its repeaters, legalized into the
+columns, crossed both lanes (-193.4 ps on ``scan_out[94]`` through three
+corridor pairs added after repair).
+
+Each of those stages now legalizes with ``corridor_legalize``: a
+standard cell that stood at or above the corridor floor before the
+legalizer ran and that the legalizer moved below it goes back to the
+nearest free site in a corridor row, in name order. A row at one height
+may be one of several segments (the first rows above the floor exist
+only over the west column and beside the gain table), and a free site is
+taken inside one segment only; the first version of the search let a
+free interval run past its segment's end and failed
+``check_placement`` with five overlaps and four cells outside rows.
+
+On the same early views of 7e11bd2 (four threads):
+
+==========================  ==============  ==============  ==================
+Trial                       Crossing nets,  Crossing nets,  Setup WNS / TNS,
+                            5_place         6_scan          6_scan
+==========================  ==============  ==============  ==================
+split after place only      0               12              -14.9 / -104.1 ps
+split at every stage        0               0               -33.7 / -177.2 ps
+==========================  ==============  ==============  ==================
+
+The place stage split 284 nets with 423 repeaters and put back 73 cells;
+the scan stage split 45 nets before its repair and none after it, and put
+back 80 cells. Setup at 5_place read -203.8 ps (its worst paths run from a
+lane's ``scan_out`` pin to the top's port before the scan stage puts the
+retiming flop on them), and 6_scan -33.7 ps before the clock tree
+stage's repair.
+
+Clock nets before the tree
+--------------------------
+
+Before the clock tree a clock net joins its sinks directly, and the
+tree stage replaces it with its buffers' nets. The check now lists such
+a net at ``5_place`` and ``6_scan`` as left to the tree and does not count
+it; from ``7_cts`` on, a clock net counts as any other. On the real views
+below, ``u_bridge_core.command_clk`` (sinks at 5.4, 95.4 um and 120.4,
+126.5 um) is listed at both stages, and the same 6_scan database read
+as a 7_cts database failed the check::
+
+    check_crossing: build/vcp_top/6_scan.odb, 11008 nets, 1 cross a partition below the corridor
+    FAIL u_bridge_core.command_clk crosses u_lane0: command_write_data\[9\]$_DFF_P_/CLK (5.4 95.4) to command_address\[3\]$_DFF_P_/CLK (120.4 126.5)
+

@@ -22,7 +22,8 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # every level reaches GDS. A few congested cells are left to the detailed
 # router's own rip-up and reroute; a level above that is recorded as a miss.
 set congestion_report $report_dir/8_route_congestion.rpt
-file delete -force $congestion_report
+set repair_congestion_report $report_dir/8_route_congestion_repair.rpt
+file delete -force $congestion_report $repair_congestion_report
 
 pin_access
 if {![info exists overflow_allowed]} {
@@ -82,7 +83,20 @@ if {$overflow <= $overflow_allowed} {
     } else {
         detailed_placement {*}$legal_options
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_route_congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $repair_congestion_report
+
+    # The incremental route after the repair is judged as the first one
+    set repair_overflow 0
+    if {[file exists $repair_congestion_report]} {
+        set handle [open $repair_congestion_report]
+        set repair_overflow [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    puts "8_route_repaired: $repair_overflow congested global-route cells"
+    if {$repair_overflow > $overflow_allowed} {
+        set overflow $repair_overflow
+        set congestion_report $repair_congestion_report
+    }
 }
 
 global_connect
