@@ -244,10 +244,15 @@ or test named, and a finding whose run has not been made is open.
        detailed route ends with violations fails.
      - the crossing check and its bad-input test, and zero global-route
        overflow in two clean builds (``runs/top_congestion.rst``)
-     - open: the route and eco stages fail on violations; the check
-       fails on its bad input; on early views the place stage left 0
-       crossing nets and the scan stage 12; no clock tree or route of
-       that top has been made
+     - open: the route and eco stages fail on violations, and the
+       route stage on any global-route overflow at the top (its
+       allowance is 0); the check fails on its bad input and runs in
+       ``make signoff``. The split runs after every repair and
+       legalization keeps the corridor's cells in it
+       (``flow/scripts/corridor.tcl``). On the 7e11bd2 partitions'
+       views the top had 0 crossing nets at every stage, no overflow in
+       either global route and 0 detailed-route violations; it has not
+       been built twice, nor on partitions of the present flow
    * - P4
      - At 12,800 um2 the two-column packetizer outline can not hold both
        the 43.7 um channel and the 26.6 um north strip that routed, and
@@ -275,6 +280,8 @@ or test named, and a finding whose run has not been made is open.
      - ``make repeat-check`` stage by stage (``runs/repeatability.rst``),
        and both clean builds' hashes in the release record
      - open: the scan stage's cause is removed, and the lane's
-       floorplan to scan stages repeat; the later stages, the
-       packetizer's and the top's are not yet run twice, and no two
-       clean builds are compared
+       floorplan to scan stages repeat; the eco stage's grouping of
+       loads by handle is removed. ``make compare-builds`` compares two
+       builds stage by stage. Two clean builds of 620c5a3 are compared
+       for the lane only (``runs/repeatability.rst``); the packetizer's
+       and the top's later stages are not run twice

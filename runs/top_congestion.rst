@@ -184,3 +184,42 @@ as a 7_cts database failed the check::
     check_crossing: build/vcp_top/6_scan.odb, 11008 nets, 1 cross a partition below the corridor
     FAIL u_bridge_core.command_clk crosses u_lane0: command_write_data\[9\]$_DFF_P_/CLK (5.4 95.4) to command_address\[3\]$_DFF_P_/CLK (120.4 126.5)
 
+
+Route on the partitions' routed views
+-------------------------------------
+
+The top was then built from synthesis through the route stage in a
+scratch worktree at 5a638d4 (the flow of the split at every stage; the
+route stage's judging of its repaired global route, 68ab980, came
+after), at four threads, on the routed views (abstract, Liberty, GDS and
+chains) of the partitions from the clean build of 7e11bd2. The crossing
+check ran on each stage's database:
+
+=================  ========  ==========================  ================  ================
+Stage              Crossing  Split / put back            Setup WNS, SS     Hold WNS, FF
+=================  ========  ==========================  ================  ================
+5_place            0 (1)     283 nets / 67 cells         -196.0 ps         --
+6_scan             0 (1)     38 before repair / 84       -94.7 ps          --
+7_cts              0         11 after repair / 12        -5.2 ps           -17.7 ps
+8_route (global)   --        --                          -33.3 ps          -21.1 ps
+8_route repaired   --        3 after repair / 3          -7.5 ps           +5.8 ps
+8_route            0         --                          --                --
+=================  ========  ==========================  ================  ================
+
+(1): ``u_bridge_core.command_clk`` before the tree, listed and not counted.
+
+Both global routes of the route stage ended with no overflow: the first
+(ten congestion iterations, during which the router took the
+non-default rule off five of the top's partition clock-pin nets,
+``partition_clock_net7804`` to ``7815``) and the incremental route after
+the repair, which wrote no congestion report. Usage was 19.2 % on M2,
+17.4 % on M3, 23.1 % on M4, 13.2 % on M5, 16.9 % on M6 and 0.7 % on M7.
+The detailed route ended with 0 violations in 42 min 43 s (stage 3,486 s),
+with 14,740 cells and 1,936 hold buffers (8.22 % of cell area) after the
+repair. The earlier builds of one flow had left 0 to 1,344 congested
+cells in the first global route.
+
+With this run the top's ``overflow_allowed`` went from 2000 to 0.
+
+Not run here: the same top on partitions of the present flow, and a
+second run of it, so zero overflow is shown on one build only.

@@ -107,6 +107,9 @@ expect_failure compare_builds_differs "first difference at 3_pdn.odb" \
     bash scripts/compare_builds.sh $compare/a $compare/b vcp_lane
 expect_failure compare_builds_missing "5_place.odb (missing)" \
     bash scripts/compare_builds.sh $compare/a $compare/a vcp_lane
+head -c 1000 build/vcp_lane/2_floorplan.odb > $compare/a/vcp_lane/9_final.gds
+expect_failure compare_builds_no_gds "no GDS record at byte 0" \
+    bash scripts/compare_builds.sh $compare/a $compare/a vcp_lane
 
 # Verdicts of the sign-off runs that make signoff reads: a run that left
 # no verdict file, or a failing one, fails the whole sign-off
