@@ -98,10 +98,63 @@ Trial A ran the stage by hand and compared the DEF. Trial B ran
     database order, net net9288: run 1 'net net9288 load_slew9287/A
     load_slew9288/A ...', run 2 'net net9288 load_slew9288/A load_slew9287/A ...'
 
-5. Not checked
+5. Two clean builds of the lane
+===============================
+
+``make compare-builds FIRST=<build> SECOND=<build>``
+(``scripts/compare_builds.sh``) compares two build folders stage by
+stage: every stage database from the floorplan to the final stage, the
+scan chain list, the timing views and abstract, and the final GDS, DEF,
+netlist and SPEF, by SHA-256, and names each level's first difference.
+A missing or unreadable file fails it. The GDS and SPEF writers stamp
+the time of writing, so a GDS is hashed with the dates of its library
+and structure records set to zero, and a SPEF without its ``*DATE``
+line. The flow tests hold it to three bad inputs (a changed power grid
+database, a missing placed database and a GDS with no record), and a
+lane GDS with one coordinate byte changed read as different.
+
+Two clean clones of 620c5a3, each with an empty build folder at six
+threads, built the lane: the first by ``make -j2 signoff-vcp_lane
+signoff-vcp_packetizer`` (15:19 to 16:29, beside the packetizer), the
+second by ``make vcp_lane-views`` (16:31 to 17:33, beside the first
+build's packetizer route and a top trial). Every file was the same::
+
+    2_floorplan.odb     fde29f72ec512584   6_scan.odb          4152d9aafd89e546
+    3_pdn.odb           1800b44049f72f49   7_cts.odb           e947cb55a4eea31d
+    4_global_place.odb  b74426ff8d17e583   8_route.odb         b121bf1d5f6a95bd
+    5_place.odb         34fa1c6b50bf8704   8_eco.odb           9ca9b9b3913ed48d
+    6_scan_chains.txt   f3bc68f25fda241c   9_final.odb         9ca9b9b3913ed48d
+    vcp_lane.lef        341563ac52e5f399   vcp_lane_slow.lib   73cea0c72335bd4c
+    vcp_lane_fast.lib   e0a7290434d4c47b   vcp_lane_typical.lib d98d3b2e4b86009b
+    9_final.gds         c29e59d19dbe2a7f   9_final.def         2802350174b1970e
+    9_final.v           11c215511bf1f0a4   9_final.spef        5b39cb84b7cffd32
+
+Before the dates were set aside, the two GDS files differed in 798 bytes
+and the two SPEF files in their ``*DATE`` line only. The scan database
+is the one that the repeat checks of a58c4b4 wrote. The first build's
+sign-off run of the lane passed (``SIGNOFF PASS vcp_lane: 27 passed``).
+
+The same comparison of the first build with the clean build of 7e11bd2
+(before the scan stage's fix) gave the same floorplan, power grid,
+global placement and placed databases, and differed from the scan stage
+on, as the fix predicts.
+
+6. Eco stage
+============
+
+Read, not run twice: the eco stage grouped the loads of a net over its
+slew or capacitance limit after ``lsort -unique`` on their pin handles,
+whose text holds an address, and the order set which loads share a
+repeater. They are grouped by pin name now (9b0b5e5). The lane's two
+clean builds above ran the old script and still matched; their eco logs
+read ``0 pins over their slew or capacitance limit``, so the step had
+nothing to group there. The top's eco of the trial in
+``runs/top_congestion.rst`` grouped 9 such nets with the new order.
+
+7. Not checked
 ==============
 
-The lane's cts, route, eco, final and abstract stages, every stage of
-the packetizer, and every stage of the top were not run twice here, so
-their repeatability is open. The clean-build differences of the
+The packetizer's and the top's stages have not been built twice, so
+their repeatability is open; a second clean build of the packetizer
+takes about four hours here. The clean-build differences of the
 packetizer (setup +21.8 and +36.4 ps) are not yet traced to a stage.

@@ -440,6 +440,7 @@ for {set k 0} {$k < [llength $planned]} {incr k} {
 # the gain strip, and the route stage drew the port net across u_lane0 and
 # u_lane1 near y = 68 um.
 set retiming_flops {}
+set retime_stripped 0
 if {$level_kind eq "top"} {
     set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$primary_vt]
     set enable_net  [[$block findBTerm scan_en] getNet]
@@ -574,6 +575,27 @@ if {$level_kind eq "top"} {
             set buffer_input [$buffer findITerm A]
             set input_net    [$buffer_input getNet]
             $buffer_input disconnect
+
+            # The place stage's repair buffered the wire from the partition
+            # pin to the port as it ran then, bent below the corridor, and
+            # the corridor split joined those buffers by corridor pairs: on
+            # the 7e11bd2 partitions' views the eco stage moved 84 of them
+            # on 11 such wires (594 to 880 um cell to cell, against 289 to
+            # 460 um by the corridor). The flop stands in the corridor, so
+            # the buffers between the partition pin and the port buffer go,
+            # and this stage's repair buffers the wire along the corridor.
+            while {[llength [$input_net getITerms]] == 1 && ![llength [$input_net getBTerms]]} {
+                set chain_driver [lindex [$input_net getITerms] 0]
+                set chain_buffer [$chain_driver getInst]
+                if {![$chain_driver isOutputSignal] || [[$chain_buffer getMaster] isBlock] ||
+                    [scan_buffer_kind [[$chain_buffer getMaster] getName]] ne "buffer"} break
+                set feed [[$chain_buffer findITerm A] getNet]
+                if {$feed eq "NULL"} break
+                odb::dbInst_destroy $chain_buffer
+                odb::dbNet_destroy $input_net
+                set input_net $feed
+                incr retime_stripped
+            }
         } else {
             error "[$bterm getName]: driven by [[$driver getInst] getName], which is no port buffer"
         }
@@ -593,6 +615,7 @@ if {$level_kind eq "top"} {
         lappend port_buffers $buffer
     }
     puts "6_scan: $corridor_pairs scan_out wires of the top's own chains through corridor repeater pairs"
+    puts "6_scan: $retime_stripped buffers taken off the wires from partition scan outputs to their retiming flops"
 }
 
 # ============================================================================
