@@ -214,9 +214,11 @@ or test named, and a finding whose run has not been made is open.
        gate of every outline trial.
      - ``make partition-clock`` on each trial and on the release
        (``runs/packetizer_clock.rst``)
-     - open: the stage centres the queue pins; trial B read 44.1 ps
-       skew at SS and 32.3 ps at FF after global route, not routed in
-       detail
+     - open: the stage centres the queue pins; routed in the clean
+       build of 620c5a3 the packetizer read 286.0 to 335.1 ps (49.1 ps)
+       at SS and 170.6 to 204.7 ps (34.1 ps) at FF with every queue pin
+       inside the flip-flops' range; no top was built on it, so the flat
+       skew is not read
    * - P2
      - An incremental placement after the clock tree moves flip-flops
        and clock cells, which undoes the tree and the scan order (2,095

@@ -94,12 +94,34 @@ trial B, global route, repair  +60.0 ps    +25.8 ps    +1.3 ps     1,669
 Trial B's global route left 13 congested cells (the baseline 3), under
 the stage's limit of 50.
 
-4. Not checked
+4. Routed
+=========
+
+The clean build of 620c5a3 (``make -j2 signoff-vcp_lane
+signoff-vcp_packetizer`` from a clean clone with an empty build folder,
+six threads) built the packetizer with this tree through routing, the
+eco stage and the views (route stage 9,822 s, eco 1,243 s). ``make
+partition-clock`` on its final databases read, in ps:
+
+===================  =====  ===============  =====  =======  =======  =======  =======
+Run                  Corner Flip-flops       Skew   Queue 0  Queue 1  Queue 2  Queue 3
+===================  =====  ===============  =====  =======  =======  =======  =======
+620c5a3, routed      SS     286.0 to 335.1   49.1   319.4    301.6    309.7    323.8
+620c5a3, routed      FF     170.6 to 204.7   34.1   190.8    178.2    188.8    187.8
+===================  =====  ===============  =====  =======  =======  =======  =======
+
+The shift mode read the same figures in both corners. Every queue clock
+pin lies inside the flip-flops' range, and the window (286.0 to
+335.1 ps at SS, 170.6 to 204.7 ps at FF) is inside the budget of 260 to
+370 ps and 95 ps at SS and 150 to 225 ps and 65 ps at FF. The 946a170
+build behind the budget read 92.8 ps at SS. The final stage read setup
++21.3 ps and hold +23.1 ps at SS, hold +5.4 ps at FF, with 23,848 cells
+and 1,690 hold buffers (4.42 % of cell area).
+
+5. Not checked
 ==============
 
-Trial B was not routed in detail, so its routed skew, its sign-off
-timing and the eco stage's effect on the pins are not known. No top was
-built on it, so the flat skew of the assembly was not read. The baseline
-was not read after global route, only at the clock tree stage. Hold at
-FF after the global-route repair (+1.3 ps) is under the 8 ps margin of
-the repair in both builds.
+No top was built on the routed packetizer of 620c5a3, so the flat skew
+of the assembly and the top eco stage's clock steps with it were not
+read. The packetizer of 620c5a3 was built once; its repeatability is
+open (``runs/repeatability.rst``).

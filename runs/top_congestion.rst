@@ -219,6 +219,21 @@ with 14,740 cells and 1,936 hold buffers (8.22 % of cell area) after the
 repair. The earlier builds of one flow had left 0 to 1,344 congested
 cells in the first global route.
 
+The eco and final stages followed on the same worktree (eco 3,731 s,
+final 88 s). The eco's crossing-net step acted on nothing::
+
+    8_eco: 0 nets in the route stage's violations cross a partition:
+    8_eco: 0 repeaters in the corridor for crossing nets, 0 pairs in the corridor and 10 beside their drivers on M6-M7, 0 at their loads, on 9 nets over their slew or capacitance limit
+
+Its detour step moved 84 cells, all on the wires from a partition's
+``scan_out`` pin to its retiming flop (11 wires, 594 to 880 um cell to
+cell against 289 to 460 um by the corridor): the place stage had
+buffered those wires while they still ran to the west-edge ports, bent
+below the corridor, and the split had joined the buffers by corridor
+pairs. Both detailed routes of the eco left 0 violations. The final
+stage read setup +10.4 ps and hold +9.5 ps at SS, hold +6.0 ps at FF,
+with 14,926 cells and 1,936 hold buffers (8.18 % of cell area).
+
 With this run the top's ``overflow_allowed`` went from 2000 to 0.
 
 Not run here: the same top on partitions of the present flow, and a

@@ -100,29 +100,34 @@ Each open item is listed with its cause. Every miss of the sign-off
 command stands in `signoff/pending` with its figure, and the misses of
 the project's own checks stand there too, under keys without a colon.
 
-- **The build is not shown repeatable.** Builds of one flow gave
-  different partition figures and top global routes with 0, 168, 1,008,
-  1,176 and 1,344 congested cells, and a second clean build of release
-  1.0.6's inputs failed at the top (above). The scan stage's cause is
-  found and removed (below); the stage-by-stage results so far are in
-  `runs/repeatability.rst`, and no two clean builds of one commit have
-  been compared yet.
-- **Top nets across the lanes.** A top net with pins on both sides of
-  a lane below the corridor can only be routed east-west over the lane,
-  where the top has no layer. The place stage now splits such nets with
-  corridor repeaters, and the scan stage puts the `scan_out` retiming
-  flops in the corridor and the port buffers at their pins, but on
-  early views of 7e11bd2's partitions 12 crossing nets were still left
-  at the scan stage (most on the scan stage's own repair repeaters),
-  and no clock tree, global route or detailed route of that top has been
-  made (`runs/top_congestion.rst`). `make vcp_top-crossing` runs the
-  check after the place, scan and clock tree stages; it is not yet part
-  of `make signoff`.
-- **Packetizer clock.** The packetizer's own skew at SS (92.8 to
-  94.7 ps in releases 1.0.5 and 1.0.6) took almost all of the flat
-  100 ps, from two queue SRAM clock pins outside the flip-flops'
-  insertion range. The clock tree stage now centres the queue clock pins
-  in that range (below); it is shown through global route only.
+- **The build is shown repeatable for the lane only.** Builds of one
+  flow gave different partition figures and top global routes with 0,
+  168, 1,008, 1,176 and 1,344 congested cells, and a second clean build
+  of release 1.0.6's inputs failed at the top (above). Two clean builds
+  of 620c5a3 gave the same lane in every stage database, view, GDS,
+  DEF, netlist and SPEF (`make compare-builds`, `runs/repeatability.rst`).
+  The packetizer and the top have not been built twice.
+- **Top nets across the lanes: shown on old views only.** A top net
+  with pins on both sides of a lane below the corridor can only be
+  routed east-west over the lane, where the top has no layer. The top's
+  place, scan, clock tree and route stages now split such nets at the
+  corridor after each repair and keep the corridor's cells in the
+  corridor when legalizing (`flow/scripts/corridor.tcl`), and the scan
+  stage takes the place stage's buffers off the wires from a partition's
+  scan output to its retiming flop. On the routed views of 7e11bd2's
+  partitions that top had no crossing net at any stage, no global-route
+  overflow and no detailed-route violation, and its eco's crossing-net
+  step acted on nothing (`runs/top_congestion.rst`). The route stage now
+  fails on any overflow at the top. No top has been built on partitions
+  of the present flow.
+- **Packetizer clock: shown alone, not in the assembly.** The
+  packetizer's own skew at SS (92.8 to 94.7 ps in releases 1.0.5 and
+  1.0.6) took almost all of the flat 100 ps, from two queue SRAM clock
+  pins outside the flip-flops' insertion range. The clock tree stage
+  now centres the queue clock pins in that range; routed in the clean
+  build of 620c5a3 the packetizer read 49.1 ps at SS and 34.1 ps at FF
+  (`make partition-clock`, `runs/packetizer_clock.rst`). No top has been
+  built on it.
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
   12,800 um2, and with it the top's `levels` row. The track demand
   measured on the routed 45.5 % database leaves no fit at 12,800 um2
@@ -132,8 +137,9 @@ the project's own checks stand there too, under keys without a colon.
   (`runs/packetizer_floorplan.rst`).
 - **The top's output ports** had no transition limit, so `scan_out`
   ports read slews up to about 1 ns at SS in release 1.0.6. Both top
-  SDC files now give every output 320 ps; no routed top has been built
-  with it.
+  SDC files now give every output 320 ps. In the top trial on 7e11bd2's
+  views the final stage's slew and capacitance report listed no
+  violator; no release has been built with it.
 
 Known weaknesses of the verification: four mutants survive, with the
 reasons in `runs/mutants.rst`, and no formal proof was run for them.
@@ -170,8 +176,11 @@ The fixes of releases 1.0.2 to 1.0.6 are listed in `runs/release.rst`
   each queue clock pin at the middle of the flip-flops' range. In trial
   B on 7e11bd2's scan database the packetizer's skew after global route
   read 44.1 ps at SS and 32.3 ps at FF, against 81.8 and 49.9 ps from
-  the build's own tree (`runs/packetizer_clock.rst`). No detailed route
-  of it has been made.
+  the build's own tree, and routed in the clean build of 620c5a3 49.1
+  and 34.1 ps (`runs/packetizer_clock.rst`).
+- The eco stage grouped the loads of a net over its limit in the order
+  of their handles' addresses; it groups them by pin name now.
+  `make compare-builds` compares two build folders stage by stage.
 
 RTL freeze is declared at commit 3ae676b. From it on, `rtl/`, the
 partitions' port budgets (the `[[timing.port]]` tables of
@@ -200,6 +209,8 @@ Nothing is fetched at build time.
 | `make partition-clock` | each partition's own clock insertion on its routed database, the ground of its clock budget |
 | `make four-state`, `make scan-flush`, `make lane16` | the reset test in Icarus on the RTL (`tests/four_state/run.sh routed` runs it on the routed netlists), the scan shift through every chain of the routed netlists, the workload at 16 baselines per lane |
 | `make freeze-check`, `make freeze-tests` | the RTL freeze check against the freeze commit, and its bad-input tests |
+| `make compare-builds FIRST=<build> SECOND=<build>` | two build folders compared stage by stage, failing on the first file that differs or is missing (GDS and SPEF dates set aside) |
+| `make vcp_top-crossing` | the crossing check on the top's placed, stitched and clock-tree databases (part of `make signoff`) |
 | `make repeat-check LEVEL=vcp_lane STAGE=scan` | one stage run twice from its saved input, each in its own folder under `build/repeat/`, failing when the two databases differ and naming the first difference (`runs/repeatability.rst`) |
 | `python3 scripts/eco_steps.py` | the eco stage's step counts of every level from its logs, as a table |
 | `LEVEL=vcp_packetizer TRACK_DB=build/vcp_packetizer/8_route.odb TRACK_ROUTES=detailed openroad -exit scripts/track_demand.tcl` | the packetizer's track demand by region and layer (`runs/packetizer_floorplan.rst`) |
