@@ -62,11 +62,14 @@ floorplan_INPUTS    = $(SESSION) flow/scripts/floorplan.tcl flow/scripts/scan_sw
                       $(call PARTITION_VIEWS,$(1))
 pdn_INPUTS          = $(SESSION) flow/scripts/pdn.tcl flow/pdn/$($(1)_KIND).tcl
 global_place_INPUTS = $(SESSION) flow/scripts/global_place.tcl
-place_INPUTS        = $(SESSION) flow/scripts/place.tcl
-scan_INPUTS         = $(SESSION) flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl
+# The top's place, scan, clock tree and route stages keep its nets off the
+# partitions below the corridor (flow/scripts/corridor.tcl)
+CORRIDOR            = $(if $($(1)_PARTITIONS),flow/scripts/corridor.tcl)
+place_INPUTS        = $(SESSION) flow/scripts/place.tcl $(CORRIDOR)
+scan_INPUTS         = $(SESSION) flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl $(CORRIDOR)
 cts_INPUTS          = $(SESSION) flow/scripts/cts.tcl flow/scripts/reports.tcl \
-                      $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl)
-route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl
+                      $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl) $(CORRIDOR)
+route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl $(CORRIDOR)
 eco_INPUTS          = $(SESSION) flow/scripts/eco.tcl flow/scripts/reports.tcl \
                       flow/scripts/eco_buffer.tcl
 final_INPUTS        = $(SESSION) flow/scripts/final.tcl flow/scripts/reports.tcl \
@@ -231,6 +234,12 @@ views-check:
 repeat-check:
 	@THREADS=$(THREADS) bash scripts/repeat_check.sh $(LEVEL) $(REPEAT_STAGE)
 
+# Two build folders compared stage by stage (scripts/compare_builds.sh):
+# make compare-builds FIRST=<build> SECOND=<build> [COMPARE_LEVELS=...]
+.PHONY: compare-builds
+compare-builds:
+	@bash scripts/compare_builds.sh $(FIRST) $(SECOND) $(COMPARE_LEVELS)
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -394,7 +403,7 @@ lane16:
 # Every level rebuilt to GDS, then the whole sign-off of the partitions and
 # the top, and the project's own checks; each writes its report, and the
 # target fails if any does
-SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) targets scan-flush four-state four-state-routed \
+SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) vcp_top-crossing targets scan-flush four-state four-state-routed \
                   lane16 freeze-check views-check
 
 # A partition's run starts as soon as its own views are built, beside the

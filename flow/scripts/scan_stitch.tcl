@@ -440,18 +440,12 @@ for {set k 0} {$k < [llength $planned]} {incr k} {
 # the gain strip, and the route stage drew the port net across u_lane0 and
 # u_lane1 near y = 68 um.
 set retiming_flops {}
+set retime_stripped 0
 if {$level_kind eq "top"} {
     set flop_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$primary_vt]
     set enable_net  [[$block findBTerm scan_en] getNet]
 
-    set partition_easts {}
-    set corridor_floor  0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $partitions} continue
-        lappend partition_easts [[$inst getBBox] xMax]
-        set corridor_floor [expr {max($corridor_floor, [[$inst getBBox] yMax])}]
-    }
-    set corridor_y [expr {$corridor_floor + 2 * round($row_height * $dbu)}]
+    source flow/scripts/corridor.tcl
 
     proc place_in_corridor {inst bterm} {
         global block corridor_y
@@ -581,6 +575,27 @@ if {$level_kind eq "top"} {
             set buffer_input [$buffer findITerm A]
             set input_net    [$buffer_input getNet]
             $buffer_input disconnect
+
+            # The place stage's repair buffered the wire from the partition
+            # pin to the port as it ran then, bent below the corridor, and
+            # the corridor split joined those buffers by corridor pairs: on
+            # the 7e11bd2 partitions' views the eco stage moved 84 of them
+            # on 11 such wires (594 to 880 um cell to cell, against 289 to
+            # 460 um by the corridor). The flop stands in the corridor, so
+            # the buffers between the partition pin and the port buffer go,
+            # and this stage's repair buffers the wire along the corridor.
+            while {[llength [$input_net getITerms]] == 1 && ![llength [$input_net getBTerms]]} {
+                set chain_driver [lindex [$input_net getITerms] 0]
+                set chain_buffer [$chain_driver getInst]
+                if {![$chain_driver isOutputSignal] || [[$chain_buffer getMaster] isBlock] ||
+                    [scan_buffer_kind [[$chain_buffer getMaster] getName]] ne "buffer"} break
+                set feed [[$chain_buffer findITerm A] getNet]
+                if {$feed eq "NULL"} break
+                odb::dbInst_destroy $chain_buffer
+                odb::dbNet_destroy $input_net
+                set input_net $feed
+                incr retime_stripped
+            }
         } else {
             error "[$bterm getName]: driven by [[$driver getInst] getName], which is no port buffer"
         }
@@ -600,6 +615,7 @@ if {$level_kind eq "top"} {
         lappend port_buffers $buffer
     }
     puts "6_scan: $corridor_pairs scan_out wires of the top's own chains through corridor repeater pairs"
+    puts "6_scan: $retime_stripped buffers taken off the wires from partition scan outputs to their retiming flops"
 }
 
 # ============================================================================
@@ -635,8 +651,18 @@ foreach name [lsort -unique [lmap net $released {$net getName}]] {
 # the top, so they get repeaters; nets that place already repaired stay as
 # they are.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
+
+# At the top the chains, scan_en and the port wires reach across the
+# columns and the gain strip, so they are split at the corridor before
+# repair (flow/scripts/corridor.tcl); on early views of 7e11bd2 repair put
+# repeaters on ten scan wires from the west column to the gain strip
+# across u_lane0 and u_lane1 instead. A second pass takes any crossing
+# that the repair adds.
+if {$level_kind eq "top"} {
+    corridor_step 6_scan before_repair
+}
+estimate_parasitics -placement
 
 # The functional SDC holds scan_en by case analysis, which hides the slew of
 # its one port buffer driving every SE pin (87 ns in the lane's first
@@ -644,6 +670,9 @@ set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+if {$level_kind eq "top"} {
+    corridor_step 6_scan after_repair
+}
 set repeaters [expr {[llength [$block getInsts]] - $cells_before}]
 
 global_connect
@@ -652,7 +681,11 @@ set legal_options {}
 if {[info exists legal_displacement]} {
     lappend legal_options -max_displacement $legal_displacement
 }
-detailed_placement {*}$legal_options
+if {$level_kind eq "top"} {
+    corridor_legalize 6_scan {*}$legal_options
+} else {
+    detailed_placement {*}$legal_options
+}
 check_placement -verbose -report_file_name $report_dir/6_scan_check.rpt
 
 # ============================================================================
