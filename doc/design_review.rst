@@ -251,10 +251,11 @@ or test named, and a finding whose run has not been made is open.
        allowance is 0); the check fails on its bad input and runs in
        ``make signoff``. The split runs after every repair and
        legalization keeps the corridor's cells in it
-       (``flow/scripts/corridor.tcl``). On the 7e11bd2 partitions'
-       views the top had 0 crossing nets at every stage, no overflow in
-       either global route and 0 detailed-route violations; it has not
-       been built twice, nor on partitions of the present flow
+       (``flow/scripts/corridor.tcl``). In scratch builds on the
+       7e11bd2 partitions' views (to the final stage) and on 620c5a3's
+       (to the route stage) the top had 0 crossing nets at every stage,
+       no overflow in either global route and 0 detailed-route
+       violations; it has not been built twice, nor in a release
    * - P4
      - At 12,800 um2 the two-column packetizer outline can not hold both
        the 43.7 um channel and the 26.6 um north strip that routed, and

@@ -96,3 +96,8 @@ release_1.0.6,vcp_top,GDS (same run; SIGNOFF OPEN: levels only; slack/clocks/rou
 release_1.0.6_flat,vcp_top,flat timing of the assembly (same run; passes in both modes at SS and FF; flat skew 93.0 ps passes),13.4,0.0,6.0,,,,release.rst
 packetizer_clock_trial_B,vcp_packetizer,global route and its repair (scratch; 1174501 on 7e11bd2's 6_scan.odb; queue clock pins centred; skew 44.1 ps SS and 32.3 ps FF),60.0,0.0,1.3,13,,,packetizer_clock.rst
 packetizer_outline_trial_P1,vcp_packetizer,clock tree and hold repair (scratch; c91ca18 with 112.32 x 113.94 um and one site of padding; legalization +27 % HPWL; global route stopped in its seventh extra iteration),-47.2,,6.1,,,,packetizer_floorplan.rst
+clean_620c5a3,vcp_lane,sign-off (clean clone of 620c5a3; SIGNOFF PASS; a second clean build the same in every file),5.7,0.0,8.0,0,0,6831,repeatability.rst
+clean_620c5a3,vcp_packetizer,sign-off (clean clone of 620c5a3; SIGNOFF OPEN on goals; skew 49.1 ps SS and 34.1 ps FF),21.3,0.0,5.4,2,0,13859,packetizer_clock.rst
+top_corridor_7e11bd2_views,vcp_top,final stage (scratch at 5a638d4 on the 7e11bd2 partitions' views; 0 crossing nets; 0 overflow in both global routes; eco crossing step acted on nothing),10.4,0.0,6.0,0,0,,top_congestion.rst
+top_stripped_7e11bd2_views,vcp_top,final stage (scratch at faf93dd on the 7e11bd2 partitions' views; 431 scan-out buffers taken off; 0 crossing nets; 0 overflow; eco detoured nothing),4.2,0.0,6.0,0,0,,top_congestion.rst
+top_620c5a3_partitions,vcp_top,route stage (scratch at faf93dd on the 620c5a3 partitions' views; 0 crossing nets; 0 overflow; hold buffers 10.68 % after the repair),9.3,0.0,5.2,0,0,,top_congestion.rst

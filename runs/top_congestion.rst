@@ -238,3 +238,57 @@ With this run the top's ``overflow_allowed`` went from 2000 to 0.
 
 Not run here: the same top on partitions of the present flow, and a
 second run of it, so zero overflow is shown on one build only.
+
+Scan outputs stripped before retiming
+-------------------------------------
+
+The detour step's 84 cells above were the place stage's buffers on
+wires that the scan stage gives a new end. The scan stage now takes the
+buffers between a partition's ``scan_out`` pin and the top's port
+buffer off before the retiming flop takes the wire, so its own repair
+buffers the wire along the corridor (faf93dd). From the same placed
+database as the run above (flow of 68ab980 with that change, four
+threads):
+
+========================  ======================  ======================
+Figure                    Run above (5a638d4)     Stripped (faf93dd)
+========================  ======================  ======================
+buffers taken off         --                      431
+crossing nets, 6_scan     0                       0
+crossing nets, 7_cts      0                       0
+crossing nets, 8_route    0                       0
+7_cts setup SS            -5.2 ps                 +29.6 ps
+global-route overflow     0 and 0                 0 and 0
+route stage               3,486 s, 0 violations   3,180 s, 0 violations
+eco input setup SS        -46.9 ps                +11.2 ps
+eco detoured cells        84                      0
+eco crossing-net step     0 repeaters             0 repeaters (both passes)
+eco stage                 3,731 s, 0 violations   3,742 s, 0 violations
+final setup SS            +10.4 ps                +4.2 ps
+final hold SS / FF        +9.5 / +6.0 ps          +7.3 / +6.0 ps
+final cells               14,926                  14,754
+hold buffers              8.18 %                  8.53 %
+========================  ======================  ======================
+
+The eco stage had nothing to move by the corridor, and its final setup
+is lower since its first pass starts from a positive slack and stops
+where the hold steps leave it.
+
+Top on the partitions of 620c5a3
+--------------------------------
+
+The same top flow (faf93dd) was then built at six threads on the views,
+GDS and chains of the partitions from the clean build of 620c5a3, whose
+packetizer has the centred clock tree (``runs/packetizer_clock.rst``).
+The check found no crossing net at 5_place, 6_scan, 7_cts and 8_route.
+The scan stage took 429 buffers off the partitions' scan outputs. At the
+clock tree stage setup read +1.0 ps and hold -6.2 ps at SS and -15.4 ps
+at FF before the route stage's repair. Both global routes ended with no
+overflow, and the detailed route with 0 violations (route stage
+2,818 s). After the route stage's repair setup read +9.3 ps and hold
++8.2 ps at SS and +5.2 ps at FF, with 2,547 hold buffers taking
+10.68 % of the top's cell area, which the stage reports as a miss of
+the 10 % target (7.36 % after the clock tree stage; the global route
+had read hold TNS -268.0 ps at SS and -722.4 ps at FF, against -13.7 and
+-231.6 ps on the 7e11bd2 views). The cause of the larger hold repair
+was not traced.

@@ -107,19 +107,22 @@ the project's own checks stand there too, under keys without a colon.
   of 620c5a3 gave the same lane in every stage database, view, GDS,
   DEF, netlist and SPEF (`make compare-builds`, `runs/repeatability.rst`).
   The packetizer and the top have not been built twice.
-- **Top nets across the lanes: shown on old views only.** A top net
-  with pins on both sides of a lane below the corridor can only be
-  routed east-west over the lane, where the top has no layer. The top's
-  place, scan, clock tree and route stages now split such nets at the
-  corridor after each repair and keep the corridor's cells in the
+- **Top nets across the lanes: shown in trials, not in a release.** A
+  top net with pins on both sides of a lane below the corridor can only
+  be routed east-west over the lane, where the top has no layer. The
+  top's place, scan, clock tree and route stages now split such nets at
+  the corridor after each repair and keep the corridor's cells in the
   corridor when legalizing (`flow/scripts/corridor.tcl`), and the scan
   stage takes the place stage's buffers off the wires from a partition's
-  scan output to its retiming flop. On the routed views of 7e11bd2's
-  partitions that top had no crossing net at any stage, no global-route
-  overflow and no detailed-route violation, and its eco's crossing-net
-  step acted on nothing (`runs/top_congestion.rst`). The route stage now
-  fails on any overflow at the top. No top has been built on partitions
-  of the present flow.
+  scan output to its retiming flop. In scratch builds of the top on the
+  routed views of 7e11bd2's partitions (through the final stage) and of
+  620c5a3's partitions (through the route stage), the check found no
+  crossing net at any stage, neither global route overflowed, the
+  detailed routes ended with 0 violations, and the eco's crossing-net
+  step acted on nothing (`runs/top_congestion.rst`). The route stage
+  now fails on any overflow at the top. On the 620c5a3 partitions the
+  route stage's hold repair took the top's hold buffers to 10.68 % of
+  its cell area, over the 10 % target; the cause is not traced.
 - **Packetizer clock: shown alone, not in the assembly.** The
   packetizer's own skew at SS (92.8 to 94.7 ps in releases 1.0.5 and
   1.0.6) took almost all of the flat 100 ps, from two queue SRAM clock
