@@ -41,7 +41,11 @@ rebuild of release 1.0.6):
 The rebuild's top failed on one net, the port net `scan_out[88]`, which
 its global route drew east-west across `u_lane0` and `u_lane1`, where
 the top has no horizontal layer. No release has been built from the
-head of `main` since.
+head of `main` since: release 1.1 is not built. A clean build of the
+partitions of 620c5a3 passed the lane's sign-off and left the packetizer
+open on its die-area goal alone, and two clean builds of the lane were
+the same in every file; the top was built only in scratch trials
+(`runs/release.rst`, release 1.1).
 
 ## Targets and results
 
