@@ -252,8 +252,8 @@ or test named, and a finding whose run has not been made is open.
        ``make signoff``. The split runs after every repair and
        legalization keeps the corridor's cells in it
        (``flow/scripts/corridor.tcl``). In scratch builds on the
-       7e11bd2 partitions' views (to the final stage) and on 620c5a3's
-       (to the route stage) the top had 0 crossing nets at every stage,
+       7e11bd2 partitions' views and on 620c5a3's, each to the final
+       stage, the top had 0 crossing nets at every stage,
        no overflow in either global route and 0 detailed-route
        violations; it has not been built twice, nor in a release
    * - P4

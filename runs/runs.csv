@@ -100,4 +100,4 @@ clean_620c5a3,vcp_lane,sign-off (clean clone of 620c5a3; SIGNOFF PASS; a second 
 clean_620c5a3,vcp_packetizer,sign-off (clean clone of 620c5a3; SIGNOFF OPEN on goals; skew 49.1 ps SS and 34.1 ps FF),21.3,0.0,5.4,2,0,13859,packetizer_clock.rst
 top_corridor_7e11bd2_views,vcp_top,final stage (scratch at 5a638d4 on the 7e11bd2 partitions' views; 0 crossing nets; 0 overflow in both global routes; eco crossing step acted on nothing),10.4,0.0,6.0,0,0,,top_congestion.rst
 top_stripped_7e11bd2_views,vcp_top,final stage (scratch at faf93dd on the 7e11bd2 partitions' views; 431 scan-out buffers taken off; 0 crossing nets; 0 overflow; eco detoured nothing),4.2,0.0,6.0,0,0,,top_congestion.rst
-top_620c5a3_partitions,vcp_top,route stage (scratch at faf93dd on the 620c5a3 partitions' views; 0 crossing nets; 0 overflow; hold buffers 10.68 % after the repair),9.3,0.0,5.2,0,0,,top_congestion.rst
+top_620c5a3_partitions,vcp_top,final stage (scratch at faf93dd on the 620c5a3 partitions' views; 0 crossing nets; 0 overflow; eco crossing step acted on nothing; hold buffers 10.63 %),3.2,0.0,6.1,0,0,,top_congestion.rst

@@ -292,3 +292,13 @@ the 10 % target (7.36 % after the clock tree stage; the global route
 had read hold TNS -268.0 ps at SS and -722.4 ps at FF, against -13.7 and
 -231.6 ps on the 7e11bd2 views). The cause of the larger hold repair
 was not traced.
+
+The eco stage (2,628 s) read setup -16.0 ps and hold -17.0 ps at SS at
+its input. Its crossing-net step acted on nothing in both passes, its
+detour step moved nothing, and both of its detailed routes left 0
+violations. The final stage read setup +3.2 ps and hold +6.7 ps at SS,
+hold +6.1 ps at FF, 15,267 cells, and hold buffers at 10.63 % of cell
+area, which it reports as a miss; its slew and capacitance report listed
+no violator. Not run on this top: sign-off, flat timing, the clock
+report and the scan and four-state checks, since it is a scratch build
+beside partitions of an earlier commit.

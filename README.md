@@ -119,14 +119,15 @@ the project's own checks stand there too, under keys without a colon.
   corridor when legalizing (`flow/scripts/corridor.tcl`), and the scan
   stage takes the place stage's buffers off the wires from a partition's
   scan output to its retiming flop. In scratch builds of the top on the
-  routed views of 7e11bd2's partitions (through the final stage) and of
-  620c5a3's partitions (through the route stage), the check found no
+  routed views of 7e11bd2's and of 620c5a3's partitions, each through
+  the final stage, the check found no
   crossing net at any stage, neither global route overflowed, the
   detailed routes ended with 0 violations, and the eco's crossing-net
   step acted on nothing (`runs/top_congestion.rst`). The route stage
   now fails on any overflow at the top. On the 620c5a3 partitions the
-  route stage's hold repair took the top's hold buffers to 10.68 % of
-  its cell area, over the 10 % target; the cause is not traced.
+  top's hold buffers took 10.63 % of its cell area at the final stage,
+  over the 10 % target (setup +3.2 ps at SS, hold +6.1 ps at FF); the
+  cause is not traced.
 - **Packetizer clock: shown alone, not in the assembly.** The
   packetizer's own skew at SS (92.8 to 94.7 ps in releases 1.0.5 and
   1.0.6) took almost all of the flat 100 ps, from two queue SRAM clock
