@@ -32,6 +32,41 @@ all: $(LEVELS)
 vcp_lane_RTL       := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 vcp_packetizer_RTL := $(sort $(wildcard rtl/common/*.sv rtl/packetizer/*.sv))
 vcp_top_RTL        := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+ALL_RTL            := $(sort $(wildcard rtl/*/*.sv))
+
+# ============================================================================
+# RTL ECO
+# ============================================================================
+
+# rtl/ stays as frozen. Every level is built from a copy of it with the
+# patches under eco/ applied in name order; ECO_PATCHES= builds the frozen
+# RTL instead, which the configurations signoff/NAME.toml judge. The
+# frozen RTL's netlists are the start of the ECO configurations' [frozen]
+# check (signoff/NAME_eco.toml).
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(BUILD)/eco/rtl
+
+.PHONY: eco-rtl frozen-synth
+
+eco-rtl: $(ECO_RTL)/patched
+
+$(ECO_RTL)/patched: $(ALL_RTL) $(ECO_PATCHES)
+	@rm -rf $(ECO_RTL) && mkdir -p $(BUILD)/eco && cp -r rtl $(ECO_RTL)
+	@for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(BUILD)/eco < $$patch || { echo "eco-rtl: $$patch does not apply"; rm -rf $(ECO_RTL); exit 1; }; \
+	done
+	@printf '%s\n' $(ECO_PATCHES) > $@
+
+# A level's sources in the patched copy
+ECO_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(1))
+
+frozen-synth: $(foreach level,$(LEVELS),$(BUILD)/frozen/$(level)/1_synth.v)
+
+$(foreach level,$(LEVELS),$(eval \
+$(BUILD)/frozen/$(level)/1_synth.v: flow/settings.tcl flow/$(level).tcl flow/scripts/synth.tcl $($(level)_RTL) ; \
+	@mkdir -p $(BUILD)/frozen/$(level) && LEVEL=$(level) BUILD_DIR=$(BUILD)/frozen/$(level) RTL_FILES="$($(level)_RTL)" \
+	    yosys -c flow/scripts/synth.tcl > $(BUILD)/frozen/$(level)/synth.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/frozen/$(level)/synth.log; echo "$(level) frozen synth: failed"; exit 1; }))
 
 vcp_lane_PARTITIONS       :=
 vcp_packetizer_PARTITIONS :=
@@ -56,7 +91,7 @@ SESSION = flow/settings.tcl flow/scripts/open.tcl flow/$(1).tcl =threads:$(THREA
 PARTITION_VIEWS     = $(foreach p,$($(1)_PARTITIONS),flow/$(p).tcl $(BUILD)/$(p)/views/$(p).lef \
                           $(foreach c,slow fast typical,$(BUILD)/$(p)/views/$(p)_$(c).lib))
 synth_INPUTS        = flow/settings.tcl flow/$(1).tcl flow/scripts/synth.tcl $($(1)_RTL) \
-                      $(foreach p,$($(1)_PARTITIONS),$($(p)_RTL))
+                      $(foreach p,$($(1)_PARTITIONS),$($(p)_RTL)) $(ECO_PATCHES) =eco:$(ECO_PATCHES)
 floorplan_INPUTS    = $(SESSION) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
                       flow/floorplan/pins.tcl flow/floorplan/$(1).tcl constraints/$(1).func.sdc \
                       $(call PARTITION_VIEWS,$(1))
@@ -131,7 +166,8 @@ ABSTRACT = (for corner in slow fast typical; do \
            done) && touch $(BUILD)/$(1)/views/done
 
 $(foreach level,$(LEVELS),$(eval \
-    $(call STAGE,$(level),synth,,1_synth.v,RTL_FILES="$($(level)_RTL)" yosys -c flow/scripts/synth.tcl)))
+    $(call STAGE,$(level),synth,,1_synth.v,RTL_FILES="$(call ECO_FILES,$($(level)_RTL))" yosys -c flow/scripts/synth.tcl)))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/stamps/synth.hash: $(ECO_RTL)/patched))
 $(foreach level,$(LEVELS),$(eval \
     $(call STAGE,$(level),floorplan,synth,2_floorplan.odb,$(OPENROAD) flow/scripts/floorplan.tcl)))
 $(foreach level,$(LEVELS),$(eval \
@@ -264,11 +300,11 @@ flow-tests:
 
 .PHONY: four-state four-state-routed
 
-four-state:
+four-state: eco-rtl
 	@bash tests/four_state/run.sh
 
 # The same test on the routed netlists of the top and both partitions
-four-state-routed: $(foreach level,$(LEVELS),$(level)-final)
+four-state-routed: eco-rtl $(foreach level,$(LEVELS),$(level)-final)
 	@bash tests/four_state/run.sh routed
 
 # ============================================================================
@@ -340,7 +376,7 @@ partition-clock:
 	done
 
 # The top's IR feed points under the supply bumps, rewritten from the die
-# and the top grid; fails when signoff/vcp_top.toml held stale ones
+# and the top grid; fails when signoff/vcp_top.common.toml held stale ones
 .PHONY: ir-sources
 
 ir-sources:
@@ -397,7 +433,7 @@ scan-tests: vcp_lane-scan vcp_top-scan
 	@bash tests/scan/run.sh
 
 # Latency at 16 baselines per lane, a known miss
-lane16:
+lane16: eco-rtl
 	@bash tests/lane16/run.sh
 
 # Every level rebuilt to GDS, then the whole sign-off of the partitions and
@@ -418,11 +454,11 @@ SIGNOFF_PARTITIONS := $(filter vcp_lane vcp_packetizer,$(SIGNOFF_LEVELS))
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
-signoff-vcp_lane: vcp_lane-views
+signoff-vcp_lane: vcp_lane-views $(BUILD)/frozen/vcp_lane/1_synth.v
 	@THREADS=$(THREADS) bash scripts/signoff_level.sh vcp_lane
 
-signoff-vcp_packetizer: vcp_packetizer-views | $(filter signoff-vcp_lane,$(addprefix signoff-,$(SIGNOFF_PARTITIONS)))
+signoff-vcp_packetizer: vcp_packetizer-views $(BUILD)/frozen/vcp_packetizer/1_synth.v | $(filter signoff-vcp_lane,$(addprefix signoff-,$(SIGNOFF_PARTITIONS)))
 	@THREADS=$(THREADS) bash scripts/signoff_level.sh vcp_packetizer
 
-signoff: views $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
+signoff: views $(BUILD)/frozen/vcp_top/1_synth.v $(addprefix signoff-,$(SIGNOFF_PARTITIONS))
 	@THREADS=$(THREADS) SIGNOFF_LEVELS="$(SIGNOFF_LEVELS)" bash scripts/signoff_all.sh $(SIGNOFF_CHECKS)

@@ -156,7 +156,9 @@ figure is an estimate, since it rests on the power assumed for each SRAM
 Both resets are active low. ``core_rst_n`` may be asserted and released
 at any time, and passes a two-flop synchronizer. ``fab_rst_n`` must be
 asserted and released in step with ``fab_clk``. The following table
-gives their effect and minimum length (specification, section 5).
+gives their effect and minimum length (specification, section 5). The
+lengths assume that, outside scan shift, both clocks run at their rated
+periods, in any phase relation.
 
 ============  =========================================  ====================
 Reset         Effect                                     Minimum length

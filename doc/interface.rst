@@ -44,12 +44,17 @@ Port                   Dir   Width  Clock     Function
 ``dump_ready``, ``eg_valid`` and ``eg_active`` come from a register
 gated only by the registered core reset, and ``eg_sop``, ``eg_eop`` and
 ``eg_data`` straight from registers. ``eg_sop`` and ``eg_eop`` are low in
-every cycle with ``eg_valid`` low. The AHB outputs come straight from
-fabric-domain registers, which ``fab_rst_n`` resets synchronously, so
-they show an idle slave from the first clock edge in reset.
-``ahb_hrdata`` has no reset, changes only at the end of a read that
-completes with OKAY and holds its value otherwise, also through ERROR
-responses, and ``eg_data`` only in cycles with ``eg_valid`` high.
+every cycle with ``eg_active`` high and ``eg_valid`` low, and ``eg_data``
+changes only in cycles with ``eg_valid`` high or ``eg_active`` low.
+
+The AHB outputs come straight from fabric-domain registers.
+``fab_rst_n`` resets ``ahb_hreadyout`` and ``ahb_hresp`` synchronously,
+so they show an idle slave from the first clock edge in reset. Outside
+its own data phases the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` low. ``ahb_hrdata`` has no reset, changes only at the end
+of a read that completes with OKAY or at the first ``fab_clk`` edge of a
+fabric reset that cuts a read, and holds its value otherwise, also
+through ERROR responses.
 
 1.1 Scan ports
 --------------

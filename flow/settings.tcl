@@ -6,7 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 set level        $::env(LEVEL)
-set build_dir    build/$level
+set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set report_dir   $build_dir/reports
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 

@@ -36,3 +36,16 @@ set clock_layers    M4-M6
 # 12 nm, pitches 36 and 48 nm) can not both stay on the top's grid in R0 and
 # MY, so the lane's pins use M5 alone, two tracks apart.
 set pin_layers      M5
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The bank SRAM clock pins go to the middle of the flip-flops' arrival
+# range. At a fixed lead before their read registers bank 0 reached
+# 218.6 ps against a latest flip-flop at 282.5 ps at SS, which set the
+# lane's 64.0 ps of skew against its 50 ps budget. A pin goes earlier only
+# for a read path that would keep less than 47 ps (5 % of the period) of
+# setup.
+set sram_clock_centred 1
+set sram_read_margin 47

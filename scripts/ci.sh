@@ -38,10 +38,18 @@ judge() {
     fi
 }
 
+# The RTL with the patches of eco/, which every level is built from
+if ! make --no-print-directory eco-rtl > "$out/eco_rtl.log" 2>&1; then
+    echo "FAIL  eco_rtl"
+    cat "$out/eco_rtl.log"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
 # Function of every level
-start function_top        signoff run signoff/vcp_top.toml        --only lock,design,bench,coverage,mutants --out "$out/so_top"
-start function_lane       signoff run signoff/vcp_lane.toml       --only lock,design,bench         --out "$out/so_lane"
-start function_packetizer signoff run signoff/vcp_packetizer.toml --only lock,design,bench         --out "$out/so_packetizer"
+start function_top        signoff run signoff/vcp_top_eco.toml        --only lock,design,bench,coverage,mutants --out "$out/so_top"
+start function_lane       signoff run signoff/vcp_lane_eco.toml       --only lock,design,bench         --out "$out/so_lane"
+start function_packetizer signoff run signoff/vcp_packetizer_eco.toml --only lock,design,bench         --out "$out/so_packetizer"
 start four_state          make four-state
 
 # Lane through global placement with the floorplan and scan check, then both
@@ -54,9 +62,9 @@ for name in function_top function_lane function_packetizer four_state flow; do
 done
 
 # Constraints of every level before routing
-start early_lane       signoff run signoff/vcp_lane.toml       --early build/vcp_lane/4_global_place.odb --out "$out/early_lane"
-start early_packetizer signoff run signoff/vcp_packetizer.toml --early build/vcp_packetizer/6_scan.odb    --out "$out/early_packetizer"
-start early_top        signoff run signoff/vcp_top.toml        --early build/vcp_top/1_synth.v -D views=views_early --out "$out/early_top"
+start early_lane       signoff run signoff/vcp_lane_eco.toml       --early build/vcp_lane/4_global_place.odb --out "$out/early_lane"
+start early_packetizer signoff run signoff/vcp_packetizer_eco.toml --early build/vcp_packetizer/6_scan.odb    --out "$out/early_packetizer"
+start early_top        signoff run signoff/vcp_top_eco.toml        --early build/vcp_top/1_synth.v -D views=views_early --out "$out/early_top"
 
 # Each flow check fails on a bad input
 start flow_tests make flow-tests

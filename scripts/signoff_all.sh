@@ -17,7 +17,8 @@ mkdir -p $out
 status=0
 
 # A level's verdict as scripts/signoff_level.sh left it: passes only for
-# exit 0 with a verdict line; a missing file fails
+# SIGNOFF PASS with exit 0. OPEN is reported as not signed off and fails,
+# as does a missing file.
 level_verdict() {
     local level=$1
     local file=$out/$level.verdict
@@ -28,8 +29,12 @@ level_verdict() {
     local verdict rc
     verdict=$(sed -n 1p $file)
     rc=$(sed -n 2p $file)
-    echo "signoff $level: $verdict (exit $rc)"
-    [[ $rc == 0 && $verdict == SIGNOFF* ]]
+    if [[ $rc == 0 && $verdict == "SIGNOFF PASS"* ]]; then
+        echo "signoff $level: $verdict (exit $rc)"
+        return 0
+    fi
+    echo "signoff $level: $verdict (exit $rc), not signed off"
+    return 1
 }
 
 # The own checks, one after the other, each whatever the others gave

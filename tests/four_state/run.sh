@@ -70,7 +70,10 @@ done
 # only, and the other flavours have the same function. Every flop gets the
 # 1 ps clock-to-output delay of the scan flush's models, since the clock
 # tree is simulated with zero-delay cells.
-designs=(rtl/common/*.sv rtl/lane/*.sv rtl/packetizer/*.sv rtl/top/*.sv)
+# The RTL is the copy with the patches of eco/ (make eco-rtl)
+rtl=build/eco/rtl
+[[ -f $rtl/patched ]] || fail "$rtl not found: run make eco-rtl first"
+designs=($rtl/common/*.sv $rtl/lane/*.sv $rtl/packetizer/*.sv $rtl/top/*.sv)
 if [[ $mode == routed ]]; then
     designs=()
     for level in vcp_top vcp_lane vcp_packetizer; do
