@@ -359,7 +359,7 @@ targets-tests:
 	@THREADS=$(THREADS) bash tests/targets/run.sh
 
 # Each partition's own clock insertion on its routed database, in both modes
-# and at SS and FF, from which its clock budget is derived
+# and at SS and FF, against its clock budget
 .PHONY: partition-clock
 
 partition-clock:

@@ -14,13 +14,11 @@ takes outside the partition's pin. A clock budget bounds the insertion
 delay from the partition's ``core_clk`` pin to its flip-flops and SRAM
 clock pins, which the top's tree must take into account.
 
-The port budgets were frozen with the RTL at commit 3ae676b.
-``make freeze-check`` (scripts/check_freeze.sh) holds the
+The port budgets and the clock budgets are frozen with the RTL at commit
+3ae676b. ``make freeze-check`` (scripts/check_freeze.sh) holds the
 ``[[timing.port]]`` tables of signoff/vcp_lane.toml and
-signoff/vcp_packetizer.toml and every command of the partitions' SDC
-files to that commit. The clock budgets are set in
-scripts/clock_report.tcl, which ``make clock-report`` judges, and are not
-part of the freeze check.
+signoff/vcp_packetizer.toml, every command of the partitions' SDC files
+and the clock budgets in scripts/clock_report.tcl to that commit.
 
 2. Port budgets
 ===============
@@ -116,8 +114,8 @@ registers spread from 370.6 to 473.4 ps, so a station can be clocked
 further than 20 ps from its partition's mean. Lane 2's ``vis_gain``
 station registers arrive at 473.4 ps against that lane's mean of
 442.7 ps. The flat timing of the assembly (``make flat-timing``) times
-the offsets as built. These arrivals come from the same run as the clock
-report in section 3.3.
+the offsets as built. These arrivals come from the clock report at
+commit 785b925 on the routed databases of commit 946a170.
 
 3. Clock budgets
 ================
@@ -125,103 +123,97 @@ report in section 3.3.
 3.1 Budgets
 -----------
 
-The clock budget of each partition is given in the following table.
 Insertion is the late arrival of the rising ``core_clk`` edge at a
 flip-flop or SRAM clock pin, with the SDC's 5 % derate, counted from the
-partition's clock pin, and skew is the spread of those arrivals. A
-budget holds in the functional and the shift mode for a transition of at
-most 20 ps at the pin. The top must deliver each pin within that
-transition and at an arrival that keeps the flat insertion within 595 ps
-and the flat skew within 100 ps.
+partition's clock pin. Skew is the spread of those arrivals. The clock
+budgets are given in the following table. They hold for every partition
+instance in the functional and the shift mode at SS and at FF.
 
-==================  ======  ==============  ==========  =================
-Partition           Corner  Insertion       Skew (max)  Pin arrival (max)
-==================  ======  ==============  ==========  =================
-``vcp_lane``        SS      210 to 290 ps   65 ps       305 ps
-``vcp_lane``        FF      125 to 180 ps   45 ps       415 ps
-``vcp_packetizer``  SS      260 to 370 ps   95 ps       225 ps
-``vcp_packetizer``  FF      150 to 225 ps   65 ps       370 ps
-==================  ======  ==============  ==========  =================
+==========================================================  ==========
+Budget                                                      Limit
+==========================================================  ==========
+insertion, clock pin to any flip-flop or SRAM clock pin     220 ps
+skew among those sinks                                      50 ps
+==========================================================  ==========
 
-The largest pin arrival is the flat insertion limit less the budget's
-longest insertion. Because the packetizer's skew budget takes 95 ps of
-the flat 100 ps at SS, every other sink of the assembly must arrive
-within 5 ps of the packetizer's own window there.
+``make clock-report`` (scripts/clock_report.tcl) times the assembly flat,
+judges each partition instance against these budgets from the output of
+the top's buffer that drives its pin, and fails on any miss. The top's
+share of the flat insertion and skew limits is planned in the
+specification, section 8.1.
 
-3.2 Derivation
---------------
+3.2 Measured trees
+------------------
 
-Each budget is derived from the routed partition, its final database
-with its extracted parasitics, timed alone under its own SDC by
-``make partition-clock`` (scripts/partition_clock.tcl). That script
-leaves the SDC's ``BUFx4_ASAP7_75t_R`` driver off ``core_clk`` and gives
-the pin a 20 ps transition, since the top's chain buffer drives each
-partition pin with 14.9 to 15.9 ps at SS. The measurement is given in the
-following table, made at commit ab4925f on the routed databases of
-commit 946a170. The functional and shift modes give the same arrival at
-every sink to 0.1 ps.
+``make partition-clock`` (scripts/partition_clock.tcl) times each routed
+partition alone under its own SDC, with its extracted parasitics. The
+SDC's ``BUFx4_ASAP7_75t_R`` driver is left off ``core_clk`` and the pin
+is given a 20 ps transition, near the 15 to 16 ps that the top's chain
+buffer gives at SS. The measurements are given in the following table,
+each with the build that it was made on. The shift mode gives the same
+arrival at every sink to 0.1 ps. The arrivals at SRAM clock pins rest on
+the macros' typical view, the only one there is, and are estimates.
 
-==================  ======  ========  ========  =======
-Partition           Corner  Min       Max       Skew
-==================  ======  ========  ========  =======
-``vcp_lane``        SS      218.6 ps  282.5 ps  64.0 ps
-``vcp_lane``        FF      130.4 ps  172.0 ps  41.6 ps
-``vcp_packetizer``  SS      268.2 ps  361.0 ps  92.8 ps
-``vcp_packetizer``  FF      156.0 ps  218.5 ps  62.5 ps
-==================  ======  ========  ========  =======
+==================  ======  ===================================  ==================  =======
+Partition           Corner  Build                                Insertion           Skew
+==================  ======  ===================================  ==================  =======
+``vcp_lane``        SS      routed 946a170, measured at ab4925f  218.6 to 282.5 ps   64.0 ps
+``vcp_lane``        FF      routed 946a170, measured at ab4925f  130.4 to 172.0 ps   41.6 ps
+``vcp_packetizer``  SS      clean build of 620c5a3               286.0 to 335.1 ps   49.1 ps
+``vcp_packetizer``  FF      clean build of 620c5a3               170.6 to 204.7 ps   34.1 ps
+==================  ======  ===================================  ==================  =======
 
-The insertion bounds are the measured ones moved out by at least 5 ps and
-rounded outward to 5 ps. The margin covers a pin transition from 10 to
-30 ps, which moves the insertion by 1.6 to 3.3 ps, and the few um of the
-top's wire from its chain buffer to the pin, which the assembly counts to
-the partition. The skew budget is the measured skew rounded up to 5 ps,
-with no further margin, because the pin transition moves every sink of a
-partition alike and the flat skew limit has little room left. The
-arrivals at SRAM clock pins rest on the macros' typical view, the only
-one there is, and are estimates.
+At FF both partitions are within their budgets. At SS the insertion of
+both is over 220 ps because of the depth of their trees. The lane's
+latest flip-flop (``u_peak`` entry 7) arrives at 282.5 ps and the
+packetizer's flip-flops end at 335.1 ps. The lane's skew of 64.0 ps is
+over 50 ps because its bank 0 SRAM clock pin is clocked early, at
+218.6 ps, against that flip-flop at 282.5 ps. The packetizer meets its
+skew budget because its tree centres the queue SRAM clock pins in its
+flip-flops' arrival range (run record *Packetizer queue clock pins*,
+section 4).
 
-The packetizer's skew is set by its SRAM clock pins. Its flip-flops span
-288.2 to 345.5 ps at SS, while the clock pins of queue 3 and queue 2
-arrive at 268.2 and 361.0 ps. A tree that brought those pins into the
-flip-flops' range would cut the packetizer's skew to about 57 ps.
+A lane tree that centres its bank SRAM clock pins in the same way
+(``sram_clock_centred`` in flow/vcp_lane.tcl) is being built, and its
+figures are not yet measured. Centring moves only the SRAM clock pins and
+leaves the flip-flops' tree as it is, so the lane's insertion at SS is
+expected to stay over 220 ps.
 
 3.3 In the assembly
 -------------------
 
-``make clock-report`` (scripts/clock_report.tcl) times the assembly flat
-and judges each partition instance against its budget, from the output
-of the top's buffer that drives its pin, and the flat figures against
-their limits. It fails on any miss. The following table gives its run at
-commit 785b925 on the routed databases of commit 946a170, in the
-functional mode. The shift mode gives the same figures.
+The assembly's clock report is given for release 1.0.6 (commit fc9caa2,
+``make clock-report`` in its ``make signoff``, run record of releases
+1.0 to 1.0.6). Both of its partitions place their SRAM clock pins at a
+fixed lead before their read registers. Its partition figures at SS in
+the functional mode are given in the following table. Insertion counts
+from the output of the top's buffer that drives the pin.
 
-================  ======  ==================  ========  ==========  =======
-Instance          Corner  Insertion from pin  Skew      Transition  Budget
-================  ======  ==================  ========  ==========  =======
-``u_lane0``       SS      218.1 to 282.1 ps   64.0 ps   15.9 ps     met
-``u_lane1``       SS      218.0 to 282.0 ps   64.0 ps   15.4 ps     met
-``u_lane2``       SS      217.9 to 281.9 ps   64.0 ps   15.3 ps     met
-``u_lane3``       SS      218.2 to 282.2 ps   64.0 ps   15.8 ps     met
-``u_packetizer``  SS      267.1 to 359.9 ps   92.8 ps   14.9 ps     met
-``u_lane0``       FF      129.8 to 171.3 ps   41.6 ps   8.5 ps      met
-``u_lane1``       FF      129.8 to 171.3 ps   41.6 ps   8.1 ps      met
-``u_lane2``       FF      129.7 to 171.3 ps   41.6 ps   7.8 ps      met
-``u_lane3``       FF      129.9 to 171.4 ps   41.6 ps   8.4 ps      met
-``u_packetizer``  FF      154.9 to 217.4 ps   62.5 ps   7.6 ps      met
-================  ======  ==================  ========  ==========  =======
+================  ===========  ==================  =======
+Instance          Pin arrival  Insertion from pin  Skew
+================  ===========  ==================  =======
+``u_lane0``       170.4 ps     217.6 to 281.6 ps   64.1 ps
+``u_lane1``       180.4 ps     217.7 to 281.7 ps   64.1 ps
+``u_lane2``       168.2 ps     217.8 to 281.8 ps   64.1 ps
+``u_lane3``       168.1 ps     217.6 to 281.7 ps   64.1 ps
+``u_packetizer``  103.7 ps     268.2 to 361.2 ps   93.0 ps
+================  ===========  ==================  =======
 
-The flat figures of the same run are given in the following table.
+Every instance is over both budgets at SS. The lanes miss for the causes
+given in section 3.2. The packetizer's earliest and latest sinks are two
+queue SRAM clock pins outside its flip-flops' range, which set both its
+insertion and its skew.
 
-======  ==========  ==========  ===============
-Corner  Insertion   Skew        Limits
-======  ==========  ==========  ===============
-SS      473.4 ps    104.2 ps    595 ps, 100 ps
-FF      288.9 ps    74.8 ps     595 ps, 100 ps
-======  ==========  ==========  ===============
+The flat figures of the same run are given in the following table. Both
+modes meet the flat limits at both corners.
 
-The flat skew at SS misses its limit although every partition meets its
-budget, because the top lets sinks arrive later than 469.2 ps, 100 ps
-after the earliest sink (the packetizer's queue 3 SRAM at 369.2 ps).
-Lane 1's sinks end at 470.3 ps, and 14 of the top's own registers arrive
-later still, up to 473.4 ps at the ``vis_gain`` registers of lane 2's
-visibility station.
+======  ==========  ========
+Corner  Insertion   Skew
+======  ==========  ========
+SS      464.9 ps    93.0 ps
+FF      289.2 ps    73.8 ps
+======  ==========  ========
+
+The flat skew at SS is the packetizer's own spread (371.9 to 464.9 ps),
+and the top's registers lie inside it (384.3 to 450.4 ps). No clock
+report has been run on an assembly with the packetizer's centred tree.

@@ -109,9 +109,10 @@ The magnitude of a scaled visibility is max(\|re\|, \|im\|), at most
 
 so that peak >> e is at most 127. With ``CTRL.EXP_FIXED`` set, every
 baseline takes ``CTRL.EXP_VALUE`` (0 to 15) instead. The control bits are
-sampled when a tile's read-out starts, which is when its channel 15
-begins to arrive, and hold for the whole tile. Software changes them only
-between tiles.
+sampled when a tile's channel 15 begins to arrive at the lanes and hold
+for the whole tile. Software changes them only between tiles, that is,
+after a tile's last beat is accepted and before the next tile's first
+beat.
 
 2.5 Quantization
 ----------------
@@ -135,8 +136,10 @@ The header beat contains the following fields. Unlisted bits are zero.
 Bits         Field            Value
 ===========  ===============  ==============================================
 [7:0]        ``SYNC``         0xA5
-[15:8]       ``SOURCE``       ``CTRL.SOURCE_ID``, sampled at the header
-[31:16]      ``SEQUENCE``     packet count since core reset, modulo 2^16
+[15:8]       ``SOURCE``       ``CTRL.SOURCE_ID`` in the core cycle before
+                              the header is at the pins
+[31:16]      ``SEQUENCE``     number of packets sent since core reset before
+                              this one, modulo 2^16 (0 for the first)
 [42:32]      ``BASELINE``     4 x ``BPL`` x *t* + 8 *j*, first global baseline
 [79:48]      ``EXPONENTS``    exponent of baseline 8 *j* + *i* in [51+4i:48+4i]
 ===========  ===============  ==============================================
@@ -159,12 +162,13 @@ ASCII string "123456789" is 0xCBF43926.
 -------------
 
 The top accepts a dump beat in every cycle with ``dump_valid`` and
-``dump_ready`` both high. A two-entry registered skid buffer holds
-accepted beats. The top issues a beat from it to all four lanes when every
-lane's ``vis_ready`` was high in the previous cycle, ``CTRL.ENABLE`` is
-set and the gain table is not taken by an AHB access. Issue reads the
-gain word, and the beat with its 32 gain bits per lane reaches the lanes
-two cycles later through one pipeline station per lane.
+``dump_ready`` both high. A beat that is not accepted may be changed or
+withdrawn. A two-entry registered skid buffer holds accepted beats. The
+top issues a beat from it to all four lanes when every lane's
+``vis_ready`` was high in the previous cycle, ``CTRL.ENABLE`` is set and
+the gain table is not taken by an AHB access. Issue reads the gain
+word, and the beat with its 32 gain bits per lane reaches the lanes two
+cycles later through one pipeline station per lane.
 
 A lane scales its two visibilities in three cycles, writes channels 0 to
 14 of the tile into one bank of its ping-pong transpose buffer (word
@@ -200,9 +204,11 @@ takes the tile number and pair index that lane 0 sent with its even beat.
 
 ``dump_ready`` comes from a register and is high while the skid buffer
 has room and ``CTRL.ENABLE`` is set, so no beat is accepted while the
-block is disabled. It falls when issue stops, which happens when a lane
-can not store the next beats or while the gain table serves an AHB
-access, and it is low in every cycle of a core reset.
+block is disabled. Clearing ``CTRL.ENABLE`` pauses the input between two
+beats, and a tile in progress continues when it is set again.
+``dump_ready`` falls when issue stops, which happens when a lane can not
+store the next beats or while the gain table serves an AHB access, and
+within four core cycles after ``core_rst_n`` falls.
 
 A lane keeps ``vis_ready`` high only while it can store the next eight
 beats beyond those that it has received: channels 0 to 14 of a tile need
@@ -210,13 +216,13 @@ the bank that the tile before last has finished reading, and channel 15
 of pair *j* needs the tail and exponent entries of pair *j* of the tile
 before.
 
-The egress credit counter is zero after a core reset, rises by one in
-every cycle with ``eg_credit`` high and falls by one for every beat sent.
-A credit counts from the cycle after the one in which ``eg_credit`` is
-high. The counter reaches at most 255, so the link partner never holds
-more than 255 credits outstanding. A partner pool of 16 beats or more,
-with credits returned within four cycles of a beat's arrival, sustains
-the full egress rate.
+The egress credit counter is zero after a core reset, rises by one for
+every credit that it accepts on ``eg_credit`` (4.3) and falls by one for
+every beat sent. A credit counts from the cycle after the one in which
+``eg_credit`` is high. The counter reaches at most 255, so the link
+partner never holds more than 255 credits outstanding. A partner pool of
+16 beats or more, with credits returned within four cycles of a beat's
+arrival, sustains the full egress rate.
 
 3.3 Framing
 -----------
@@ -249,8 +255,9 @@ as beat 0 into the same bank. No packet of a dropped tile leaves.
 
 A tile takes ``BEATS`` cycles to arrive and 15 x ``PAIRS`` cycles to read
 out, and its ``PAIRS`` packets take 10 x ``PAIRS`` egress cycles. Without
-backpressure the header of packet 0 of a tile is at the pins at most 18
-cycles after the cycle in which the tile's last beat is accepted.
+backpressure (at least ten link credits whenever a packet is ready) the
+header of packet 0 of a tile is at the pins at most 18 cycles after the
+cycle in which the tile's last beat is accepted.
 
 4. Control port
 ===============
@@ -262,12 +269,14 @@ The AHB-Lite slave runs on ``fab_clk`` and takes word (32-bit) transfers.
 Every access crosses into the core domain through a four-phase request
 and acknowledge handshake, and the slave inserts wait states until the
 core side answers, which takes about five wait states for a register
-and seven for a gain access. A transfer ends with ERROR (two cycles, as AHB-Lite
-defines) when ``ahb_hsize`` is not word, when ``ahb_haddr[1:0]`` is not
-zero, or when the core domain is in reset, and for at most eight
-``fab_clk`` cycles after ``core_rst_n`` rises, while the fabric side
-still sees the reset through its synchronizer. ``ahb_htrans[0]`` is not
-used, so SEQ and NONSEQ are treated alike, and BUSY as IDLE.
+and seven for a gain access, and at most seven and nine. A transfer ends
+with ERROR (two cycles, as AHB-Lite defines) when ``ahb_hsize`` is not
+word or ``ahb_haddr[1:0]`` is not zero, and such a transfer has no
+effect. A transfer also ends with ERROR while the core domain is in
+reset, and for at most eight ``fab_clk`` cycles after ``core_rst_n``
+rises, while the fabric side still sees the reset through its
+synchronizer. ``ahb_htrans[0]`` is not used, so SEQ and NONSEQ are
+treated alike, and BUSY as IDLE.
 
 4.2 Registers
 -------------
@@ -291,13 +300,16 @@ Address  Name              Type  Reset        Content
 =======  ================  ====  ===========  ===============================
 
 WC counters are 32 bits, wrap, and are cleared by any write; a read
-leaves them unchanged. Unlisted bits of ``CTRL`` and ``STATUS`` read as
-zero. A write to ``ID`` or to an unmapped address ends with OKAY and has
-no effect. Word *a* of
-the gain window (address 0x1000 + 4 *a*) holds the gains of global
-baselines 2 *a* (bits [15:0]) and 2 *a* + 1 (bits [31:16]), which are bits
-[32(a mod 4)+31 : 32(a mod 4)] of table word *a* / 4. A write is a
-read-modify-write of the table word in the core domain.
+leaves them unchanged. A read returns the register as it stands in one
+core cycle between its address phase and its response. An event counts
+at most ten core cycles after its beat leaves the skid buffer, or two
+after a trailer is at the pins. Unlisted bits of ``CTRL`` and ``STATUS``
+read as zero. A write to ``ID`` or to an unmapped address ends with OKAY
+and has no effect. Word *a* of the gain window (address 0x1000 + 4 *a*)
+holds the gains of global baselines 2 *a* (bits [15:0]) and 2 *a* + 1
+(bits [31:16]), which are bits [32(a mod 4)+31 : 32(a mod 4)] of table
+word *a* / 4. A write is a read-modify-write of the table word in the
+core domain.
 
 4.3 Requests that meet
 ----------------------
@@ -319,8 +331,8 @@ Fabric reset during an AHB access        the access is abandoned; a write may
                                          or may not take effect, never in part;
                                          the next access waits until the core
                                          side has finished the old one
-Credits during a core reset              ignored; ``eg_active`` is low, the
-                                         counter restarts at zero
+Credits in a cycle with ``eg_active``    ignored, and the counter restarts
+low                                      at zero
 Counter clear and a counted event in     the event counts after the clear,
 one cycle                                so the counter reads 1
 ``STATUS`` write and a dropped tile in   ``FRAME_ERR`` stays set
@@ -354,9 +366,11 @@ fab_rst_n     AHB slave and fabric half of the bridge    4 ``fab_clk``
               first cycle after release
 ============  =========================================  ====================
 
-The core reset's minimum length is set by the handshakes with the fabric
-domain, which must see the reset through their synchronizers. Core state
-itself clears within the synchronizer delay and two cycles.
+Outside scan shift both clocks run at their rated periods, in any phase
+relation, and the minimum reset lengths hold there. The core reset's
+minimum length is set by the handshakes with the fabric domain, which
+must see the reset through their synchronizers. Core state itself clears
+within the synchronizer delay and two cycles.
 
 After ``core_rst_n`` is released, ``dump_ready`` stays low until software
 sets ``CTRL.ENABLE``, and ``eg_active`` rises within four core cycles.
@@ -499,7 +513,7 @@ bumps                   32 VDD and 32 VSS, every pad wholly inside the core
 The top's drop analysis is fed on each M9 strap of the bump's rail that
 lies wholly under its pad (two for every pad), at eight points 2 um apart
 on each, which is 1,024 points on the present die. The partitions are fed over their M6 pins. The points in
-``signoff/vcp_top.toml`` are generated by ``scripts/ir_sources.tcl`` from
+``signoff/vcp_top.common.toml`` are generated by ``scripts/ir_sources.tcl`` from
 the die in the flow settings and the M9 straps of the top grid, and
 ``make ir-sources`` rewrites them and fails when they were stale, as they
 are after any change of the die outline. At a rough power estimate of
@@ -513,15 +527,13 @@ the figures above) each bump carries about 7.6 mA.
 --------------
 
 ``core_clk`` enters at the north centre. The top tree drives the five
-partition clock pins, the top's own flip-flops and the gain table. Each
-partition has an insertion-delay budget at its clock pin that covers its
-flip-flops and SRAM clock pins, and the top tree is balanced to meet
-those budgets. Insertion is the late arrival of the rising edge at a
-sink, with the SDC's 5 % derate, counted from the block's ``core_clk``
-pin or from the partition's clock pin. Skew is the spread of those
-arrivals. The flat figures count every core flip-flop and SRAM clock pin
-of the assembly and are given in the following table. They hold in both
-modes at SS and at FF.
+partition clock pins, the top's own flip-flops and the gain table.
+Insertion is the late arrival of the rising edge at a sink, with the
+SDC's 5 % derate, counted from the block's ``core_clk`` pin or from a
+partition's clock pin. Skew is the spread of those arrivals. The flat
+figures count every core flip-flop and SRAM clock pin of the assembly and
+are given in the following table. They hold in both modes at SS and at
+FF.
 
 ==============================  ==========
 Flat figure                     Limit
@@ -530,97 +542,39 @@ insertion                       595 ps
 skew                            100 ps
 ==============================  ==========
 
-The partition budgets are given in the following table. A budget bounds
-the insertion from the partition's clock pin to each of its sinks on both
-sides, and the skew among them. It holds in both modes for a transition
-of at most 20 ps at the pin.
+Each partition has an insertion-delay budget at its clock pin that covers
+its flip-flops and SRAM clock pins, and the top tree is balanced to meet
+those budgets. The budgets are fixed at RTL freeze and are given in the
+following table. They hold for every partition instance in both modes at
+SS and at FF.
 
-==================  ======  ==============  ==========
-Partition           Corner  Insertion       Skew (max)
-==================  ======  ==============  ==========
-``vcp_lane``        SS      210 to 290 ps   65 ps
-``vcp_lane``        FF      125 to 180 ps   45 ps
-``vcp_packetizer``  SS      260 to 370 ps   95 ps
-``vcp_packetizer``  FF      150 to 225 ps   65 ps
-==================  ======  ==============  ==========
-
-The budgets are derived from each routed partition, its final database
-with its extracted parasitics, timed alone under its own SDC by
-``make partition-clock`` (scripts/partition_clock.tcl). The SDC's
-``BUFx4_ASAP7_75t_R`` driver is left off ``core_clk`` there and the pin is
-given a 20 ps transition, because in the assembly the top's own chain
-buffer drives the pin with 14.9 to 15.9 ps at SS. The following table gives
-the measurement, made at commit ab4925f on the routed databases of
-commit 946a170 (the lane's database is the one that signed off at
-3ae676b). Both modes give the same arrival at every sink to 0.1 ps,
-since they clock the same tree and the clock gates pass the edge in shift
-through ``scan_en``.
-
-==================  ======  ========  ========  =======  ===========================================
-Partition           Corner  Min       Max       Skew     Earliest and latest sink
-==================  ======  ========  ========  =======  ===========================================
-``vcp_lane``        SS      218.6 ps  282.5 ps  64.0 ps  bank 0 SRAM, ``u_peak`` entry 7
-``vcp_lane``        FF      130.4 ps  172.0 ps  41.6 ps  bank 0 SRAM, ``u_tail`` entries
-``vcp_packetizer``  SS      268.2 ps  361.0 ps  92.8 ps  queue 3 SRAM, queue 2 SRAM
-``vcp_packetizer``  FF      156.0 ps  218.5 ps  62.5 ps  queue 3 SRAM, queue 2 SRAM
-==================  ======  ========  ========  =======  ===========================================
-
-The insertion bounds are the measured ones moved out by at least 5 ps and
-rounded outward to 5 ps. The 5 ps cover a pin transition anywhere from
-10 to 30 ps, which moves the insertion by 1.6 to 3.3 ps, and the few um
-of the top's wire from its chain buffer to the pin, which the assembly
-counts to the partition. The skew budget is the measured skew rounded up
-to 5 ps and has no further margin. The pin transition moves every sink of
-a partition alike (the skew is the same to 0.1 ps from 10 to 30 ps), and
-the packetizer's skew leaves little of the flat limit to the rest of the
-assembly. The SRAM clock pins load the tree with the input capacitance of
-the macros' typical view, the only one there is, so the arrivals at those
-pins are estimates.
+==========================================================  ==========
+Partition budget                                            Limit
+==========================================================  ==========
+insertion, clock pin to any flip-flop or SRAM clock pin     220 ps
+skew among those sinks                                      50 ps
+==========================================================  ==========
 
 The top reaches each partition through a buffer chain of its own from
 the clock port. A partition's tree can not be shortened from the top, so
 the latest partition sets the target, the other partitions get delay
 buffers at the root of their chain, and the top's own registers are
 brought into a window below the target. The gain table's clock pin stays
-about 30 ps ahead of its neighbouring flip-flops. With the budgets above,
-the flat insertion at SS stays within 595 ps while the pin arrival is at
-most 225 ps for the packetizer and 305 ps for a lane. The packetizer's
-skew budget takes 95 ps of the flat 100 ps, so every other sink must
-arrive within 5 ps of the packetizer's own window.
-
-The packetizer's skew comes from its SRAM clock pins. Its flip-flops
-span 288.2 to 345.5 ps at SS, and the clock pins of queues 3 and 2 arrive
-20.0 ps before and 15.5 ps after them. Bringing those two pins into the
-flip-flops' range would free about 35 ps of the flat limit, which needs a
-new clock tree in the packetizer.
+about 30 ps ahead of its neighbouring flip-flops. The plan puts every
+partition pin at about 200 ps and all of them within 20 ps, which brings
+the flat insertion to about 420 ps and the flat skew to about 70 ps.
+These two pin figures are a plan, not a budget.
 
 ``make clock-report`` (scripts/clock_report.tcl) times the assembly flat
-and judges every partition instance against its budget, at its pin as the
-top drives it, and the flat figures against their limits. The following
-table gives it at SS in the functional mode, at commit 785b925 on the
-same databases (runs/clock_report.rst). Shift gives the same figures. The pin arrival is taken at
-the output of the top's buffer that drives the pin.
+in both modes at SS and FF. It judges every partition instance against
+the budgets at its pin as the top drives it, and the flat figures against
+their limits, and fails on any miss. The pin arrivals are printed beside
+the plan and are not judged. ``make freeze-check`` fails when a budget or
+a plan figure in that script differs from the freeze commit.
 
-================  ===========  ==========  ==================  ========  ==================
-Sinks             Pin arrival  Transition  Insertion from pin  Skew      Arrival
-================  ===========  ==========  ==================  ========  ==================
-``u_lane0``       169.9 ps     15.9 ps     218.1 to 282.1 ps   64.0 ps   388.0 to 452.0 ps
-``u_lane1``       188.3 ps     15.4 ps     218.0 to 282.0 ps   64.0 ps   406.3 to 470.3 ps
-``u_lane2``       186.5 ps     15.3 ps     217.9 to 281.9 ps   64.0 ps   404.5 to 468.5 ps
-``u_lane3``       172.6 ps     15.8 ps     218.2 to 282.2 ps   64.0 ps   390.8 to 454.8 ps
-``u_packetizer``  102.1 ps     14.9 ps     267.1 to 359.9 ps   92.8 ps   369.2 to 462.0 ps
-top registers     --           --          --                  102.9 ps  370.6 to 473.4 ps
-flat              --           --          --                  104.2 ps  369.2 to 473.4 ps
-================  ===========  ==========  ==================  ========  ==================
-
-Every partition is within its budget at SS and at FF. The flat insertion
-is 473.4 ps at SS and 288.9 ps at FF, and the flat skew 104.2 ps at SS
-and 74.8 ps at FF. The skew at SS misses its limit because the top lets
-sinks arrive later than 469.2 ps, 100 ps after the earliest sink (the
-packetizer's queue 3 SRAM at 369.2 ps). Lane 1's sinks end at 470.3 ps,
-and 14 of the top's own registers arrive later still, up to 473.4 ps at
-the ``vis_gain`` registers of lane 2's visibility station. It stands in
-signoff/pending.
+At SS the insertion of both routed partitions and the skew of the lane
+are over their budgets. The measured figures, their causes and the clock
+report of release 1.0.6 are given in the partition budgets, section 3.
 
 8.2 Port budgets
 ----------------
@@ -677,7 +631,24 @@ signoff``) fails on any difference:
   SDC files,
 * the north-edge pin order of section 7.3 in
   ``signoff/north_pin_order.txt``, compared with the order that the
-  current top floorplan places.
+  current top floorplan places,
+* the partition clock budgets of section 8.1, which are set in
+  ``scripts/clock_report.tcl``.
 
 A later change to any of them is made as an ECO, with its patch under
-``eco/`` and a sign-off configuration of its own.
+``eco/`` and a sign-off configuration of its own. The RTL ECO is given in
+the following table. ``make eco-rtl`` applies its patches in name order
+to a copy of ``rtl/`` in ``build/eco/rtl``, from which every level is
+built, and ``signoff/NAME_eco.toml`` judges each level with the limits of
+``signoff/NAME.toml`` and a check that its ports are those of the frozen
+RTL's netlist.
+
+==============================  ==========================================
+Patch                           Change
+==============================  ==========================================
+``eco/01_credit_gate.patch``    a link credit counts only in a cycle with
+                                ``eg_active`` high (section 4.3)
+``eco/02_exponent_mode.patch``  the exponent mode is taken as a tile's
+                                channel 15 begins to arrive and held until
+                                its read-out starts (section 2.4)
+==============================  ==========================================

@@ -181,6 +181,75 @@ for level in vcp_lane vcp_packetizer; do
 done
 
 # ============================================================================
+# Partition clock budgets
+# ============================================================================
+
+clock_script=scripts/clock_report.tcl
+clock_budgets="pin_budget pin_spread_budget partition_budget partition_spread_budget"
+
+# One "name value" line per budget variable of the script on standard input.
+# Each must be set exactly once to a plain number, or the reason is printed
+# and the exit status is 2.
+clock_budget_values() {
+    awk -v names="$clock_budgets" '
+        BEGIN {
+            count = split(names, order, " ")
+            for (i = 1; i <= count; i++) {
+                wanted[order[i]] = 1
+            }
+        }
+        $1 == "set" && ($2 in wanted) {
+            if (NF != 3 || $3 !~ /^[0-9]+(\.[0-9]+)?$/) {
+                printf "line %d not read: %s", NR, $0
+                unread = 1
+                exit 2
+            }
+            if ($2 in value) {
+                printf "%s set twice, lines %d and %d", $2, line[$2], NR
+                unread = 1
+                exit 2
+            }
+            value[$2] = $3
+            line[$2] = NR
+        }
+        END {
+            if (unread) {
+                exit 2
+            }
+            for (i = 1; i <= count; i++) {
+                if (!(order[i] in value)) {
+                    printf "%s is not set", order[i]
+                    exit 2
+                }
+            }
+            for (i = 1; i <= count; i++) {
+                print order[i], value[order[i]]
+            }
+        }'
+}
+
+item="clock budgets"
+if [[ -n $no_history ]]; then
+    verdict FAIL "$item" "$no_history"
+elif ! git cat-file -e "$commit:$clock_script" 2> /dev/null; then
+    verdict FAIL "$item" "not run, $clock_script is not in the freeze commit $short"
+elif [[ ! -f $clock_script ]]; then
+    verdict FAIL "$item" "not run, $clock_script is missing"
+elif ! frozen_budgets=$(git show "$commit:$clock_script" | clock_budget_values); then
+    verdict FAIL "$item" "not run, $clock_script at $short: $frozen_budgets"
+elif ! current_budgets=$(clock_budget_values < $clock_script); then
+    verdict FAIL "$item" "$clock_script: $current_budgets"
+else
+    changes=$(paste -d ' ' <(echo "$frozen_budgets") <(echo "$current_budgets") |
+        awk '$2 + 0 != $4 + 0 { printf "%s%s %s -> %s", separator, $1, $2, $4; separator = ", " }')
+    if [[ -n $changes ]]; then
+        verdict FAIL "$item" "$clock_script differs from $short: $changes"
+    else
+        verdict PASS "$item" "$clock_script: $(paste -s -d ',' <<< "$current_budgets" | sed 's/,/, /g') as at $short"
+    fi
+fi
+
+# ============================================================================
 # North-edge pin order
 # ============================================================================
 

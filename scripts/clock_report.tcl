@@ -7,16 +7,13 @@ source scripts/flat_assembly.tcl
 set insertion_limit 595.0
 set skew_limit      100.0
 
-# Partition budgets at the clock pin: window of the late insertion from the
-# pin to every flip-flop and SRAM clock pin, and the skew inside it, in ps.
-# They hold for a pin transition up to 20 ps.
-set pin_transition_limit 20.0
-set budgets {
-    vcp_lane       slow  210  290  65
-    vcp_lane       fast  125  180  45
-    vcp_packetizer slow  260  370  95
-    vcp_packetizer fast  150  225  65
-}
+# Partition clock budgets, frozen with the RTL. The two pin figures are the
+# plan's arrival of the top tree at the partition pins and are reported
+# beside the measured ones, not judged.
+set pin_budget              200.0
+set pin_spread_budget       20.0
+set partition_budget        220.0
+set partition_spread_budget 50.0
 
 set report_dir $target_reports/clock_report
 file mkdir $report_dir
@@ -141,10 +138,10 @@ foreach instance [dict keys $partition_instances] {
 
 set misses {}
 
-proc judge {name value relation bound} {
+proc judge {name value bound} {
     global misses
-    if {($relation eq "max" && $value > $bound) || ($relation eq "min" && $value < $bound)} {
-        lappend misses [format "%s %.1f ps %s %.0f" $name $value [expr {$relation eq "max" ? "over" : "under"}] $bound]
+    if {$value > $bound} {
+        lappend misses [format "%s %.1f ps over %.0f" $name $value $bound]
         return MISS
     }
     return ok
@@ -156,31 +153,24 @@ foreach group $groups {
 }
 
 set budget_lines {}
-foreach {instance level} $partition_instances {
-    set found 0
-    foreach {budget_level budget_corner minimum maximum skew} $budgets {
-        if {$budget_level eq $level && $budget_corner eq $corner} {
-            set found 1
-            break
-        }
-    }
-    if {!$found} {
-        error "$level has no clock budget at the $corner corner"
-    }
-    set pin        $pin_arrival($instance)
-    set own_min    [expr {$low($instance) - $pin}]
-    set own_max    [expr {$high($instance) - $pin}]
-    set own_skew   [expr {$own_max - $own_min}]
+foreach instance [dict keys $partition_instances] {
+    set pin      $pin_arrival($instance)
+    set own_min  [expr {$low($instance) - $pin}]
+    set own_max  [expr {$high($instance) - $pin}]
+    set own_skew [expr {$own_max - $own_min}]
     set verdicts [list \
-        [judge "$instance insertion min" $own_min min $minimum] \
-        [judge "$instance insertion max" $own_max max $maximum] \
-        [judge "$instance skew" $own_skew max $skew] \
-        [judge "$instance pin transition" $pin_transition($instance) max $pin_transition_limit]]
+        [judge "$instance insertion max" $own_max $partition_budget] \
+        [judge "$instance skew" $own_skew $partition_spread_budget]]
     set verdict [expr {"MISS" in $verdicts ? "MISS" : "ok"}]
-    lappend budget_lines [format "%-13s %5d %4d %7.1f %6.1f %7.1f %7.1f %6.1f   %4.0f-%-4.0f %4.0f %7.1f %7.1f  %s" \
+    lappend budget_lines [format "%-13s %5d %4d %7.1f %6.1f %7.1f %7.1f %6.1f %7.0f %5.0f %7.1f %7.1f  %s" \
         $instance $count($instance,flop) $count($instance,sram) $pin $pin_transition($instance) \
-        $own_min $own_max $own_skew $minimum $maximum $skew $low($instance) $high($instance) $verdict]
+        $own_min $own_max $own_skew $partition_budget $partition_spread_budget \
+        $low($instance) $high($instance) $verdict]
 }
+
+set pin_arrivals [lmap instance [dict keys $partition_instances] {set pin_arrival($instance)}]
+set pin_latest   [tcl::mathfunc::max {*}$pin_arrivals]
+set pin_spread   [expr {$pin_latest - [tcl::mathfunc::min {*}$pin_arrivals]}]
 
 set all_late {}
 foreach group $groups {
@@ -189,8 +179,8 @@ foreach group $groups {
 set insertion_low [tcl::mathfunc::min {*}$all_late]
 set insertion     [tcl::mathfunc::max {*}$all_late]
 set skew          [expr {$insertion - $insertion_low}]
-set insertion_verdict [judge "flat insertion" $insertion max $insertion_limit]
-set skew_verdict      [judge "flat skew" $skew max $skew_limit]
+set insertion_verdict [judge "flat insertion" $insertion $insertion_limit]
+set skew_verdict      [judge "flat skew" $skew $skew_limit]
 
 # ============================================================================
 # Report
@@ -209,7 +199,7 @@ foreach {level prefix} $level_prefixes {
 puts $report ""
 puts $report "Partitions (ps)"
 puts $report ""
-puts $report [format "%-13s %5s %4s %7s %6s %7s %7s %6s   %-9s %4s %7s %7s  %s" \
+puts $report [format "%-13s %5s %4s %7s %6s %7s %7s %6s %7s %5s %7s %7s  %s" \
     instance flops srams pin slew ins_min ins_max skew budget skew first last verdict]
 foreach line $budget_lines {
     puts $report $line
@@ -217,6 +207,11 @@ foreach line $budget_lines {
 foreach instance [dict keys $partition_instances] {
     puts $report [format "  %-13s pin driven by %s" $instance $pin_driver($instance)]
 }
+puts $report ""
+puts $report [format "%-36s %7s %7s" "partition clock pins" value plan]
+puts $report [format "%-36s %7.1f %7.1f" "latest pin arrival" $pin_latest $pin_budget]
+puts $report [format "%-36s %7.1f %7.1f" "spread of the pin arrivals" $pin_spread $pin_spread_budget]
+puts $report "The pin figures are the plan's and are not judged."
 puts $report ""
 puts $report "Top (ps)"
 puts $report ""

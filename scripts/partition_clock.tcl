@@ -61,8 +61,8 @@ if {[[ord::get_db_block] getName] ne $level} {
 
 # The SDC drives every input, core_clk too, with a BUFx4. In the assembly
 # the top's own chain buffer drives the clock pin, so the driving cell is
-# left off core_clk while the SDC is read and the pin gets the transition
-# of the budget instead.
+# left off core_clk while the SDC is read and the pin gets a fixed
+# transition instead.
 rename set_driving_cell sdc_driving_cell
 proc set_driving_cell {args} {
     set others {}

@@ -35,7 +35,8 @@ for tool in git openroad python3; do
 done
 
 git clone --quiet "$root" $clone || stop "the repository could not be cloned"
-cp scripts/check_freeze.sh scripts/north_pin_order.tcl $clone/scripts/ || stop "the check could not be copied"
+cp scripts/check_freeze.sh scripts/north_pin_order.tcl scripts/clock_report.tcl $clone/scripts/ ||
+    stop "the check could not be copied"
 
 for variant in good swapped unplaced; do
     PINS_DB=$scratch/top_$variant.odb PINS_VARIANT=$variant \
@@ -111,7 +112,7 @@ set_freeze() {
 }
 
 git_items=(rtl "budgets vcp_lane" "budgets vcp_packetizer" "constraints vcp_lane"
-           "constraints vcp_packetizer" "pin order file")
+           "constraints vcp_packetizer" "clock budgets" "pin order file")
 all_pass() {
     for item in "${git_items[@]}" "$@"; do
         printf '%s\0%s\0' "$item" PASS
@@ -121,6 +122,7 @@ mapfile -d '' -t unchanged < <(all_pass "pin order database")
 mapfile -d '' -t git_unchanged < <(all_pass)
 
 # No freeze commit yet
+set_freeze ""
 expect unset_commit 1 "freeze commit" FAIL
 
 # Unchanged since the freeze
@@ -132,7 +134,7 @@ case_database=$scratch/missing.odb expect missing_database 1 "${git_unchanged[@]
 
 # A commit that is not in the history
 set_freeze 0123456789abcdef0123456789abcdef01234567
-expect unknown_commit 1 rtl FAIL "budgets vcp_lane" FAIL "pin order file" FAIL
+expect unknown_commit 1 rtl FAIL "budgets vcp_lane" FAIL "clock budgets" FAIL "pin order file" FAIL
 set_freeze $freeze
 
 # (a) One RTL line
@@ -146,10 +148,10 @@ expect rtl_untracked 1 rtl FAIL
 rm -f $clone/rtl/top/vcp_spare.sv
 
 # (b) One partition budget, in the configuration and in the constraints
-if edit lane_budget signoff/vcp_lane.toml '0,/input_pct  = \[0.0, 30.0\]/s//input_pct  = [0.0, 31.0]/'; then
+if edit lane_budget signoff/vcp_lane.common.toml '0,/input_pct  = \[0.0, 30.0\]/s//input_pct  = [0.0, 31.0]/'; then
     expect lane_budget 1 "budgets vcp_lane" FAIL rtl PASS
 fi
-restore signoff/vcp_lane.toml
+restore signoff/vcp_lane.common.toml
 
 if edit packetizer_sdc constraints/vcp_packetizer.func.sdc 's/^set egress_budget 500$/set egress_budget 510/'; then
     expect packetizer_sdc 1 "constraints vcp_packetizer" FAIL "budgets vcp_packetizer" PASS
@@ -162,7 +164,28 @@ if edit sdc_comment constraints/vcp_lane.func.sdc '0,/^# Mode$/s//# Modes/'; the
 fi
 restore constraints/vcp_lane.func.sdc
 
-# (c) Two lines of the order file swapped
+# (c) Partition clock budgets: one changed, one not a plain number, one
+# missing, and the script gone
+if edit clock_spread scripts/clock_report.tcl 's/^set partition_spread_budget 50\.0$/set partition_spread_budget 65.0/'; then
+    expect clock_spread 1 "clock budgets" FAIL rtl PASS
+fi
+restore scripts/clock_report.tcl
+
+if edit clock_unparsed scripts/clock_report.tcl 's/^set partition_budget .*/set partition_budget [expr {200.0 + 20.0}]/'; then
+    expect clock_unparsed 1 "clock budgets" FAIL
+fi
+restore scripts/clock_report.tcl
+
+if edit clock_unset scripts/clock_report.tcl '/^set pin_spread_budget /d'; then
+    expect clock_unset 1 "clock budgets" FAIL
+fi
+restore scripts/clock_report.tcl
+
+rm $clone/scripts/clock_report.tcl
+expect clock_script_missing 1 "clock budgets" FAIL "budgets vcp_lane" PASS
+restore scripts/clock_report.tcl
+
+# (d) Two lines of the order file swapped
 if edit swapped_lines signoff/north_pin_order.txt '2{h;d};3{G}'; then
     expect swapped_lines 1 "pin order file" FAIL "pin order database" FAIL
 fi

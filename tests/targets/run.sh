@@ -105,16 +105,20 @@ if build_input slow_parasitics awk -v output=$scratch/packetizer_slow.spef '
     expect_failure flat_slow_parasitics "negative slack in func mode at the slow corner" \
         env PACKETIZER_SPEF=$scratch/packetizer_slow.spef FLAT_MODE=func FLAT_CORNER=slow \
         $sta scripts/flat_timing.tcl
-    expect_failure clock_slow_parasitics "u_packetizer insertion max [0-9.]* ps over 370" \
-        env PACKETIZER_SPEF=$scratch/packetizer_slow.spef FLAT_MODE=func FLAT_CORNER=slow \
+
+    # Run at FF, because at SS the packetizer's insertion is over its 220 ps
+    # budget without the bad input
+    expect_failure clock_slow_parasitics "u_packetizer insertion max [0-9.]* ps over 220" \
+        env PACKETIZER_SPEF=$scratch/packetizer_slow.spef FLAT_MODE=func FLAT_CORNER=fast \
         $sta scripts/clock_report.tcl
 fi
 
-# Ten times the resistance of the leaf clock net of the lane's peak table
-# entry 7, among its latest flops. At the fast corner the flat figures still
-# meet their limits, so only the lanes' own skew budget can fail. The net
-# name belongs to the present layout; on another the input can't be built
-# and the case fails.
+# Twenty times the resistance of the leaf clock net of the lane's peak table
+# entry 7, among its latest flops. At FF the lane meets its budgets and the
+# flat figures their limits without the bad input, so the lane's skew is
+# what fails. Ten times gave 48.5 ps of lane skew at FF on the 946a170
+# databases, under the 50 ps budget. The net name belongs to the present
+# layout; on another the input can't be built and the case fails.
 leaf_net='clknet_1_0__leaf_u_peak\.g_entry\[7\]\.entry_clk'
 if build_input clock_late_leaf env LEAF_NET="$leaf_net" awk -v output=$scratch/lane_late_leaf.spef '
         /^\*NAME_MAP/                      { names = 1 }
@@ -123,10 +127,10 @@ if build_input clock_late_leaf env LEAF_NET="$leaf_net" awk -v output=$scratch/l
         /^\*D_NET/                         { inside = leaf != "" && $2 == leaf }
         /^\*RES/                           { resistances = inside; print > output; next }
         /^\*(END|CAP|CONN|D_NET)/          { resistances = 0 }
-        resistances && NF == 4             { $4 = $4 * 10; changed++ }
+        resistances && NF == 4             { $4 = $4 * 20; changed++ }
         { print > output }
         END                                { exit !changed }' $lane_spef; then
-    expect_failure clock_lane_skew "u_lane0 skew [0-9.]* ps over 45" \
+    expect_failure clock_lane_skew "u_lane0 skew [0-9.]* ps over 50" \
         env LANE_SPEF=$scratch/lane_late_leaf.spef FLAT_MODE=func FLAT_CORNER=fast \
         $sta scripts/clock_report.tcl
 fi
