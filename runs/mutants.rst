@@ -146,6 +146,11 @@ No.     Mutant                                      Why the ports do not show it
                                                     after it, when every exponent is final
 ======  ==========================================  ==========================================
 
+The same draw on the RTL with the patches of ``eco/``, in CI at commit
+0cc2769 with the locked testbench of that commit, left the same four
+survivors (86.7 % of all, 100 % of control); lines 164 and 95 of
+``vcp_lane_readout.sv`` are lines 187 and 99 of the patched copy.
+
 The margins given for mutant 2 were measured with a probe of the lanes'
 internal signals in a scratch build, on ``+test=backpressure``,
 ``+test=gaps``, ``+test=core_reset`` and ``+test=malformed``; the probe is

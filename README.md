@@ -191,12 +191,28 @@ The fixes of releases 1.0.2 to 1.0.6 are listed in `runs/release.rst`
   `make compare-builds` compares two build folders stage by stage.
 
 RTL freeze is declared at commit 3ae676b. From it on, `rtl/`, the
-partitions' port budgets (the `[[timing.port]]` tables of
-`signoff/vcp_lane.toml` and `signoff/vcp_packetizer.toml` and the commands
-of the partitions' SDC files) and the north-edge pin order in
-`signoff/north_pin_order.txt` do not change, and `make freeze-check`,
-part of `make signoff`, holds the build to them. No run called for an RTL
-change.
+partitions' port budgets (the `[[timing.port]]` tables of the partitions'
+sign-off configurations and the commands of their SDC files), the
+partition clock budgets in `scripts/clock_report.tcl` and the north-edge
+pin order in `signoff/north_pin_order.txt` do not change, and
+`make freeze-check`, part of `make signoff`, holds the build to them.
+
+Two RTL defects found after freeze are mended by an ECO. `rtl/` stays as
+frozen; the patches under `eco/` are applied by `make eco-rtl` to a copy
+in `build/eco/rtl`, from which every level is built (`runs/rtl_eco.rst`):
+
+| Patch | Defect mended |
+|---|---|
+| `eco/01_credit_gate.patch` | a link credit raised in the cycle before `eg_active` rose was counted, so 255 credits wrapped the counter to 0 |
+| `eco/02_exponent_mode.patch` | the exponent mode was taken at the read-out start, which under a held link can follow the tile's last beat and a mode change |
+
+Each level has two sign-off configurations over one shared part
+(`signoff/NAME.common.toml`): `signoff/NAME_eco.toml` judges the build
+from the patched copy, with a `[frozen]` check that its ports are those
+of the frozen RTL's netlist (`make frozen-synth`), and is the one that
+`make signoff` and CI run; `signoff/NAME.toml` judges the frozen RTL,
+which `make ECO_PATCHES=` builds. On the frozen RTL the top's bench fails
+`+test=backpressure +seed=3` and `+test=meet +seed=10`.
 
 ## Tools and commands
 
@@ -212,11 +228,12 @@ Nothing is fetched at build time.
 | `make` | every level from RTL to GDS, partitions first |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make views-check` | every hand-off view read back, and the top timed on the partitions' models against the flat assembly (`runs/views.rst`) |
-| `make signoff` | the whole sign-off of every level and the project's own target checks (`make -j2 signoff` builds the two partitions side by side, and runs each partition's sign-off as soon as its views are made, beside the builds still going) |
+| `make signoff` | the whole sign-off of every level (ECO configurations) and the project's own target checks (`make -j2 signoff` builds the two partitions side by side, and runs each partition's sign-off as soon as its views are made, beside the builds still going); it fails unless every level reads SIGNOFF PASS and every own check passes, and reports an OPEN level as not signed off |
 | `make targets` | flat timing, clock insertion and skew, hold-buffer area and SLVT share |
 | `make partition-clock` | each partition's own clock insertion on its routed database, the ground of its clock budget |
 | `make four-state`, `make scan-flush`, `make lane16` | the reset test in Icarus on the RTL (`tests/four_state/run.sh routed` runs it on the routed netlists), the scan shift through every chain of the routed netlists, the workload at 16 baselines per lane |
-| `make freeze-check`, `make freeze-tests` | the RTL freeze check against the freeze commit, and its bad-input tests |
+| `make freeze-check`, `make freeze-tests` | the RTL freeze check against the freeze commit (RTL, port and clock budgets, pin order), and its bad-input tests |
+| `make eco-rtl`, `make frozen-synth` | the copy of `rtl/` with the patches of `eco/` applied, and the frozen RTL's netlist of every level (the start of the ECO configurations' `[frozen]` check) |
 | `make compare-builds FIRST=<build> SECOND=<build>` | two build folders compared stage by stage, failing on the first file that differs or is missing (GDS and SPEF dates set aside) |
 | `make vcp_top-crossing` | the crossing check on the top's placed, stitched and clock-tree databases (part of `make signoff`) |
 | `make repeat-check LEVEL=vcp_lane STAGE=scan` | one stage run twice from its saved input, each in its own folder under `build/repeat/`, failing when the two databases differ and naming the first difference (`runs/repeatability.rst`) |
@@ -233,8 +250,9 @@ Nothing is fetched at build time.
 | `tests/` | the project's own checks and their bad inputs |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplans |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `designs/` | design descriptions for `signoff` |
+| `eco/` | the RTL ECO's patches, applied to a copy of `rtl/` |
+| `signoff/` | sign-off configurations (ECO and frozen), locked limits and the pending list |
+| `designs/` | design descriptions for `signoff`, of the frozen RTL and of its patched copy (`NAME_eco.json`) |
 | `doc/` | specification, interface, integration notes and design review; the layout pictures in `doc/images/` are generated by `make images` (`flow/scripts/layout_image.py` and `flow/scripts/layout_labels.py`) |
 | `runs/` | run table and the records of the runs that decided something |
 | `scripts/` | CI driver and the target checks |
