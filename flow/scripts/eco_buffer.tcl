@@ -17,14 +17,17 @@
 # partition lies between, else beside the driver with the new wire on the
 # two highest signal layers. A hold miss that no flavour of its path
 # could mend gets delay cells in front of its endpoint. The new cells are
-# legalized with every other cell locked, the wires of the nets whose pins
-# changed are taken off, and the router works only on those (global
-# route incremental, then detailed route, with the clock tree's
-# non-default rules set aside). A signal net in a short that the route
-# stage's detailed route left is unrouted too. A detailed route that
-# stops on a pin without an access point (DRT-1231) has that pin's net
-# unrouted as well and is run again; one that leaves a short is not run
-# again (eco_max_shorts below).
+# legalized with every other cell locked (at a level with partitions, with
+# free sites on each side), the wires of the nets whose pins changed are
+# taken off, and the router works only on those (global route
+# incremental, then detailed route, with the clock tree's non-default
+# rules set aside). A signal net in a short that the route stage's
+# detailed route left is unrouted too. A detailed route that stops on a
+# pin without an access point (DRT-1231) has that pin's net unrouted as
+# well and is run again; one that leaves a short is not run again on
+# those nets (eco_max_shorts below). A route that leaves any violation is
+# run once more on every signal net, along the guides that the database
+# keeps.
 
 set eco_hold_target  $hold_margin
 set eco_setup_guard  [expr {$setup_margin + $guard}]
@@ -1259,13 +1262,35 @@ proc eco_placement_status {} {
 }
 
 # Only new cells move; every other cell is locked and then gets its status
-# back
+# back. At a level with partitions a new cell keeps eco_padding free sites
+# on each side. Packed against the cells around it, a new cell took the
+# router's way to their pins: the top's eco of 939bb55 put 146 HB1 delay
+# cells into the station register columns, its detailed route stopped
+# once on a flip-flop's D pin with no access point (DRT-1231), and it
+# ended with 13 violations, 10 of them on the wires of a new cell or of a
+# cell beside one and 3 on nets whose pins the eco changed. At a partition
+# the eco's detailed route had ended with 0 violations in every recorded
+# build, and the lane's eco adds no cell, so the signed-off partitions
+# are placed as before.
+set eco_padding [expr {[llength $partitions] ? 2 : 0}]
 proc eco_legalize {old_insts} {
-    global block
+    global block eco_padding
+    set new_insts {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $old_insts [$inst getName]]} {
+            lappend new_insts [$inst getName]
+        }
+    }
     dict for {name status} $old_insts {
         [$block findInst $name] setPlacementStatus LOCKED
     }
+    if {$eco_padding && [llength $new_insts]} {
+        set_placement_padding -instances [get_cells $new_insts] -left $eco_padding -right $eco_padding
+    }
     detailed_placement -max_displacement {40 20}
+    if {$eco_padding && [llength $new_insts]} {
+        set_placement_padding -instances [get_cells $new_insts] -left 0 -right 0
+    }
     dict for {name status} $old_insts {
         [$block findInst $name] setPlacementStatus $status
     }
@@ -1586,56 +1611,82 @@ foreach net [$block getNets] {
 puts "8_eco: non-default rules set aside on $ndr_nets nets for the detailed route"
 
 set eco_drc $report_dir/${eco_tag}_drc.rpt
-set short_retries 0
-for {set attempt 0} {1} {incr attempt} {
-    file delete -force $eco_drc
-    # The router's own lines name the pin; the error carries only its code
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $eco_drc -droute_end_iter 20 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        # A short on a signal net: its wires are taken off and the router
-        # runs again, up to eco_max_shorts times
-        set shorts [shorted_nets $eco_drc]
-        if {![llength $shorts] || $short_retries >= $eco_max_shorts} break
-        if {[llength $shorts] > $eco_max_short_nets} {
-            puts "8_eco: detailed route left shorts on [llength $shorts] signal nets, more than $eco_max_short_nets to route again"
-            break
-        }
-        incr short_retries
-        puts "8_eco: detailed route left shorts on [llength $shorts] signal nets ([join $shorts {, }]), unrouted and routed again"
-        foreach name $shorts {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+
+# One detailed route of the nets without wires, with its retries; returns
+# the violations that it left
+proc eco_detailed_route {} {
+    global block eco_drc eco_max_shorts eco_max_short_nets eco_max_retries
+    set short_retries 0
+    for {set attempt 0} {1} {incr attempt} {
+        file delete -force $eco_drc
+        # The router's own lines name the pin; the error carries only its code
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $eco_drc -droute_end_iter 20 -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            # A short on a signal net: its wires are taken off and the router
+            # runs again, up to eco_max_shorts times
+            set shorts [shorted_nets $eco_drc]
+            if {![llength $shorts] || $short_retries >= $eco_max_shorts} break
+            if {[llength $shorts] > $eco_max_short_nets} {
+                puts "8_eco: detailed route left shorts on [llength $shorts] signal nets, more than $eco_max_short_nets to route again"
+                break
             }
+            incr short_retries
+            puts "8_eco: detailed route left shorts on [llength $shorts] signal nets ([join $shorts {, }]), unrouted and routed again"
+            foreach name $shorts {
+                set net [$block findNet $name]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            continue
         }
-        continue
+        if {$attempt >= $eco_max_retries || ![regexp {Pin (\S+) does not have access point} $output -> bad_pin]} {
+            error "8_eco: detailed route stopped: $message"
+        }
+        set iterm [$block findITerm $bad_pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $bad_pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "8_eco: detailed route stopped on $bad_pin, whose net is not found"
+        }
+        set net [$iterm getNet]
+        puts "8_eco: DRT-1231 on $bad_pin, net [$net getName] unrouted and routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-    if {$attempt >= $eco_max_retries || ![regexp {Pin (\S+) does not have access point} $output -> bad_pin]} {
-        error "8_eco: detailed route stopped: $message"
+    set violations 0
+    if {[file exists $eco_drc]} {
+        set handle [open $eco_drc]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
     }
-    set iterm [$block findITerm $bad_pin]
-    if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $bad_pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "8_eco: detailed route stopped on $bad_pin, whose net is not found"
-    }
-    set net [$iterm getNet]
-    puts "8_eco: DRT-1231 on $bad_pin, net [$net getName] unrouted and routed again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+    return $violations
 }
 
-set violations 0
-if {[file exists $eco_drc]} {
-    set handle [open $eco_drc]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
+set violations [eco_detailed_route]
 puts "8_eco: detailed route of the changed nets left $violations violations"
+
+# A route of the changed nets alone that ends with violations is done
+# again on every signal net: their wires are taken off and the router
+# draws them anew along the global route's guides, which the database
+# keeps for every net. The clock nets keep their wires. The top's eco of
+# 939bb55 stood at 13 violations from its sixth pass to its twentieth,
+# each beside a new cell or on a net whose pins it changed.
+if {$violations > 0} {
+    set signal_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr signal_nets
+    }
+    puts "8_eco: wires of $signal_nets signal nets taken off, every signal net routed again"
+    set violations [eco_detailed_route]
+    puts "8_eco: detailed route of every signal net left $violations violations"
+}
 if {$violations > 0} {
     puts "8_eco: MISS detailed route left $violations violations (see $eco_drc)"
 }
