@@ -157,27 +157,32 @@ the macros' typical view, the only one there is, and are estimates.
 ==================  ======  ===================================  ==================  =======
 Partition           Corner  Build                                Insertion           Skew
 ==================  ======  ===================================  ==================  =======
-``vcp_lane``        SS      routed 946a170, measured at ab4925f  218.6 to 282.5 ps   64.0 ps
-``vcp_lane``        FF      routed 946a170, measured at ab4925f  130.4 to 172.0 ps   41.6 ps
-``vcp_packetizer``  SS      clean build of 620c5a3               286.0 to 335.1 ps   49.1 ps
-``vcp_packetizer``  FF      clean build of 620c5a3               170.6 to 204.7 ps   34.1 ps
+``vcp_lane``        SS      release 1.1 (939bb55)                231.4 to 266.8 ps   35.4 ps
+``vcp_lane``        FF      release 1.1 (939bb55)                136.7 to 159.1 ps   22.5 ps
+``vcp_packetizer``  SS      release 1.1 (939bb55)                308.0 to 378.6 ps   70.7 ps
+``vcp_packetizer``  FF      release 1.1 (939bb55)                183.3 to 237.8 ps   54.5 ps
 ==================  ======  ===================================  ==================  =======
 
-At FF both partitions are within their budgets. At SS the insertion of
-both is over 220 ps because of the depth of their trees. The lane's
-latest flip-flop (``u_peak`` entry 7) arrives at 282.5 ps and the
-packetizer's flip-flops end at 335.1 ps. The lane's skew of 64.0 ps is
-over 50 ps because its bank 0 SRAM clock pin is clocked early, at
-218.6 ps, against that flip-flop at 282.5 ps. The packetizer meets its
-skew budget because its tree centres the queue SRAM clock pins in its
-flip-flops' arrival range (run record *Packetizer queue clock pins*,
-section 4).
+Both trees centre their SRAM clock pins in their flip-flops' arrival
+range (``sram_clock_centred`` in the level's flow settings). The lane is
+within its skew budget at both corners and within its insertion budget
+at FF. At SS its insertion is over 220 ps because of the depth of its
+tree: its latest sink, a beat assembly register behind a clock gate, is
+reached through the root buffer, one level buffer, two delay buffers
+that balance the branch to the deepest one, a leaf buffer and the gate,
+each 25 to 40 ps at SS. The lane measured 218.6 to 282.5 ps with 64.0 ps
+of skew before its SRAM clock pins were centred (routed 946a170,
+measured at ab4925f).
 
-A lane tree that centres its bank SRAM clock pins in the same way
-(``sram_clock_centred`` in flow/vcp_lane.tcl) is being built, and its
-figures are not yet measured. Centring moves only the SRAM clock pins and
-leaves the flip-flops' tree as it is, so the lane's insertion at SS is
-expected to stay over 220 ps.
+The packetizer misses both budgets at both corners. Its SRAM clock pins
+lie at 346.6 to 352.2 ps, inside the flip-flops' range. The spread is
+widest in queue 0's gated registers: its even-side registers start at
+308.0 ps and its input registers end at 378.6 ps, behind their clock
+gate, two buffers and a leaf buffer of 62 to 73 ps at SS. Without queue
+0 the sinks span 312.6 to 363.9 ps. The clean build of 620c5a3, with the
+same tree settings, read 286.0 to 335.1 ps with 49.1 ps of skew at SS;
+why release 1.1's tree came out 20 to 40 ps later and wider was not
+traced.
 
 3.3 In the assembly
 -------------------
