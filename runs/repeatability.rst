@@ -151,10 +151,37 @@ read ``0 pins over their slew or capacitance limit``, so the step had
 nothing to group there. The top's eco of the trial in
 ``runs/top_congestion.rst`` grouped 9 such nets with the new order.
 
-7. Not checked
+7. Two clean builds of the packetizer
+=====================================
+
+Two clean clones of 939bb55, each with an empty build folder, built the
+packetizer side by side at six threads: the release 1.1 build (``make
+-j2 signoff``, from 04:36 on 2026-12-29) and a second build of
+``vcp_packetizer-views`` alone (started about an hour later). ``make compare-builds``
+(``COMPARE_LEVELS=vcp_packetizer``) on the two build folders read:
+
+======================================  ==========================================
+Files                                   Result
+======================================  ==========================================
+``2_floorplan.odb`` to ``7_cts.odb``    the same, and ``6_scan_chains.txt``
+``8_route.odb``, ``8_eco.odb``,         differ (the check stops at the first,
+``9_final.odb``                         ``8_route.odb``)
+views (LEF, slow, fast and typical      the same
+Liberty), ``9_final.gds``,
+``9_final.def``, ``9_final.v``,
+``9_final.spef``
+======================================  ==========================================
+
+The route stage took 7,856 s in the release build and 7,371 s in the
+second. The routed databases differ as files while every hand-off file
+written from them is the same, so the difference lies in what the DEF
+does not hold; ``make repeat-check`` on the route stage, which would
+name it, was not run (it takes about two hours at this level).
+
+8. Not checked
 ==============
 
-The packetizer's and the top's stages have not been built twice, so
-their repeatability is open; a second clean build of the packetizer
-takes about four hours here. The clean-build differences of the
+The top's stages have not been built twice from one commit, so their
+repeatability is open; the packetizer's routed databases differ between
+two builds (section 7). The clean-build differences of the
 packetizer (setup +21.8 and +36.4 ps) are not yet traced to a stage.
