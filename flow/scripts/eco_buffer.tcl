@@ -25,9 +25,7 @@
 # detailed route left is unrouted too. A detailed route that stops on a
 # pin without an access point (DRT-1231) has that pin's net unrouted as
 # well and is run again; one that leaves a short is not run again on
-# those nets (eco_max_shorts below). A route that leaves any violation is
-# repaired in rounds that move the eco cells beside its markers and plan
-# and route the markers' nets again.
+# those nets (eco_max_shorts below).
 
 set eco_hold_target  $hold_margin
 set eco_setup_guard  [expr {$setup_margin + $guard}]
@@ -1260,20 +1258,17 @@ proc eco_placement_status {} {
     }
     return $statuses
 }
-# The cells before the first change: any other cell is the eco's
-set eco_start_insts [eco_placement_status]
 
 # Only new cells move; every other cell is locked and then gets its status
 # back. At a level with partitions a new cell keeps eco_padding free sites
-# on each side. Packed against the cells around it, a new cell took the
-# router's way to their pins: the top's eco of 939bb55 put 146 HB1 delay
-# cells into the station register columns, its detailed route stopped
-# once on a flip-flop's D pin with no access point (DRT-1231), and it
-# ended with 13 violations, 10 of them on the wires of a new cell or of a
-# cell beside one and 3 on nets whose pins the eco changed. At a partition
-# the eco's detailed route had ended with 0 violations in every recorded
-# build, and the lane's eco adds no cell, so the signed-off partitions
-# are placed as before.
+# on each side. The top's eco of 939bb55 put 146 HB1 delay cells into the
+# station register columns; its detailed route stopped once on a
+# flip-flop's D pin with no access point (DRT-1231) and ended with 13
+# violations, 10 of them on the wires of a new cell or of a cell beside
+# one. With the padding the same route ended with 8 (runs/eco.rst, the
+# part on release 1.1's top). At a partition the eco's detailed route had
+# ended with 0 violations in every recorded build, and the lane's eco
+# adds no cell, so the signed-off partitions are placed as before.
 set eco_padding [expr {[llength $partitions] ? 2 : 0}]
 proc eco_legalize {old_insts} {
     global block eco_padding
@@ -1671,129 +1666,6 @@ proc eco_detailed_route {} {
 
 set violations [eco_detailed_route]
 puts "8_eco: detailed route of the changed nets left $violations violations"
-
-# A route that leaves violations is repaired in rounds. Each round takes
-# the report's markers: an eco cell within half a micron of a marker is
-# moved two rows away and legalized again (with the padding above), and
-# every signal net of a marker, and every net of a moved cell, loses its
-# wires and is planned again by the incremental global route on all
-# signal layers (a net whose pins did not move is made known to the
-# router by taking its first pin off and putting it back, since the
-# router plans again only nets whose connections or cells changed). The
-# rounds stop at 0 violations, after eco_repair_rounds, or when a round
-# does not lower the count.
-#
-# On the top of 939bb55 the route of the changed nets left 13 violations,
-# 8 with the padding; taking every signal wire off and routing again
-# along the stored guides left the same 8 markers at the same places:
-# 5 on M2 inside or beside an HB1 delay cell at a row's edge next to a
-# flip-flop (shorts between the delay cell's own nets or a neighbour's),
-# and 3 on the scan-enable nets at x = 122 um, which the eco's far
-# repeater had split and whose driver side the global route had then
-# planned on M6 and M7 only, with vias beside the VDD straps at the flip
-# flops' pins.
-set eco_repair_rounds 3
-
-# Markers of a detailed-route report: {signal nets} and box in DBU each
-proc drc_markers {report} {
-    global block dbu
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set count [regexp -all -line {^\s*violation type:} $text]
-    set markers {}
-    foreach {-> srcs x0 y0 x1 y1} [regexp -all -inline \
-            {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-        set names {}
-        foreach {-> name} [regexp -all -inline {net:(\S+)} $srcs] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            if {$net eq "NULL"} {
-                error "8_eco: net $name of a marker in $report is not found"
-            }
-            if {[$net getSigType] eq "SIGNAL"} {
-                lappend names [$net getName]
-            }
-        }
-        set box {}
-        foreach value [list $x0 $y0 $x1 $y1] {
-            lappend box [expr {round($value * $dbu)}]
-        }
-        lappend markers [list $names {*}$box]
-    }
-    if {[llength $markers] != $count} {
-        error "8_eco: $report holds $count violations, and [llength $markers] were read"
-    }
-    return $markers
-}
-
-proc eco_route_repair {} {
-    global block dbu eco_drc eco_start_insts
-    set markers [drc_markers $eco_drc]
-    set near [expr {round(0.5 * $dbu)}]
-    set moved {}
-    set names {}
-    foreach marker $markers {
-        lassign $marker nets x0 y0 x1 y1
-        lappend names {*}$nets
-        foreach inst [$block getInsts] {
-            if {[dict exists $eco_start_insts [$inst getName]]} continue
-            set box [$inst getBBox]
-            if {[$box xMax] < $x0 - $near || [$box xMin] > $x1 + $near ||
-                [$box yMax] < $y0 - $near || [$box yMin] > $y1 + $near} continue
-            lappend moved [$inst getName]
-        }
-    }
-    set moved [lsort -unique $moved]
-    global_route -start_incremental -allow_congestion
-    set others [eco_placement_status]
-    set core [$block getCoreArea]
-    foreach name $moved {
-        set inst [$block findInst $name]
-        set others [dict remove $others $name]
-        lassign [$inst getLocation] x y
-        set height [[$inst getMaster] getHeight]
-        set to [expr {$y + 2 * $height}]
-        if {$to + $height > [$core yMax]} {
-            set to [expr {$y - 2 * $height}]
-        }
-        $inst setLocation $x $to
-        $inst setPlacementStatus PLACED
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                lappend names [$net getName]
-            }
-        }
-    }
-    if {[llength $moved]} {
-        eco_legalize $others
-    }
-    set names [lsort -unique $names]
-    foreach name $names {
-        set net [$block findNet $name]
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    puts "8_eco: [llength $markers] markers: [llength $moved] eco cells moved ([join $moved {, }]), [llength $names] nets planned and routed again"
-    return [eco_detailed_route]
-}
-
-for {set round 1} {$violations > 0 && $round <= $eco_repair_rounds} {incr round} {
-    set before $violations
-    set violations [eco_route_repair]
-    puts "8_eco: repair round $round: $before violations before, $violations after"
-    if {$violations >= $before} break
-}
 
 if {$violations > 0} {
     puts "8_eco: MISS detailed route left $violations violations (see $eco_drc)"
