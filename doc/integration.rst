@@ -326,29 +326,36 @@ The following limits apply to the views.
 9. Open items
 =============
 
-The block is not signed off. Release 1.0.6 is commit fc9caa2, made by
-one ``make -j2 signoff`` from a clean checkout with an empty ``build/``
-(runs/release.rst, the part on release 1.0.6). The lane passes its whole
-sign-off; the packetizer is open on its die-area goal alone; the top is
-open on ``levels`` alone, which follows from the packetizer's goal, and
-passes slack (setup +17.3 ps at SS, hold +6.0 ps at FF), clocks,
-routing, DRC, LVS, electrical and IR. The project's own checks pass but
-for the packetizer's utilization: flat timing (setup +13.4 ps at SS,
-hold +6.0 ps at FF) and flat skew (93.0 ps at SS). That result is a
-property of one build: a second clean build of the same stage inputs
-(7e11bd2) failed the top's routing, DRC and LVS on the port net
-``scan_out[88]`` (runs/release.rst, the rebuild of release 1.0.6), so
-the views of release 1.0.6 must not be taken as the views that the
-commit builds. The figures of sections 3
-and 6 come from earlier builds where they say so. The following items
-of ``signoff/pending`` bear on integration:
+The block is not signed off. Release 1.1 is commit 939bb55, made by one
+``make -j2 signoff`` from a clean checkout with an empty ``build/``
+(runs/release.rst, the part on release 1.1). The lane passes its whole
+sign-off; the packetizer is open on its die-area goal alone; the top has
+no verdict, since its eco stage's detailed route left routing
+violations (13, and 8 with the padding of new cells that the stage now
+applies at the top), so release 1.1 has no top views, no flat timing
+and no assembly clock report. The partition views of release 1.1 are
+signed off as partitions (the lane) or open on the goal (the
+packetizer), and the top views and the assembly figures below remain
+release 1.0.6's (commit fc9caa2): the top open on ``levels`` alone, flat
+setup +13.4 ps at SS, hold +6.0 ps at FF and flat skew 93.0 ps at SS, a
+property of one build, since a second clean build of its stage inputs
+failed the top's routing, DRC and LVS. Release 1.0.6 was built from the
+frozen RTL, before the ECO of ``eco/``, so its netlists and layouts carry
+both defects that the ECO mends (runs/rtl_eco.rst): no release holds a
+top with the ECO. The figures of sections 3 and 6
+come from earlier builds where they say so. The following items of
+``signoff/pending`` bear on integration:
 
 ==============================  ==============================================
 Item                            Figure
 ==============================  ==============================================
 ``floorplan_utilization``       packetizer at 45.5 % against 54 %
-``vcp_packetizer:goals``        packetizer 13,859 um2 against 12,800 um2
-``vcp_top:levels``              follows from the packetizer's goal
+``vcp_packetizer*:goals``       packetizer 13,859 um2 against 12,800 um2
+``vcp_top*:levels``             follows from the packetizer's goal
+``clock_report``                partition clock budgets of RTL freeze missed:
+                                lane 266.8 ps at SS; packetizer 378.6 ps and
+                                70.7 ps of skew at SS, 237.8 ps and 54.5 ps
+                                at FF
 ==============================  ==============================================
 
 The top's route varies from build to build: release 1.0.5, from the same

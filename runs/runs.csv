@@ -101,3 +101,9 @@ clean_620c5a3,vcp_packetizer,sign-off (clean clone of 620c5a3; SIGNOFF OPEN on g
 top_corridor_7e11bd2_views,vcp_top,final stage (scratch at 5a638d4 on the 7e11bd2 partitions' views; 0 crossing nets; 0 overflow in both global routes; eco crossing step acted on nothing),10.4,0.0,6.0,0,0,,top_congestion.rst
 top_stripped_7e11bd2_views,vcp_top,final stage (scratch at faf93dd on the 7e11bd2 partitions' views; 431 scan-out buffers taken off; 0 crossing nets; 0 overflow; eco detoured nothing),4.2,0.0,6.0,0,0,,top_congestion.rst
 top_620c5a3_partitions,vcp_top,final stage (scratch at faf93dd on the 620c5a3 partitions' views; 0 crossing nets; 0 overflow; eco crossing step acted on nothing; hold buffers 10.63 %),3.2,0.0,6.1,0,0,,top_congestion.rst
+release_1.1_939bb55,vcp_lane,sign-off (one make -j2 signoff from a clean clone of 939bb55; SIGNOFF PASS in both makes),16.4,0.0,8.0,0,0,6831,release.rst
+release_1.1_939bb55,vcp_packetizer,sign-off (same make; SIGNOFF FAIL on a pending key that missed the ECO name; OPEN on goals in the second make at 84edaf7),4.1,0.0,8.0,,0,13859,release.rst
+release_1.1_939bb55,vcp_top,eco stage failed (13 detailed-route violations; route stage 0 overflow and 0 violations; timing columns are the eco input's extracted figures),-16.7,,-11.3,0,13,,release.rst
+top_eco_H1_padding,vcp_top,eco repair session (scratch on release 1.1's route; new cells padded two sites; 8 violations),-16.7,,-11.3,0,8,,eco.rst
+top_eco_H2_full_reroute,vcp_top,eco repair session (H1 then every signal net routed again on the stored guides; the same 8 markers),-16.7,,-11.3,0,8,,eco.rst
+top_eco_H3_repair_round,vcp_top,eco repair session (H1 then a repair round at 84edaf7; the same 8 markers; also release 1.1's second make),-16.7,,-11.3,0,8,,eco.rst

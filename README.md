@@ -20,67 +20,66 @@ partitions merged from their GDS, is `doc/images/vcp_top.png`.
 
 ## Status
 
-**The block is not signed off.** Release 1.0.6 (commit fc9caa2) was
-built by one `make -j2 signoff` from a clean checkout: the lane passed
-its whole sign-off, the packetizer was open on its die-area goal alone,
-and the top on `levels` alone. A second clean build of the same stage
-inputs (7e11bd2) did not repeat that result, so release 1.0.6's top is a
-property of one build, not of the commit (`runs/release.rst`, the
-rebuild of release 1.0.6):
+**The block is not signed off.** Release 1.1 (commit 939bb55) was built
+by one `make -j2 signoff` from a clean checkout: the lane passed its
+whole sign-off, the packetizer was open on its die-area goal alone, and
+the top failed in its eco stage, whose detailed route of the changed
+nets left 13 routing violations, so the top has no final stage, no views
+and no sign-off verdict. A second make on the same build folder at
+84edaf7, with the eco stage's padding of new cells, left 8; two further
+repairs left the same 8 markers, and their cause was not found
+(`runs/release.rst`, release 1.1; `runs/eco.rst`, the part on release
+1.1's top).
 
-| Figure | Release 1.0.6 | Clean rebuild of 7e11bd2 |
-|---|---|---|
-| `vcp_lane` | PASS, setup +5.6 ps SS | PASS, setup +3.7 ps SS |
-| `vcp_packetizer` | OPEN (goal), setup +36.4 ps, 23,911 placed cells, route 6,746 s | OPEN (goal), setup +28.8 ps, 23,867 placed cells, route 8,539 s |
-| `vcp_top` | OPEN (levels) | FAIL: routing, drc, lvs |
-| top route stage congestion report | 168 cells | 504 entries |
-| top eco stage | 2,063 s, 0 violations | 4,392 s, 129 violations left in `8_eco_drc.rpt` and `8_eco2_drc.rpt` |
-| flat setup SS / flat skew SS | +13.4 ps / 93.0 ps | +1.3 ps / 94.7 ps |
-| top hold buffers | 8.36 % | 9.14 % |
+| Level | Release 1.1 (939bb55) |
+|---|---|
+| `vcp_lane` | SIGNOFF PASS: setup +16.4 ps (SS), hold +8.0 ps (FF), IR 0.36 %, 17.7 mW |
+| `vcp_packetizer` | SIGNOFF OPEN on the die-area goal alone: setup +4.1 ps (SS), hold +8.0 ps (FF), IR 0.45 %, 32.0 mW |
+| `vcp_top` | no verdict: eco stage failed (8 routing violations at 84edaf7) |
 
-The rebuild's top failed on one net, the port net `scan_out[88]`, which
-its global route drew east-west across `u_lane0` and `u_lane1`, where
-the top has no horizontal layer. No release has been built from the
-head of `main` since: release 1.1 is not built. A clean build of the
-partitions of 620c5a3 passed the lane's sign-off and left the packetizer
-open on its die-area goal alone, and two clean builds of the lane were
-the same in every file; the top was built only in scratch trials
-(`runs/release.rst`, release 1.1).
+Release 1.0.6 (fc9caa2) is the last release whose top was signed off to
+OPEN (`levels` alone); a second clean build of its stage inputs failed
+at the top, so that result is a property of one build, and it was built
+from the frozen RTL, so it carries both defects that the ECO mends. Its
+figures stand in the table below where release 1.1 has none, and name
+their run.
 
 ## Targets and results
 
-Every figure in this table comes from release 1.0.6 (`runs/release.rst`,
-the part on release 1.0.6): one `make -j2 signoff` from a clean clone
-with an empty `build/`, at fc9caa2 for every sign-off run and own check,
-with every sign-off run recorded (`runs/signoff.csv`). Figures on the
-fakeram macros rest on their typical view only and are estimates. The
-rebuild above shows how far the top's figures can move between builds.
+Each row names the run that gave its figure. Release 1.1 is one `make
+-j2 signoff` from a clean clone of 939bb55 (the second make at 84edaf7
+gave the same partition figures); rows on the top come from release
+1.0.6 (one `make -j2 signoff` from a clean clone of fc9caa2), since
+release 1.1's top has no final stage. Figures on the fakeram macros rest
+on their typical view only and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (fc9caa2) |
+| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in both partitions' whole sign-off, release 1.1 (939bb55) |
 | Cycles per packet | at most 16 | 15.92 | same |
 | Egress load | at least 62.5 % | 62.8 % | same |
 | Latency, last beat to header | at most 18 cycles | 14 | same |
-| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | `make lane16` in `make signoff` (fc9caa2) |
-| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off (fc9caa2) |
-| Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 % | same (`runs/mutants.rst`) |
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +5.6 ps (SS), hold +8.0 ps (FF), IR 0.35 %, 17.7 mW | `signoff run signoff/vcp_lane.toml --record` in `make signoff` (fc9caa2) |
-| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +36.4 ps, hold +8.1 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer.toml --record`, same |
-| Packetizer static IR drop | at most 1 % | 0.59 % (31.9 mW) | same |
+| Throughput at 16 baselines per lane | as at 32 | 8.00 visibilities per cycle, 15.73 cycles per packet, 63.5 % load | `make lane16` on the patched RTL (c031003, `runs/rtl_eco.rst`) |
+| Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | same |
+| Link credits at reset and exponent mode under a held link | `+test=meet +seed=10` and `+test=backpressure +seed=3` pass | fail on the frozen RTL, pass on the patched RTL; every bench run of `designs/vcp_top_eco.json` passes (16 of 16) | `signoff run --only lock,design,bench` (c031003, `runs/rtl_eco.rst`) |
+| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off, release 1.0.6 (fc9caa2) |
+| Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 %, on the patched RTL | CI (0cc2769, `runs/mutants.rst`) |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +16.4 ps (SS), hold +8.0 ps (FF), IR 0.36 %, 17.7 mW | `signoff run signoff/vcp_lane_eco.toml --record` in release 1.1 (939bb55) |
+| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +4.1 ps, hold +8.0 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer_eco.toml --record`, release 1.1's second make (84edaf7) |
+| Packetizer static IR drop | at most 1 % | 0.45 % (32.0 mW) | same |
 | Packetizer outline | at most 12,800 um2, 54 % at the floorplan | 13,859 um2, 45.5 %, misses (four floorplans at 54 % did not route) | `runs/packetizer_floorplan.rst` |
-| Top, whole sign-off | SIGNOFF PASS | OPEN on the packetizer's level row alone: setup +17.3 ps (SS), hold +6.0 ps (FF); clock-pin slew 50.3 ps (TT), port-register skew 39.9 ps; slack, clocks, routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top.toml --record`, same |
-| Top static IR drop | at most 2 % | 1.44 % (116.8 mW) | same |
+| Top, whole sign-off | SIGNOFF PASS | release 1.1: no verdict, the eco stage failed on 8 routing violations. Release 1.0.6: OPEN on the packetizer's level row alone, setup +17.3 ps (SS), hold +6.0 ps (FF) | release 1.1 (939bb55, 84edaf7); `signoff run signoff/vcp_top.toml --record` in release 1.0.6 (fc9caa2) |
+| Top static IR drop | at most 2 % | 1.44 % (116.8 mW) | release 1.0.6 (fc9caa2) |
 | Top outline | at most 66,400 um2 | 66,397 um2 | same |
-| Flat timing, both modes, SS and FF | 0 | passes: setup +13.4 ps (SS, func), hold +8.3 ps (SS) and +6.0 ps (FF) | `make flat-timing` in `make signoff` (fc9caa2) |
-| Core insertion delay, flat | at most 595 ps | 464.9 ps (SS), 289.2 ps (FF) | `make clock-report`, same |
-| Core skew, flops and SRAM clock pins | at most 100 ps | 93.0 ps (SS), both modes; 73.8 ps (FF) | same |
-| Partition clock budgets | lane 210 to 290 ps, packetizer 260 to 370 ps at SS (`doc/budgets.rst`) | every instance within its budget at SS and FF, both modes | same |
-| Hold buffers | under 10 % of cell area | top 8.36 %, lane 4.67 %, packetizer 4.61 %, assembly 5.12 %, the eco stage's delay cells counted | `make hold-buffers`, same |
-| SLVT cells | at most 35 % | assembly 15.10 %, lane 20.68 %, packetizer 0.74 %, top 2.98 % | `make slvt-share`, same |
-| Top global-route overflow | none | 168 congested cells (route stage); the eco stage routes its one crossing net round through the corridor (0 violations) | route and eco stages of the top, same |
-| Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass: every chain at every level runs from `scan_in[k]` to `scan_out[k]` (16, 24 and 108 chains), longest 202 flops | `make scan-flush`, same |
-| Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level | `make four-state`, `make four-state-routed`, same |
+| Flat timing, both modes, SS and FF | 0 | release 1.0.6 passes: setup +13.4 ps (SS, func), hold +8.3 ps (SS) and +6.0 ps (FF); not run on release 1.1 | `make flat-timing` (fc9caa2) |
+| Core insertion delay, flat | at most 595 ps | 464.9 ps (SS), 289.2 ps (FF); not run on release 1.1 | `make clock-report` (fc9caa2) |
+| Core skew, flops and SRAM clock pins | at most 100 ps | 93.0 ps (SS), both modes; 73.8 ps (FF); not run on release 1.1 | same |
+| Partition clock budgets (RTL freeze) | 220 ps from the clock pin to every flip-flop and SRAM clock pin, 50 ps of skew, each partition | lane 231.4 to 266.8 ps, 35.4 ps (SS), 136.7 to 159.1 ps, 22.5 ps (FF): insertion misses at SS. Packetizer 308.0 to 378.6 ps, 70.7 ps (SS), 183.3 to 237.8 ps, 54.5 ps (FF): both miss | `scripts/partition_clock.tcl` on release 1.1's final databases (939bb55, `doc/budgets.rst` 3.2) |
+| Hold buffers | under 10 % of cell area | release 1.1: lane 5.33 %, packetizer 5.70 % (final stage); release 1.0.6: top 8.36 %, assembly 5.12 % | final stage reports (939bb55); `make hold-buffers` (fc9caa2) |
+| SLVT cells | at most 35 % | assembly 15.10 %, lane 20.68 %, packetizer 0.74 %, top 2.98 %; not run on release 1.1 | `make slvt-share` (fc9caa2) |
+| Top global-route overflow | none | release 1.1's route stage: 0 congested cells, 0 detailed-route violations; its eco stage: 8 violations | route and eco stages of the top (939bb55, 84edaf7) |
+| Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass: every chain at every level (16, 24 and 108 chains), longest 202 flops; not run on release 1.1 | `make scan-flush` (fc9caa2) |
+| Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level; not run on release 1.1's netlists | `make four-state`, `make four-state-routed` (fc9caa2) |
 
 Cell counts of release 1.0.6. The lane synthesizes to about 18,000
 cells at 32 baselines per lane, the top of its parameter range, against
@@ -104,38 +103,35 @@ Each open item is listed with its cause. Every miss of the sign-off
 command stands in `signoff/pending` with its figure, and the misses of
 the project's own checks stand there too, under keys without a colon.
 
-- **The build is shown repeatable for the lane only.** Builds of one
-  flow gave different partition figures and top global routes with 0,
-  168, 1,008, 1,176 and 1,344 congested cells, and a second clean build
-  of release 1.0.6's inputs failed at the top (above). Two clean builds
-  of 620c5a3 gave the same lane in every stage database, view, GDS,
-  DEF, netlist and SPEF (`make compare-builds`, `runs/repeatability.rst`).
-  The packetizer and the top have not been built twice.
-- **Top nets across the lanes: shown in trials, not in a release.** A
-  top net with pins on both sides of a lane below the corridor can only
-  be routed east-west over the lane, where the top has no layer. The
-  top's place, scan, clock tree and route stages now split such nets at
-  the corridor after each repair and keep the corridor's cells in the
-  corridor when legalizing (`flow/scripts/corridor.tcl`), and the scan
-  stage takes the place stage's buffers off the wires from a partition's
-  scan output to its retiming flop. In scratch builds of the top on the
-  routed views of 7e11bd2's and of 620c5a3's partitions, each through
-  the final stage, the check found no
-  crossing net at any stage, neither global route overflowed, the
-  detailed routes ended with 0 violations, and the eco's crossing-net
-  step acted on nothing (`runs/top_congestion.rst`). The route stage
-  now fails on any overflow at the top. On the 620c5a3 partitions the
-  top's hold buffers took 10.63 % of its cell area at the final stage,
-  over the 10 % target (setup +3.2 ps at SS, hold +6.1 ps at FF); the
-  cause is not traced.
-- **Packetizer clock: shown alone, not in the assembly.** The
-  packetizer's own skew at SS (92.8 to 94.7 ps in releases 1.0.5 and
-  1.0.6) took almost all of the flat 100 ps, from two queue SRAM clock
-  pins outside the flip-flops' insertion range. The clock tree stage
-  now centres the queue clock pins in that range; routed in the clean
-  build of 620c5a3 the packetizer read 49.1 ps at SS and 34.1 ps at FF
-  (`make partition-clock`, `runs/packetizer_clock.rst`). No top has been
-  built on it.
+- **Release 1.1's top: no verdict.** Its eco stage put 146 HB1 delay
+  cells in front of hold endpoints (hold -11.3 ps at FF on the extracted
+  route) and 10 repeaters on slow nets, and the detailed route of the
+  changed nets ended with 13 violations; the stage fails on any, as it
+  must. With two free sites beside each new cell (the stage now pads
+  them at the top) it ended with 8: M6 spacing to VDD and an M2 short on
+  the scan-enable nets of `u_registers`, and five M2 shorts among the
+  station registers at x = 298 to 308 um. Routing every signal net again
+  along the stored guides, and moving the delay cells beside the
+  markers with their nets planned again, left the same 8 markers at the
+  same places; the cause was not found (`runs/eco.rst`, the part on
+  release 1.1's top). Without a top, release 1.1 has no top sign-off,
+  flat timing, clock report, hold-buffer and SLVT checks of the
+  assembly, scan flush, routed four-state test, views check or layout
+  pictures.
+- **Partition clock budgets of RTL freeze** (220 ps, 50 ps of skew): the
+  lane misses the insertion at SS (266.8 ps, a tree of six stages of 25
+  to 40 ps each to its latest sink), the packetizer both budgets at both
+  corners (308.0 to 378.6 ps, 70.7 ps at SS), widest in queue 0's gated
+  registers; why its tree came out 20 to 40 ps later than the clean
+  build of 620c5a3's (49.1 ps of skew) was not traced
+  (`doc/budgets.rst`, section 3.2; `signoff/pending`, `clock_report`).
+- **The build is not shown repeatable beyond the lane.** Two clean
+  builds of 620c5a3 gave the same lane in every file. Two clean builds of
+  939bb55 gave the same packetizer views, GDS, DEF, netlist and SPEF,
+  while their routed databases differ as files
+  (`runs/repeatability.rst`, section 7). The top has not been built twice
+  from one commit, and a second clean build of release 1.0.6's inputs
+  failed at the top.
 - **Packetizer outline** at 45.5 % and 13,859 um2 against 54 % and
   12,800 um2, and with it the top's `levels` row. The track demand
   measured on the routed 45.5 % database leaves no fit at 12,800 um2
@@ -143,11 +139,13 @@ the project's own checks stand there too, under keys without a colon.
   and trial P1 at 53.2 % failed its gate after the clock tree (wire
   length +27 % in legalization, setup -47.2 ps at SS)
   (`runs/packetizer_floorplan.rst`).
-- **The top's output ports** had no transition limit, so `scan_out`
-  ports read slews up to about 1 ns at SS in release 1.0.6. Both top
-  SDC files now give every output 320 ps. In the top trial on 7e11bd2's
-  views the final stage's slew and capacitance report listed no
-  violator; no release has been built with it.
+- **Top nets across the lanes and the top's output slew: shown in
+  trials and in release 1.1's route stage, not signed off.** The top's
+  place, scan, clock tree and route stages split nets with pins on both
+  sides of a lane at the corridor (`flow/scripts/corridor.tcl`), and
+  both top SDC files give every output 320 ps of transition. Release
+  1.1's top route stage ended with no congested global-route cell and 0
+  detailed-route violations; no top with them has reached sign-off.
 
 Known weaknesses of the verification: four mutants survive, with the
 reasons in `runs/mutants.rst`, and no formal proof was run for them.
@@ -156,7 +154,9 @@ third pass follows. The partitions' Liberty views ignore the SDC's
 derates and give each constraint as one scalar. The routed four-state
 test covers only the top's control outputs. The route stage's corner
 report after its repair (`8_route_repaired`) is timed on global-route
-estimates before the detailed route.
+estimates before the detailed route. The partitions' clock figures of
+release 1.1 were measured by running `scripts/partition_clock.tcl` by
+hand, since `make partition-clock` is not part of `make signoff`.
 
 ## Closed
 
@@ -189,6 +189,23 @@ The fixes of releases 1.0.2 to 1.0.6 are listed in `runs/release.rst`
 - The eco stage grouped the loads of a net over its limit in the order
   of their handles' addresses; it groups them by pin name now.
   `make compare-builds` compares two build folders stage by stage.
+- The partition clock budgets stand as at RTL freeze (220 ps and 50 ps
+  of skew), `make clock-report` judges each partition instance against
+  them, and `make freeze-check` compares them with the freeze commit.
+  The lane's tree centres its bank SRAM clock pins in its flip-flops'
+  range, as the packetizer's does: its skew went from 64.0 ps (routed
+  946a170) to 35.4 ps at SS in release 1.1.
+- The pending rows name only what fails: the top's `routing`, `drc` and
+  `lvs` rows are gone, the rows on a partition's goal and the top's
+  `levels` row match the ECO configurations (`vcp_packetizer*`,
+  `vcp_top*`), and `make signoff` reports a level that reads SIGNOFF
+  OPEN as not signed off.
+- The locked testbench applies the rate checks at every
+  `BASELINES_PER_LANE`, so `make lane16` fails on throughput at 16
+  baselines per lane; only the 18-cycle latency there is a listed miss.
+- At a level with partitions the eco stage legalizes its new cells with
+  two free sites on each side (13 routing violations to 8 on release
+  1.1's top).
 
 RTL freeze is declared at commit 3ae676b. From it on, `rtl/`, the
 partitions' port budgets (the `[[timing.port]]` tables of the partitions'
