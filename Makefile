@@ -154,10 +154,15 @@ abstract_OUTPUT     := views/done
 # Extraction, repair, extraction of the repaired database and the touch's
 # swaps are sessions of their own (flow/scripts/eco.tcl); at a level with
 # partitions the repair, extraction and touch run a second time on the
-# first pass's result (the pass-2 steps exit at once at a partition)
+# first pass's result (the pass-2 steps exit at once at a partition). A
+# repair whose detailed route was restarted after DRT-1231 and still
+# counts violations has its route finished in a fresh session (reroute,
+# reroute2), which exits at once otherwise
 ECO = ECO_STEP=extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/scripts/eco.tcl && \
+      ECO_STEP=reroute $(OPENROAD) flow/scripts/eco.tcl && \
       ECO_STEP=touch_extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=touch $(OPENROAD) flow/scripts/eco.tcl && \
-      ECO_STEP=repair2 $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=touch_extract2 $(OPENROAD) flow/scripts/eco.tcl && \
+      ECO_STEP=repair2 $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=reroute2 $(OPENROAD) flow/scripts/eco.tcl && \
+      ECO_STEP=touch_extract2 $(OPENROAD) flow/scripts/eco.tcl && \
       ECO_STEP=touch2 $(OPENROAD) flow/scripts/eco.tcl
 
 # One session a corner, so that each view has its own clock-to-output

@@ -42,6 +42,14 @@ switch -- $step {
         set spef $build_dir/8_eco_input.spef
         set eco_pass 1
     }
+    reroute {
+        set source_stage 8_eco
+        set eco_pass 1
+    }
+    reroute2 {
+        set source_stage 8_eco
+        set eco_pass 2
+    }
     touch_extract - touch {
         set source_stage 8_eco
         set spef $build_dir/8_eco_touch.spef
@@ -75,6 +83,43 @@ if {$eco_pass == 2 && ![llength $partitions]} {
 # top of ab4a752 it then stood about 20 ps later at SS than sign-off's,
 # and hold at scan_in[88] read +5.5 ps here and -16.2 ps at sign-off. The
 # SDC's set_load asks for the parasitics to be read once more after it.
+# A repair session whose detailed route stopped on a pin without an access
+# point (DRT-1231) and was run again can count violations that are not in
+# the database it writes. On release 1.1's top (939bb55) the repair
+# session's route, run again after DRT-1231, stood at 8 markers through
+# every later pass and through two more repairs in the same session, and
+# a detailed route in a fresh session on the database that it had saved
+# read 0 violations at its first pass (runs/eco.rst). Such a route is
+# therefore finished in a session of its own (ECO_STEP=reroute, reroute2),
+# which fails the stage on any violation it leaves.
+set reroute_flag $build_dir/${eco_tag}_reroute
+if {$step in {reroute reroute2}} {
+    if {![file exists $reroute_flag]} {
+        puts "8_eco: $step: the repair session's detailed route was not run again after DRT-1231"
+        exit
+    }
+    read_db $build_dir/8_eco.odb
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set block [ord::get_db_block]
+    set eco_drc $report_dir/${eco_tag}_drc.rpt
+    file delete -force $eco_drc
+    detailed_route -output_drc $eco_drc -droute_end_iter 20 -verbose 1
+    set violations 0
+    if {[file exists $eco_drc]} {
+        set handle [open $eco_drc]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    puts "8_eco: $step: detailed route in a fresh session left $violations violations"
+    if {$violations > 0} {
+        save_stage ${eco_tag}_failed
+        error "$eco_tag: detailed route left $violations violations (see $eco_drc)"
+    }
+    save_stage 8_eco
+    file delete $reroute_flag
+    exit
+}
+
 if {$step in {extract touch_extract touch_extract2}} {
     open_stage $source_stage
 } else {
@@ -358,17 +403,25 @@ if {$step in {touch touch2}} {
 # ran at the top only (runs/eco.rst).
 # A detailed route report of an earlier run of the stage must not stand
 # for this one's (the second pass reads the first's)
-file delete -force $report_dir/${eco_tag}_drc.rpt $build_dir/${eco_tag}_failed.odb
+file delete -force $report_dir/${eco_tag}_drc.rpt $build_dir/${eco_tag}_failed.odb $reroute_flag
+set eco_drt_restarts 0
 source flow/scripts/eco_buffer.tcl
 
 # A detailed route that ends with violations fails the stage, and its
-# database is kept aside so that no later session starts from it
+# database is kept aside so that no later session starts from it. After a
+# DRT-1231 restart the route is finished in a fresh session instead (see
+# reroute above), which fails the stage if the violations are real.
 set eco_drc $report_dir/${eco_tag}_drc.rpt
 if {[file exists $eco_drc]} {
     set handle [open $eco_drc]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
-    if {$violations > 0} {
+    if {$violations > 0 && $eco_drt_restarts > 0} {
+        set handle [open $reroute_flag w]
+        puts $handle "$violations violations after $eco_drt_restarts DRT-1231 restarts"
+        close $handle
+        puts "8_eco: $violations violations counted after $eco_drt_restarts DRT-1231 restarts; the detailed route is finished in a fresh session"
+    } elseif {$violations > 0} {
         save_stage ${eco_tag}_failed
         error "$eco_tag: detailed route left $violations violations (see $eco_drc)"
     }
