@@ -326,23 +326,17 @@ The following limits apply to the views.
 9. Open items
 =============
 
-The block is not signed off. Release 1.1 is commit 939bb55, made by one
-``make -j2 signoff`` from a clean checkout with an empty ``build/``
+The block is not signed off. Release 1.1 is commit a979cd0, built from
+a clean checkout of 939bb55 and finished on the same build folder
 (runs/release.rst, the part on release 1.1). The lane passes its whole
-sign-off; the packetizer is open on its die-area goal alone; the top has
-no verdict, since its eco stage's detailed route left routing
-violations (13, and 8 with the padding of new cells that the stage now
-applies at the top), so release 1.1 has no top views, no flat timing
-and no assembly clock report. The partition views of release 1.1 are
-signed off as partitions (the lane) or open on the goal (the
-packetizer), and the top views and the assembly figures below remain
-release 1.0.6's (commit fc9caa2): the top open on ``levels`` alone, flat
-setup +13.4 ps at SS, hold +6.0 ps at FF and flat skew 93.0 ps at SS, a
-property of one build, since a second clean build of its stage inputs
-failed the top's routing, DRC and LVS. Release 1.0.6 was built from the
-frozen RTL, before the ECO of ``eco/``, so its netlists and layouts carry
-both defects that the ECO mends (runs/rtl_eco.rst): no release holds a
-top with the ECO. The figures of sections 3 and 6
+sign-off; the packetizer is open on its die-area goal alone; the top is
+open on ``levels`` alone, which follows from the packetizer's goal, and
+passes slack (setup +3.2 ps at SS, hold +6.0 ps at FF), clocks,
+routing, DRC, LVS, electrical and IR. The project's own checks pass but
+for the packetizer's utilization and the partition clock budgets: flat
+timing (setup +3.2 ps at SS, hold +6.0 ps at FF) and flat skew
+(91.2 ps at SS). Release 1.1 is the first release built from the RTL
+with the ECO of ``eco/``; the top has not been built twice from it. The figures of sections 3 and 6
 come from earlier builds where they say so. The following items of
 ``signoff/pending`` bear on integration:
 
@@ -370,6 +364,6 @@ the derates (section 8.2), which makes the top's hierarchical sign-off
 optimistic across the partition pins (49.8 ps on station 1's
 ``vis_gain[5]`` path into ``u_lane1`` in release 1.0.4; a slow
 transition at a partition's input, outside the BUFx4 drive that the
-partition was signed off with, adds to it). The views of release 1.0.6
+partition was signed off with, adds to it). The views of release 1.1
 were written by ``make views`` for every level and read back by ``make
 views-check`` as part of ``make signoff`` (runs/release.rst).

@@ -107,3 +107,4 @@ release_1.1_939bb55,vcp_top,eco stage failed (13 detailed-route violations; rout
 top_eco_H1_padding,vcp_top,eco repair session (scratch on release 1.1's route; new cells padded two sites; 8 violations),-16.7,,-11.3,0,8,,eco.rst
 top_eco_H2_full_reroute,vcp_top,eco repair session (H1 then every signal net routed again on the stored guides; the same 8 markers),-16.7,,-11.3,0,8,,eco.rst
 top_eco_H3_repair_round,vcp_top,eco repair session (H1 then a repair round at 84edaf7; the same 8 markers; also release 1.1's second make),-16.7,,-11.3,0,8,,eco.rst
+release_1.1_a979cd0,vcp_top,sign-off (same build folder at a979cd0; eco route finished in a fresh session with 0 violations; SIGNOFF OPEN on levels; flat setup +3.2 ps SS),3.2,0.0,6.0,0,0,66397,release.rst

@@ -80,3 +80,20 @@ vcp_top,setup_slack_ns,0.017328
 vcp_top,synth_cells,9113
 vcp_top,timed_endpoints,20190
 vcp_top,wire_length_um,326259
+vcp_top-eco,bench_cycles_per_packet,15.92
+vcp_top-eco,bench_egress_load_pct,62.8
+vcp_top-eco,bench_tile_latency_cycles,14
+vcp_top-eco,bench_visibilities_per_cycle,8
+vcp_top-eco,cell_area_um2,2354.17
+vcp_top-eco,core_area_um2,64102.7
+vcp_top-eco,die_area_um2,66397.1
+vcp_top-eco,excepted_endpoints,322
+vcp_top-eco,exceptions,13
+vcp_top-eco,hold_slack_ns,0.005952
+vcp_top-eco,max_delays_ns,0.941
+vcp_top-eco,period_ns,0.941
+vcp_top-eco,power_mw,116.764
+vcp_top-eco,setup_slack_ns,0.003163
+vcp_top-eco,synth_cells,9113
+vcp_top-eco,timed_endpoints,20190
+vcp_top-eco,wire_length_um,317983

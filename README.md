@@ -13,75 +13,71 @@ macros.
 <img src="doc/images/vcp_top_labelled.png" width="700"
      alt="vcp_top, routed: the four lanes and the packetizer under the corridor, the gain table SRAM in its column, and the top's standard-cell rows">
 
-The picture shows the floorplan of the routed top of release 1.0.6,
+The picture shows the floorplan of the routed top of release 1.1 (the same as release 1.0.6's),
 drawn by `make images` from the routed DEF of the top and of both
 partitions (`flow/scripts/layout_labels.py`). The full layout, with the
 partitions merged from their GDS, is `doc/images/vcp_top.png`.
 
 ## Status
 
-**The block is not signed off.** Release 1.1 (commit 939bb55) was built
-by one `make -j2 signoff` from a clean checkout: the lane passed its
-whole sign-off, the packetizer was open on its die-area goal alone, and
-the top failed in its eco stage, whose detailed route of the changed
-nets left 13 routing violations, so the top has no final stage, no views
-and no sign-off verdict. A second make on the same build folder at
-84edaf7, with the eco stage's padding of new cells, left 8; two further
-repairs left the same 8 markers, and their cause was not found
-(`runs/release.rst`, release 1.1; `runs/eco.rst`, the part on release
-1.1's top).
+**The block is not signed off.** Release 1.1 is commit a979cd0, built
+from a clean clone of 939bb55 by `make -j2 signoff` and finished on the
+same build folder at a979cd0 (`runs/release.rst`, release 1.1). The lane
+passes its whole sign-off, the packetizer is open on its die-area goal
+alone, and the top on `levels` alone, which follows from the
+packetizer's goal. The project's own checks pass but for the
+packetizer's floorplan utilization and the partition clock budgets of
+RTL freeze (`make clock-report`), both listed in `signoff/pending`.
 
-| Level | Release 1.1 (939bb55) |
+| Level | Release 1.1 |
 |---|---|
 | `vcp_lane` | SIGNOFF PASS: setup +16.4 ps (SS), hold +8.0 ps (FF), IR 0.36 %, 17.7 mW |
 | `vcp_packetizer` | SIGNOFF OPEN on the die-area goal alone: setup +4.1 ps (SS), hold +8.0 ps (FF), IR 0.45 %, 32.0 mW |
-| `vcp_top` | no verdict: eco stage failed (8 routing violations at 84edaf7) |
+| `vcp_top` | SIGNOFF OPEN on `levels` alone: setup +3.2 ps (SS), hold +6.0 ps (FF), clock-pin slew 56.9 ps (TT), IR 1.45 %, 116.8 mW |
 
-Release 1.0.6 (fc9caa2) is the last release whose top was signed off to
-OPEN (`levels` alone); a second clean build of its stage inputs failed
-at the top, so that result is a property of one build, and it was built
-from the frozen RTL, so it carries both defects that the ECO mends. Its
-figures stand in the table below where release 1.1 has none, and name
-their run.
+The top's eco stage failed twice on the way (13 and 8 routing
+violations counted in the session whose detailed route had been
+restarted after DRT-1231); a detailed route in a fresh session on the
+same database read 0, and the stage now finishes such a route in a
+session of its own (`runs/eco.rst`, the part on release 1.1's top).
 
 ## Targets and results
 
-Each row names the run that gave its figure. Release 1.1 is one `make
--j2 signoff` from a clean clone of 939bb55 (the second make at 84edaf7
-gave the same partition figures); rows on the top come from release
-1.0.6 (one `make -j2 signoff` from a clean clone of fc9caa2), since
-release 1.1's top has no final stage. Figures on the fakeram macros rest
-on their typical view only and are estimates.
+Every figure comes from release 1.1 unless its row says otherwise: the
+partitions from the makes of 939bb55 and a979cd0 (equal sign-off
+figures), the top and the own checks from the make of a979cd0
+(`runs/release.rst`). Figures on the fakeram macros rest on their
+typical view only and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in both partitions' whole sign-off, release 1.1 (939bb55) |
+| Visibilities per cycle | at least 8 | 8.00 | bench `+test=workload` in each whole sign-off (a979cd0) |
 | Cycles per packet | at most 16 | 15.92 | same |
 | Egress load | at least 62.5 % | 62.8 % | same |
 | Latency, last beat to header | at most 18 cycles | 14 | same |
-| Throughput at 16 baselines per lane | as at 32 | 8.00 visibilities per cycle, 15.73 cycles per packet, 63.5 % load | `make lane16` on the patched RTL (c031003, `runs/rtl_eco.rst`) |
+| Throughput at 16 baselines per lane | as at 32 | 8.00 visibilities per cycle, 15.73 cycles per packet, 63.5 % load | `make lane16` (c031003, `runs/rtl_eco.rst`); passes again in `make signoff` (a979cd0) |
 | Latency at 16 baselines per lane | at most 18 cycles | 22, known miss (review R1) | same |
-| Link credits at reset and exponent mode under a held link | `+test=meet +seed=10` and `+test=backpressure +seed=3` pass | fail on the frozen RTL, pass on the patched RTL; every bench run of `designs/vcp_top_eco.json` passes (16 of 16) | `signoff run --only lock,design,bench` (c031003, `runs/rtl_eco.rst`) |
-| Line and branch coverage | at least 90 % | 100 % and 100 % | top's whole sign-off, release 1.0.6 (fc9caa2) |
-| Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 %, on the patched RTL | CI (0cc2769, `runs/mutants.rst`) |
-| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +16.4 ps (SS), hold +8.0 ps (FF), IR 0.36 %, 17.7 mW | `signoff run signoff/vcp_lane_eco.toml --record` in release 1.1 (939bb55) |
-| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +4.1 ps, hold +8.0 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer_eco.toml --record`, release 1.1's second make (84edaf7) |
+| Link credits at reset and exponent mode under a held link | `+test=meet +seed=10` and `+test=backpressure +seed=3` pass | fail on the frozen RTL, pass on the patched RTL; the top's bench passes 16 of 16 | `runs/rtl_eco.rst` (c031003); top's whole sign-off (a979cd0) |
+| Line and branch coverage | at least 90 % | passes (coverage 3 of 3 items) | top's whole sign-off (a979cd0) |
+| Mutants caught, all and control | 85 % and 70 % | 86.7 % and 100 % on the patched RTL; sign-off mutants check passes | CI (0cc2769, `runs/mutants.rst`); top's whole sign-off (a979cd0) |
+| Lane, whole sign-off | SIGNOFF PASS | PASS: setup +16.4 ps (SS), hold +8.0 ps (FF), IR 0.36 %, 17.7 mW | `signoff run signoff/vcp_lane_eco.toml --record` in `make signoff` (a979cd0) |
+| Packetizer, whole sign-off | SIGNOFF PASS | OPEN on the die-area goal alone: setup +4.1 ps, hold +8.0 ps, slew, routing, DRC, LVS pass | `signoff run signoff/vcp_packetizer_eco.toml --record`, same |
 | Packetizer static IR drop | at most 1 % | 0.45 % (32.0 mW) | same |
-| Packetizer outline | at most 12,800 um2, 54 % at the floorplan | 13,859 um2, 45.5 %, misses (four floorplans at 54 % did not route) | `runs/packetizer_floorplan.rst` |
-| Top, whole sign-off | SIGNOFF PASS | release 1.1: no verdict, the eco stage failed on 8 routing violations. Release 1.0.6: OPEN on the packetizer's level row alone, setup +17.3 ps (SS), hold +6.0 ps (FF) | release 1.1 (939bb55, 84edaf7); `signoff run signoff/vcp_top.toml --record` in release 1.0.6 (fc9caa2) |
-| Top static IR drop | at most 2 % | 1.44 % (116.8 mW) | release 1.0.6 (fc9caa2) |
+| Packetizer outline | at most 12,800 um2, 54 % at the floorplan | 13,859 um2, 45.6 %, misses (four floorplans at 54 % did not route) | `make vcp_packetizer-check` (a979cd0), `runs/packetizer_floorplan.rst` |
+| Top, whole sign-off | SIGNOFF PASS | OPEN on the packetizer's level row alone: setup +3.2 ps (SS), hold +6.0 ps (FF), clock-pin slew 56.9 ps (TT), port-register skew 37.0 ps (SS); slack, clocks, routing, DRC, LVS and electrical pass | `signoff run signoff/vcp_top_eco.toml --record`, same |
+| Top static IR drop | at most 2 % | 1.45 % (116.8 mW) | same |
 | Top outline | at most 66,400 um2 | 66,397 um2 | same |
-| Flat timing, both modes, SS and FF | 0 | release 1.0.6 passes: setup +13.4 ps (SS, func), hold +8.3 ps (SS) and +6.0 ps (FF); not run on release 1.1 | `make flat-timing` (fc9caa2) |
-| Core insertion delay, flat | at most 595 ps | 464.9 ps (SS), 289.2 ps (FF); not run on release 1.1 | `make clock-report` (fc9caa2) |
-| Core skew, flops and SRAM clock pins | at most 100 ps | 93.0 ps (SS), both modes; 73.8 ps (FF); not run on release 1.1 | same |
-| Partition clock budgets (RTL freeze) | 220 ps from the clock pin to every flip-flop and SRAM clock pin, 50 ps of skew, each partition | lane 231.4 to 266.8 ps, 35.4 ps (SS), 136.7 to 159.1 ps, 22.5 ps (FF): insertion misses at SS. Packetizer 308.0 to 378.6 ps, 70.7 ps (SS), 183.3 to 237.8 ps, 54.5 ps (FF): both miss | `scripts/partition_clock.tcl` on release 1.1's final databases (939bb55, `doc/budgets.rst` 3.2) |
-| Hold buffers | under 10 % of cell area | release 1.1: lane 5.33 %, packetizer 5.70 % (final stage); release 1.0.6: top 8.36 %, assembly 5.12 % | final stage reports (939bb55); `make hold-buffers` (fc9caa2) |
-| SLVT cells | at most 35 % | assembly 15.10 %, lane 20.68 %, packetizer 0.74 %, top 2.98 %; not run on release 1.1 | `make slvt-share` (fc9caa2) |
-| Top global-route overflow | none | release 1.1's route stage: 0 congested cells, 0 detailed-route violations; its eco stage: 8 violations | route and eco stages of the top (939bb55, 84edaf7) |
-| Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass: every chain at every level (16, 24 and 108 chains), longest 202 flops; not run on release 1.1 | `make scan-flush` (fc9caa2) |
-| Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level; not run on release 1.1's netlists | `make four-state`, `make four-state-routed` (fc9caa2) |
+| Flat timing, both modes, SS and FF | 0 | passes: setup +3.2 ps (SS, func), hold +14.6 ps (SS) and +6.0 ps (FF) | `make flat-timing` in `make signoff` (a979cd0) |
+| Core insertion delay, flat | at most 595 ps | 476.2 ps (SS), 295.4 ps (FF) | `make clock-report`, same |
+| Core skew, flops and SRAM clock pins | at most 100 ps | 91.2 ps (SS), both modes; 72.3 ps (FF) | same |
+| Partition clock budgets (RTL freeze) | 220 ps from the clock pin to every flip-flop and SRAM clock pin, 50 ps of skew, each instance | misses: each lane up to 266.5 ps at SS (skew within 50 ps); the packetizer 377.9 ps and 70.7 ps at SS, 237.1 ps and 54.5 ps at FF | same (`doc/budgets.rst` 3.2) |
+| Hold buffers | under 10 % of cell area | top 7.49 %, lane 5.33 %, packetizer 5.73 %, assembly 5.67 % | `make hold-buffers`, same |
+| SLVT cells | at most 35 % | assembly 15.18 %, lane 20.76 %, packetizer 0.91 %, top 2.19 % | `make slvt-share`, same |
+| Top global-route overflow | none | route stage: 0 congested cells, 0 detailed-route violations; eco stage: 0 violations in its fresh-session route | route and eco stages of the top (a979cd0) |
+| Scan chains | chain *k* from `scan_in[k]` to `scan_out[k]`, at most 250 flops | pass at every level | `make scan-flush`, same |
+| Four-state reset, RTL and routed netlists | no control output unknown | pass on the RTL and on the final netlists of every level | `make four-state`, `make four-state-routed`, same |
 
-Cell counts of release 1.0.6. The lane synthesizes to about 18,000
+Cell counts of release 1.0.6 (release 1.1: lane 18,199 and packetizer 18,589 synthesized, 23,649 and 23,994 at the final stage; top 9,113 and 14,305). The lane synthesizes to about 18,000
 cells at 32 baselines per lane, the top of its parameter range, against
 the estimate of 25,000.
 
@@ -103,21 +99,6 @@ Each open item is listed with its cause. Every miss of the sign-off
 command stands in `signoff/pending` with its figure, and the misses of
 the project's own checks stand there too, under keys without a colon.
 
-- **Release 1.1's top: no verdict.** Its eco stage put 146 HB1 delay
-  cells in front of hold endpoints (hold -11.3 ps at FF on the extracted
-  route) and 10 repeaters on slow nets, and the detailed route of the
-  changed nets ended with 13 violations; the stage fails on any, as it
-  must. With two free sites beside each new cell (the stage now pads
-  them at the top) it ended with 8: M6 spacing to VDD and an M2 short on
-  the scan-enable nets of `u_registers`, and five M2 shorts among the
-  station registers at x = 298 to 308 um. Routing every signal net again
-  along the stored guides, and moving the delay cells beside the
-  markers with their nets planned again, left the same 8 markers at the
-  same places; the cause was not found (`runs/eco.rst`, the part on
-  release 1.1's top). Without a top, release 1.1 has no top sign-off,
-  flat timing, clock report, hold-buffer and SLVT checks of the
-  assembly, scan flush, routed four-state test, views check or layout
-  pictures.
 - **Partition clock budgets of RTL freeze** (220 ps, 50 ps of skew): the
   lane misses the insertion at SS (266.8 ps, a tree of six stages of 25
   to 40 ps each to its latest sink), the packetizer both budgets at both
@@ -139,8 +120,8 @@ the project's own checks stand there too, under keys without a colon.
   and trial P1 at 53.2 % failed its gate after the clock tree (wire
   length +27 % in legalization, setup -47.2 ps at SS)
   (`runs/packetizer_floorplan.rst`).
-- **Top nets across the lanes and the top's output slew: shown in
-  trials and in release 1.1's route stage, not signed off.** The top's
+- **Top nets across the lanes and the top's output slew: shown in one
+  release.** The top's
   place, scan, clock tree and route stages split nets with pins on both
   sides of a lane at the corridor (`flow/scripts/corridor.tcl`), and
   both top SDC files give every output 320 ps of transition. Release
@@ -203,9 +184,12 @@ The fixes of releases 1.0.2 to 1.0.6 are listed in `runs/release.rst`
 - The locked testbench applies the rate checks at every
   `BASELINES_PER_LANE`, so `make lane16` fails on throughput at 16
   baselines per lane; only the 18-cycle latency there is a listed miss.
-- At a level with partitions the eco stage legalizes its new cells with
-  two free sites on each side (13 routing violations to 8 on release
-  1.1's top).
+- The eco stage finishes a detailed route that was restarted after
+  DRT-1231 in a fresh session, since the restarted session counted 8
+  violations that the saved layout did not hold (0 in a fresh session).
+  At a level with partitions it also legalizes its new cells with two
+  free sites on each side; that was measured only in sessions with a
+  restart, so its effect is not shown.
 
 RTL freeze is declared at commit 3ae676b. From it on, `rtl/`, the
 partitions' port budgets (the `[[timing.port]]` tables of the partitions'
