@@ -103,7 +103,8 @@ CORRIDOR            = $(if $($(1)_PARTITIONS),flow/scripts/corridor.tcl)
 place_INPUTS        = $(SESSION) flow/scripts/place.tcl $(CORRIDOR)
 scan_INPUTS         = $(SESSION) flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl $(CORRIDOR)
 cts_INPUTS          = $(SESSION) flow/scripts/cts.tcl flow/scripts/reports.tcl \
-                      $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl) $(CORRIDOR)
+                      flow/scripts/clock_tree.tcl \
+                      $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl,flow/scripts/cts_trim.tcl) $(CORRIDOR)
 route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl $(CORRIDOR)
 eco_INPUTS          = $(SESSION) flow/scripts/eco.tcl flow/scripts/reports.tcl \
                       flow/scripts/eco_buffer.tcl

@@ -111,12 +111,47 @@ foreach {sram net_name} $sram_clocks {
 }
 close $handle
 
+# Hold buffers crowd the packetizer's north corners, where the lanes' beats
+# enter above the queue columns, past the legalizer's default reach of
+# about 27 um; it may move a cell 100 um across and 50 um up or down.
+set legal_options [list -max_displacement [expr {[info exists legal_displacement] ? $legal_displacement : {100 50}}]]
+
 # ============================================================================
-# Top tree balanced to the partitions
+# SRAM clock buffers
 # ============================================================================
 
+set sram_clock_lead   30
+set sram_clock_step   10
+set sram_clock_buffer BUFx4_ASAP7_75t_$primary_vt
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc buffer_sram_clock {sram} {
+    global sram_clock_buffer dbu
+    set box [[$sram findITerm clk] getBBox]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins [$sram getName]/clk]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock_net \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# A level that sets sram_clock_centred gives every SRAM its first buffer
+# here, before the tree is balanced: the SRAM clock pin takes 25 fF, which
+# on a leaf's input net slowed that leaf and its neighbours by up to 60 ps.
+if {[info exists sram_clock_centred] && $sram_clock_centred} {
+    foreach {sram net_name} $sram_clocks {
+        buffer_sram_clock $sram
+    }
+}
+
+# ============================================================================
+# Branches balanced
+# ============================================================================
+
+# The top balances its tree to the partitions' flops; a partition takes
+# out the tree builder's delay buffers that overshoot its latest branch.
 if {$level_kind eq "top"} {
     source flow/scripts/cts_balance.tcl
+} else {
+    source flow/scripts/cts_trim.tcl
 }
 
 # ============================================================================
@@ -136,30 +171,13 @@ estimate_parasitics -placement
 # The flops around an SRAM sit behind clock gates, a few stages below the
 # leaf that the SRAM hangs on. Buffers in front of the SRAM's clock pin
 # bring it to about 30 ps before the mean of those flops.
-set sram_clock_lead   30
-set sram_clock_step   10
-set sram_clock_buffer BUFx4_ASAP7_75t_$primary_vt
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc buffer_sram_clock {sram} {
-    global sram_clock_buffer dbu
-    set box [[$sram findITerm clk] getBBox]
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins [$sram getName]/clk]] \
-        -buffer_name sram_clock_buffer -net_name sram_clock_net \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-}
 
 # Flip-flop range
 # A level that sets sram_clock_centred puts each SRAM clock pin in the
 # middle of its flip-flops' arrival range, so that the SRAMs do not widen
-# the partition's skew. The SRAM clock pin takes 25 fF, which on a leaf's
-# input net slowed that leaf and its neighbours by up to 60 ps, so every
-# SRAM gets its first buffer before the range and the registers are read.
+# the partition's skew.
 set flop_range {}
 if {[info exists sram_clock_centred] && $sram_clock_centred} {
-    foreach {sram net_name} $sram_clocks {
-        buffer_sram_clock $sram
-    }
     estimate_parasitics -placement
     set flop_arrivals {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -234,13 +252,9 @@ check_supply_pins
 # Legal placement
 # ============================================================================
 
-# Hold buffers crowd the packetizer's north corners, where the lanes' beats
-# enter above the queue columns, past the legalizer's default reach of
-# about 27 um; it may move a cell 100 um across and 50 um up or down.
-# At the top, nets that the repair took across a partition below the
+# The reach of the legalizer is set above. At the top, nets that the repair took across a partition below the
 # corridor are split again, and the corridor's cells stay in it
 # (flow/scripts/corridor.tcl).
-set legal_options [list -max_displacement [expr {[info exists legal_displacement] ? $legal_displacement : {100 50}}]]
 if {$level_kind eq "top"} {
     source flow/scripts/corridor.tcl
     corridor_step 7_cts after_repair
