@@ -98,9 +98,9 @@ set first_count    [llength [lsearch -all -inline -glob $all_cells delaybuf_*]]
 # Delay buffers over the ceiling out
 # ============================================================================
 
-# The delay buffer nearest the registers whose registers reach past the
-# ceiling is removed, and the tree is read again: one nearer the root
-# would take more branches with it than reach past. remove_buffers takes
+# Of the delay buffers whose registers reach past the ceiling, the one
+# nearest the registers is removed, and the tree is read again: one nearer
+# the root would take more branches with it than reach past. remove_buffers takes
 # names as separate arguments, and with an unmatched one removes every
 # buffer, so the cell count is checked after each.
 set trimmed {}
