@@ -108,3 +108,6 @@ top_eco_H1_padding,vcp_top,eco repair session (scratch on release 1.1's route; n
 top_eco_H2_full_reroute,vcp_top,eco repair session (H1 then every signal net routed again on the stored guides; the same 8 markers),-16.7,,-11.3,0,8,,eco.rst
 top_eco_H3_repair_round,vcp_top,eco repair session (H1 then a repair round at 84edaf7; the same 8 markers; also release 1.1's second make),-16.7,,-11.3,0,8,,eco.rst
 release_1.1_a979cd0,vcp_top,sign-off (same build folder at a979cd0; eco route finished in a fresh session with 0 violations; SIGNOFF OPEN on levels; flat setup +3.2 ps SS),3.2,0.0,6.0,0,0,66397,release.rst
+clock_trim_14,vcp_packetizer,clock tree stage (patched RTL at 43e290b's scan database; delay buffers over the latest free branch out; SS 298.1 to 327.7 ps by partition_clock's method on placement estimates),11.4,0.0,,,,,clock_tree.rst
+clock_trim_14,vcp_lane,clock tree stage (same; SS 229.3 to 265.6 ps),-10.9,-34.5,,,,,clock_tree.rst
+clock_trim_12_frozen,vcp_packetizer,clock tree stage (frozen RTL at 43e290b's scan database; SS 284.5 to 312.2 ps),26.4,0.0,,,,,clock_tree.rst
