@@ -151,38 +151,40 @@ SDC's ``BUFx4_ASAP7_75t_R`` driver is left off ``core_clk`` and the pin
 is given a 20 ps transition, near the 15 to 16 ps that the top's chain
 buffer gives at SS. The measurements are given in the following table,
 each with the build that it was made on. The shift mode gives the same
-arrival at every sink to 0.1 ps. The arrivals at SRAM clock pins rest on
+ranges in that build. The arrivals at SRAM clock pins rest on
 the macros' typical view, the only one there is, and are estimates.
 
 ==================  ======  ===================================  ==================  =======
 Partition           Corner  Build                                Insertion           Skew
 ==================  ======  ===================================  ==================  =======
-``vcp_lane``        SS      release 1.1 (939bb55)                231.4 to 266.8 ps   35.4 ps
-``vcp_lane``        FF      release 1.1 (939bb55)                136.7 to 159.1 ps   22.5 ps
-``vcp_packetizer``  SS      release 1.1 (939bb55)                308.0 to 378.6 ps   70.7 ps
-``vcp_packetizer``  FF      release 1.1 (939bb55)                183.3 to 237.8 ps   54.5 ps
+``vcp_lane``        SS      clean build of 3e4d24b               225.1 to 260.1 ps   35.0 ps
+``vcp_lane``        FF      clean build of 3e4d24b               134.6 to 157.5 ps   23.0 ps
+``vcp_packetizer``  SS      clean build of 3e4d24b               294.6 to 349.0 ps   54.4 ps
+``vcp_packetizer``  FF      clean build of 3e4d24b               178.3 to 216.1 ps   37.7 ps
 ==================  ======  ===================================  ==================  =======
 
 Both trees centre their SRAM clock pins in their flip-flops' arrival
-range (``sram_clock_centred`` in the level's flow settings). The lane is
-within its skew budget at both corners and within its insertion budget
-at FF. At SS its insertion is over 220 ps because of the depth of its
-tree: its latest sink, a beat assembly register behind a clock gate, is
-reached through the root buffer, one level buffer, two delay buffers
-that balance the branch to the deepest one, a leaf buffer and the gate,
-each 25 to 40 ps at SS. The lane measured 218.6 to 282.5 ps with 64.0 ps
-of skew before its SRAM clock pins were centred (routed 946a170,
-measured at ab4925f).
+range (``sram_clock_centred`` in the level's flow settings), and both
+have the tree builder's delay buffers that overshoot their latest branch
+behind no delay buffer taken out at the clock tree stage
+(``flow/scripts/cts_trim.tcl``).
 
-The packetizer misses both budgets at both corners. Its SRAM clock pins
-lie at 346.6 to 352.2 ps, inside the flip-flops' range. The spread is
-widest in queue 0's gated registers: its even-side registers start at
-308.0 ps and its input registers end at 378.6 ps, behind their clock
-gate, two buffers and a leaf buffer of 62 to 73 ps at SS. Without queue
-0 the sinks span 312.6 to 363.9 ps. The clean build of 620c5a3, with the
-same tree settings, read 286.0 to 335.1 ps with 49.1 ps of skew at SS;
-why release 1.1's tree came out 20 to 40 ps later and wider was not
-traced.
+The lane is within its skew budget at both corners and within its
+insertion budget at FF. At SS its insertion is over 220 ps because of the
+depth of its tree: its latest sinks sit behind the root buffer, one level
+buffer, delay buffers that balance their branch to the deepest one, a
+leaf buffer and a clock gate, each 25 to 40 ps at SS.
+
+The packetizer is within both budgets at FF and misses both at SS. Its
+latest sinks are the 2,048 prefetch data registers (``entry_data``, up to
+349.0 ps) and queue 0's input registers (up to 344.3 ps), behind the
+queues' largest clock gates (256 to 268 registers each, three buffer
+levels below the gate). These are the branches behind no delay buffer,
+to which the clock tree stage balances the rest on its placement
+estimate; from that estimate to the routed parasitics they grew by 22 to
+24 ps, where the small gated branches grew by 2 to 7 ps. Its earliest
+sink is queue 0's ``input_valid`` register (294.6 ps). The SRAM clock
+pins lie at 317.4 to 321.5 ps, inside the flip-flops' range.
 
 3.3 In the assembly
 -------------------

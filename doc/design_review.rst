@@ -189,9 +189,9 @@ sizes at 54 % utilization with the macros' real sizes.
 
 The plan for release 1.1 (a repeatable build, the top routed without
 overflow, the packetizer's clock tree and one sized packetizer outline)
-had its own review. Its findings are listed in the following table. No
-release 1.1 build has been made yet, so each state is that of the run
-or test named, and a finding whose run has not been made is open.
+had its own review. Its findings are listed in the following table.
+Each state is that of the run or test named, and a finding whose run
+has not been made is open.
 
 .. list-table::
    :header-rows: 1
@@ -214,11 +214,11 @@ or test named, and a finding whose run has not been made is open.
        gate of every outline trial.
      - ``make partition-clock`` on each trial and on the release
        (``runs/packetizer_clock.rst``)
-     - open: the stage centres the queue pins; routed in the clean
-       build of 620c5a3 the packetizer read 286.0 to 335.1 ps (49.1 ps)
-       at SS and 170.6 to 204.7 ps (34.1 ps) at FF with every queue pin
-       inside the flip-flops' range; no top was built on it, so the flat
-       skew is not read
+     - open: the stage centres the queue pins and takes out the tree
+       builder's overshooting delay buffers; routed in the clean build
+       of 3e4d24b the packetizer read 294.6 to 349.0 ps (54.4 ps) at SS
+       and 178.3 to 216.1 ps (37.7 ps) at FF with every queue pin inside
+       the flip-flops' range (runs/clock_tree.rst)
    * - P2
      - An incremental placement after the clock tree moves flip-flops
        and clock cells, which undoes the tree and the scan order (2,095

@@ -337,7 +337,11 @@ for the packetizer's utilization and the partition clock budgets: flat
 timing (setup +3.2 ps at SS, hold +6.0 ps at FF) and flat skew
 (91.2 ps at SS). Release 1.1 is the first release built from the RTL
 with the ECO of ``eco/``; the top has not been built twice from it. The figures of sections 3 and 6
-come from earlier builds where they say so. The following items of
+come from earlier builds where they say so. A clean build of 3e4d24b,
+whose clock tree stage takes out the tree builder's overshooting delay
+buffers, gives the same lane sign-off figures and the packetizer setup
++8.7 ps at SS (runs/release.rst, first part); its top fails sign-off on ``equiv``
+and its flat skew reads 111.3 ps at SS, so it is no release. The following items of
 ``signoff/pending`` bear on integration:
 
 ==============================  ==============================================
@@ -346,10 +350,10 @@ Item                            Figure
 ``floorplan_utilization``       packetizer at 45.5 % against 54 %
 ``vcp_packetizer*:goals``       packetizer 13,859 um2 against 12,800 um2
 ``vcp_top*:levels``             follows from the packetizer's goal
-``clock_report``                partition clock budgets of RTL freeze missed:
-                                lane 266.8 ps at SS; packetizer 378.6 ps and
-                                70.7 ps of skew at SS, 237.8 ps and 54.5 ps
-                                at FF
+``clock_report``                partition clock budgets of RTL freeze missed
+                                at SS (clean build of 3e4d24b): lane
+                                260.1 ps; packetizer 349.0 ps and 54.4 ps of
+                                skew; both within at FF
 ==============================  ==============================================
 
 The top's route varies from build to build: release 1.0.5, from the same

@@ -19,18 +19,18 @@ vcp_lane-eco,bench_cycles_per_packet,15.92
 vcp_lane-eco,bench_egress_load_pct,62.8
 vcp_lane-eco,bench_tile_latency_cycles,14
 vcp_lane-eco,bench_visibilities_per_cycle,8
-vcp_lane-eco,cell_area_um2,3260.77
+vcp_lane-eco,cell_area_um2,3265.64
 vcp_lane-eco,core_area_um2,6428.96
 vcp_lane-eco,die_area_um2,6831.14
 vcp_lane-eco,excepted_endpoints,0
 vcp_lane-eco,exceptions,3
-vcp_lane-eco,hold_slack_ns,0.008043
+vcp_lane-eco,hold_slack_ns,0.008
 vcp_lane-eco,period_ns,0.941
-vcp_lane-eco,power_mw,17.6888
-vcp_lane-eco,setup_slack_ns,0.016371
+vcp_lane-eco,power_mw,17.6807
+vcp_lane-eco,setup_slack_ns,0.016418
 vcp_lane-eco,synth_cells,18199
 vcp_lane-eco,timed_endpoints,13010
-vcp_lane-eco,wire_length_um,110207
+vcp_lane-eco,wire_length_um,111980
 vcp_packetizer,bench_cycles_per_packet,15.92
 vcp_packetizer,bench_egress_load_pct,62.8
 vcp_packetizer,bench_tile_latency_cycles,14
@@ -51,18 +51,18 @@ vcp_packetizer-eco,bench_cycles_per_packet,15.92
 vcp_packetizer-eco,bench_egress_load_pct,62.8
 vcp_packetizer-eco,bench_tile_latency_cycles,14
 vcp_packetizer-eco,bench_visibilities_per_cycle,8
-vcp_packetizer-eco,cell_area_um2,3936.89
+vcp_packetizer-eco,cell_area_um2,3871.06
 vcp_packetizer-eco,core_area_um2,13354.7
 vcp_packetizer-eco,die_area_um2,13859.2
 vcp_packetizer-eco,excepted_endpoints,0
 vcp_packetizer-eco,exceptions,3
-vcp_packetizer-eco,hold_slack_ns,0.008032
+vcp_packetizer-eco,hold_slack_ns,0.008023
 vcp_packetizer-eco,period_ns,0.941
-vcp_packetizer-eco,power_mw,32.0099
-vcp_packetizer-eco,setup_slack_ns,0.004138
+vcp_packetizer-eco,power_mw,31.8508
+vcp_packetizer-eco,setup_slack_ns,0.008736
 vcp_packetizer-eco,synth_cells,18589
 vcp_packetizer-eco,timed_endpoints,22535
-vcp_packetizer-eco,wire_length_um,318337
+vcp_packetizer-eco,wire_length_um,312269
 vcp_top,bench_cycles_per_packet,15.92
 vcp_top,bench_egress_load_pct,62.8
 vcp_top,bench_tile_latency_cycles,14

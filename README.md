@@ -22,24 +22,23 @@ partitions merged from their GDS, is `doc/images/vcp_top.png`.
 
 **The block is not signed off.** Release 1.1 is commit a979cd0, built
 from a clean clone of 939bb55 by `make -j2 signoff` and finished on the
-same build folder at a979cd0 (`runs/release.rst`, release 1.1). The lane
-passes its whole sign-off, the packetizer is open on its die-area goal
-alone, and the top on `levels` alone, which follows from the
-packetizer's goal. The project's own checks pass but for the
-packetizer's floorplan utilization and the partition clock budgets of
-RTL freeze (`make clock-report`), both listed in `signoff/pending`.
+same build folder at a979cd0 (`runs/release.rst`, release 1.1). Since
+then the clock tree stage takes out the tree builder's delay buffers
+that overshoot a partition's latest branch (`flow/scripts/cts_trim.tcl`,
+`runs/clock_tree.rst`). A clean clone of 3e4d24b, whose stage inputs
+are those of this commit, was built by one `make -j2 signoff`
+(`runs/release.rst`, first part): its partitions' results are given
+below. Its top fails its sign-off on `equiv` (135 of 3,758
+registers' next states, station 0's `vis_data`, differ from the
+synthesized netlist; not traced), and the flat skew of the assembly is
+111.3 ps at SS against 100 ps (release 1.1: 91.2 ps), so this build is
+no release.
 
-| Level | Release 1.1 |
-|---|---|
-| `vcp_lane` | SIGNOFF PASS: setup +16.4 ps (SS), hold +8.0 ps (FF), IR 0.36 %, 17.7 mW |
-| `vcp_packetizer` | SIGNOFF OPEN on the die-area goal alone: setup +4.1 ps (SS), hold +8.0 ps (FF), IR 0.45 %, 32.0 mW |
-| `vcp_top` | SIGNOFF OPEN on `levels` alone: setup +3.2 ps (SS), hold +6.0 ps (FF), clock-pin slew 56.9 ps (TT), IR 1.45 %, 116.8 mW |
-
-The top's eco stage failed twice on the way (13 and 8 routing
-violations counted in the session whose detailed route had been
-restarted after DRT-1231); a detailed route in a fresh session on the
-same database read 0, and the stage now finishes such a route in a
-session of its own (`runs/eco.rst`, the part on release 1.1's top).
+| Level | Clean build of 3e4d24b | Release 1.1 |
+|---|---|---|
+| `vcp_lane` | SIGNOFF PASS: setup +16.4 ps (SS), hold +8.0 ps (FF), IR 0.36 %, 17.7 mW | SIGNOFF PASS: setup +16.4 ps, hold +8.0 ps, IR 0.36 %, 17.7 mW |
+| `vcp_packetizer` | SIGNOFF OPEN on the die-area goal alone: setup +8.7 ps (SS), hold +8.0 ps (FF), IR 0.45 %, 31.9 mW | SIGNOFF OPEN on the die-area goal alone: setup +4.1 ps, hold +8.0 ps, IR 0.45 %, 32.0 mW |
+| `vcp_top` | SIGNOFF FAIL on `equiv`; slack passes (setup and hold), clocks, LVS and crossings pass; flat skew 111.3 ps (SS) over 100 ps | SIGNOFF OPEN on `levels` alone: setup +3.2 ps (SS), hold +6.0 ps (FF), clock-pin slew 56.9 ps (TT), IR 1.45 %, 116.8 mW |
 
 ## Targets and results
 
@@ -70,7 +69,7 @@ typical view only and are estimates.
 | Flat timing, both modes, SS and FF | 0 | passes: setup +3.2 ps (SS, func), hold +14.6 ps (SS) and +6.0 ps (FF) | `make flat-timing` in `make signoff` (a979cd0) |
 | Core insertion delay, flat | at most 595 ps | 476.2 ps (SS), 295.4 ps (FF) | `make clock-report`, same |
 | Core skew, flops and SRAM clock pins | at most 100 ps | 91.2 ps (SS), both modes; 72.3 ps (FF) | same |
-| Partition clock budgets (RTL freeze) | 220 ps from the clock pin to every flip-flop and SRAM clock pin, 50 ps of skew, each instance | misses: each lane up to 266.5 ps at SS (skew within 50 ps); the packetizer 377.9 ps and 70.7 ps at SS, 237.1 ps and 54.5 ps at FF | same (`doc/budgets.rst` 3.2) |
+| Partition clock budgets (RTL freeze) | 220 ps from the clock pin to every flip-flop and SRAM clock pin, 50 ps of skew, each partition | misses at SS: lane 225.1 to 260.1 ps (35.0 ps skew), packetizer 294.6 to 349.0 ps (54.4 ps); at FF both within (lane 157.5 ps, 23.0 ps; packetizer 216.1 ps, 37.7 ps) | `scripts/partition_clock.tcl` on the clean build of 3e4d24b (`doc/budgets.rst` 3.2) |
 | Hold buffers | under 10 % of cell area | top 7.49 %, lane 5.33 %, packetizer 5.73 %, assembly 5.67 % | `make hold-buffers`, same |
 | SLVT cells | at most 35 % | assembly 15.18 %, lane 20.76 %, packetizer 0.91 %, top 2.19 % | `make slvt-share`, same |
 | Top global-route overflow | none | route stage: 0 congested cells, 0 detailed-route violations; eco stage: 0 violations in its fresh-session route | route and eco stages of the top (a979cd0) |
@@ -99,12 +98,17 @@ Each open item is listed with its cause. Every miss of the sign-off
 command stands in `signoff/pending` with its figure, and the misses of
 the project's own checks stand there too, under keys without a colon.
 
-- **Partition clock budgets of RTL freeze** (220 ps, 50 ps of skew): the
-  lane misses the insertion at SS (266.8 ps, a tree of six stages of 25
-  to 40 ps each to its latest sink), the packetizer both budgets at both
-  corners (308.0 to 378.6 ps, 70.7 ps at SS), widest in queue 0's gated
-  registers; why its tree came out 20 to 40 ps later than the clean
-  build of 620c5a3's (49.1 ps of skew) was not traced
+- **Partition clock budgets of RTL freeze** (220 ps, 50 ps of skew),
+  at SS only: the lane's insertion (260.1 ps, a tree of six stages of 25
+  to 40 ps each to its latest sink), and the packetizer's insertion and
+  skew (294.6 to 349.0 ps, 54.4 ps). The packetizer's latest sinks sit
+  behind its largest clock gates (the 2,048 prefetch data registers and
+  queue 0's input registers), the branches that the clock tree stage
+  balances the rest to; they grew 22 to 24 ps from the stage's placement
+  estimate to the routed parasitics, the small branches 2 to 7 ps. Three
+  mends of the tree's balancing were tried (`runs/clock_tree.rst`); the
+  flow keeps the third, which brought the packetizer from 70.7 ps of
+  skew at SS and 54.5 ps at FF (release 1.1) to 54.4 and 37.7 ps
   (`doc/budgets.rst`, section 3.2; `signoff/pending`, `clock_report`).
 - **The build is not shown repeatable beyond the lane.** Two clean
   builds of 620c5a3 gave the same lane in every file. Two clean builds of
@@ -136,8 +140,11 @@ derates and give each constraint as one scalar. The routed four-state
 test covers only the top's control outputs. The route stage's corner
 report after its repair (`8_route_repaired`) is timed on global-route
 estimates before the detailed route. The partitions' clock figures of
-release 1.1 were measured by running `scripts/partition_clock.tcl` by
-hand, since `make partition-clock` is not part of `make signoff`.
+the clean build of 3e4d24b were measured by running
+`scripts/partition_clock.tcl` by hand on its build folder, since
+`make partition-clock` is not part of `make signoff`. The clock tree
+stage balances on placement estimates, and the packetizer's largest
+gated branches come out 22 to 24 ps later once routed.
 
 ## Closed
 
@@ -190,6 +197,16 @@ The fixes of releases 1.0.2 to 1.0.6 are listed in `runs/release.rst`
   At a level with partitions it also legalizes its new cells with two
   free sites on each side; that was measured only in sessions with a
   restart, so its effect is not shown.
+
+- The tree builder brings every gated branch up to the mean of its
+  latest branch with delay buffers sized from its own tables, and lets
+  each pass that mean by up to a buffer delay; the packetizer's tree of
+  release 1.1 ended 37 ps past its latest branch behind no delay buffer.
+  At each partition the clock tree stage now takes out the delay buffers
+  whose registers reach past that branch, nearest the registers first,
+  and puts one back when its removal makes the latest register later,
+  the spread wider or its own branch farther outside the window
+  (`flow/scripts/cts_trim.tcl`, `runs/clock_tree.rst`).
 
 RTL freeze is declared at commit 3ae676b. From it on, `rtl/`, the
 partitions' port budgets (the `[[timing.port]]` tables of the partitions'
