@@ -103,7 +103,7 @@ CORRIDOR            = $(if $($(1)_PARTITIONS),flow/scripts/corridor.tcl)
 place_INPUTS        = $(SESSION) flow/scripts/place.tcl $(CORRIDOR)
 scan_INPUTS         = $(SESSION) flow/scripts/scan_stitch.tcl flow/scripts/scan_check.tcl $(CORRIDOR)
 cts_INPUTS          = $(SESSION) flow/scripts/cts.tcl flow/scripts/reports.tcl \
-                      flow/scripts/clock_tree.tcl \
+                      flow/scripts/clock_tree.tcl flow/scripts/clock_gates.tcl \
                       $(if $($(1)_PARTITIONS),flow/scripts/cts_balance.tcl,flow/scripts/cts_trim.tcl) $(CORRIDOR)
 route_INPUTS        = $(SESSION) flow/scripts/route.tcl flow/scripts/reports.tcl $(CORRIDOR)
 eco_INPUTS          = $(SESSION) flow/scripts/eco.tcl flow/scripts/reports.tcl \
@@ -217,6 +217,21 @@ vcp_top-crossing: $(foreach entry,$(CROSSING_STAGES),vcp_top-crossing-$(word 2,$
 crossing-tests: vcp_top-place
 	@mkdir -p $(BUILD)/tests && LEVEL=vcp_top $(OPENROAD) tests/cases/crossing_moved_cell.tcl > $(BUILD)/tests/crossing_input.log 2>&1 && \
 	! CHECK_DB=build/tests/crossing_moved_cell.odb LEVEL=vcp_top $(OPENROAD) scripts/check_crossing.tcl
+
+# Every clock pin of a level keeps its gate from the scan stage to the
+# final database; the bad input is the top's clock tree database with one
+# gated register moved onto the clock port's net
+.PHONY: clock-gates clock-gates-tests $(addsuffix -clock-gates,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval \
+$(level)-clock-gates: $(level)-final ; \
+	@$$(call RUN,$(level),clock_gates,$(OPENROAD) scripts/check_clock_gates.tcl)))
+clock-gates: $(addsuffix -clock-gates,$(LEVELS))
+
+clock-gates-tests: vcp_top-cts
+	@mkdir -p $(BUILD)/tests && LEVEL=vcp_top $(OPENROAD) tests/cases/clock_gate_moved_pin.tcl > $(BUILD)/tests/clock_gate_input.log 2>&1; \
+	LEVEL=vcp_top CHECK_DB=build/tests/clock_gate_moved_pin.odb $(OPENROAD) scripts/check_clock_gates.tcl > $(BUILD)/tests/clock_gate_check.log 2>&1; \
+	status=$$?; grep -m1 "^FAIL .*now port:" $(BUILD)/tests/clock_gate_check.log && test $$status -eq 1 || \
+	{ tail -n 5 $(BUILD)/tests/clock_gate_input.log $(BUILD)/tests/clock_gate_check.log; echo "clock-gates-tests: the check did not fail on its bad input"; exit 1; }
 
 # ============================================================================
 # Hand-off views
@@ -445,7 +460,8 @@ lane16: eco-rtl
 # Every level rebuilt to GDS, then the whole sign-off of the partitions and
 # the top, and the project's own checks; each writes its report, and the
 # target fails if any does
-SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) vcp_top-crossing targets scan-flush four-state four-state-routed \
+SIGNOFF_CHECKS := $(addsuffix -check,$(LEVELS)) vcp_top-crossing clock-gates clock-gates-tests targets scan-flush \
+                  four-state four-state-routed \
                   lane16 freeze-check views-check
 
 # A partition's run starts as soon as its own views are built, beside the

@@ -10,6 +10,12 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+# Each clock pin's gate before the tree, compared when the stage ends
+# (flow/scripts/clock_gates.tcl)
+source flow/scripts/clock_gates.tcl
+set clock_gate_ports  [clock_gate_ports $level]
+set clock_gates_before [clock_gate_map $block $clock_gate_ports]
+
 # The platform's clock wire estimate (51 ohm/um) is for thin layers; the
 # tree is routed on M4 to M6 and costed as M5.
 set_wire_rc -clock -layer M5
@@ -275,5 +281,14 @@ report_corner_timing 7_cts
 report_clock_skew -digits 1 >> $report_dir/7_cts_skew.rpt
 report_hold_buffers 7_cts
 report_design_area
+
+# The tree, its balance and its repair add and move buffers only: every
+# clock pin keeps the gate it had before
+set clock_gate_changes [clock_gate_differences $clock_gates_before [clock_gate_map $block $clock_gate_ports]]
+if {[llength $clock_gate_changes]} {
+    save_stage 7_cts_failed
+    error "7_cts: [llength $clock_gate_changes] clock pins changed gate, first: [lindex $clock_gate_changes 0]"
+}
+puts "7_cts: [dict size $clock_gates_before] clock pins keep their gates"
 
 save_stage 7_cts

@@ -57,9 +57,15 @@ foreach {partition net_name} $partition_clocks {
 # behind repeaters, which made them the top's latest sinks by up to 70 ps.
 # Each register more than one cluster diameter from its leaf moves to the
 # nearest leaf of the same gated clock, and clock cells left without loads
-# are removed.
+# are removed. A leaf's gated clock is the gate above it, or the leaf
+# itself where it is a clock gate.
 set port_net [get_nets $port_net_name]
 walk_tree $port_net
+
+proc output_gate {name} {
+    global tree_family
+    return [expr {[string match ICG* [get_property [get_cells $name] ref_name]] ? $name : $tree_family($name)}]
+}
 
 # A leaf takes moved registers only up to the tree builder's cluster
 # size. Without that bound, the first routed top had 95 registers of one
@@ -88,7 +94,7 @@ foreach name $tree_cells {
         set nearest ""
         set best    $clock_cluster_diameter
         foreach {other other_centre} $leaves {
-            if {$other eq $leaf || $tree_family($other) ne $tree_family($name)} continue
+            if {$other eq $leaf || [output_gate $other] ne [output_gate $name]} continue
             if {$leaf_load($other) >= $clock_cluster_size} continue
             set gap [distance $sink_centre $other_centre]
             if {$gap <= $best} {
@@ -247,9 +253,13 @@ proc window_excess {sinks} {
 # the window is hung on an earlier node above it, and then delayed into the
 # window like the rest. A deep tree below a gate that sits low in the core
 # tree does that, and so does a leaf net that repair_clock_nets repeated.
+# The earlier node is one of the same gated clock: a clock gate's own
+# output at the highest, never a node above the gate, and the port only
+# for what no gate drives. A cell with no such node stays where it is.
 set step      20.0
 set tolerance 5.0
 set rehung    0
+set kept_late 0
 
 walk_tree $port_net
 
@@ -265,9 +275,11 @@ foreach name $tree_cells {
 
     set clock_pin [clock_input $cell]
     set wanted [expr {[get_property $clock_pin arrival_max_rise] - $late - $step}]
-    set source $port_net
+    set family $tree_family($name)
+    set source ""
     set node   $tree_parent($name)
     while {$node ne ""} {
+        if {[output_gate $node] ne $family} break
         set output [clock_output [get_cells $node]]
         if {[get_property $output arrival_max_rise] <= $wanted} {
             set source [get_nets -of_objects $output]
@@ -275,12 +287,36 @@ foreach name $tree_cells {
         }
         set node $tree_parent($node)
     }
+    if {$source eq "" && $node eq "" && $family eq "port"} {
+        set source $port_net
+    }
+    if {$source eq ""} {
+        incr kept_late
+        continue
+    }
+    set tree_parent($name) $node
     set terminal [sta::sta_to_db_pin $clock_pin]
     $terminal disconnect
     $terminal connect [sta::sta_to_db_net $source]
     estimate_parasitics -placement
     incr rehung
 }
+
+# ============================================================================
+# Clock nets along the corridor
+# ============================================================================
+
+# The corridor's split (flow/scripts/corridor.tcl) acts on the tree's nets
+# too, with repeaters of the split buffer's size: a clock net with pins in
+# more than one column below the corridor runs along the corridor and
+# down each column, as a signal net does. It comes after the late
+# branches are hung higher, which may hang a cell on a net in another
+# column, and before the delay buffers, which count the repeaters' delay.
+source flow/scripts/corridor.tcl
+set corridor_clock_nets [corridor_split [clock_gate_nets $block $clock_gate_ports] \
+    [[ord::get_db] findMaster $split_buffer]]
+puts "clock balance: $corridor_clock_nets clock nets with pins in more than one column split along the corridor"
+estimate_parasitics -placement
 
 # ============================================================================
 # Partitions to the target
@@ -399,7 +435,9 @@ puts $handle [format "top registers          %8d from %.1f to %.1f ps" [llength 
 puts $handle [format "registers moved        %8d" $moved]
 puts $handle [format "clock cells removed    %8d" $removed]
 puts $handle [format "branches hung higher   %8d" $rehung]
+puts $handle [format "late, no earlier node of their gate %d" $kept_late]
 puts $handle [format "clock nets split       %8d buffers" $split]
+puts $handle [format "clock nets along the corridor %d" $corridor_clock_nets]
 close $handle
 
 puts [format "clock balance: target %.1f ps, top registers %.1f to %.1f ps (mean %.1f ps), %d balance buffers" \
