@@ -82,12 +82,12 @@ proc corridor_pin_place {pin} {
 }
 
 # A repeater in the corridor at x on net, taking the loads named
-proc corridor_repeater_at {net loads x master} {
-    global corridor_block corridor_serial corridor_y
+proc corridor_repeater_at {net loads x} {
+    global corridor_block corridor_master corridor_serial corridor_y
     while {[$corridor_block findInst corridor_buffer_$corridor_serial] ne "NULL"} {
         incr corridor_serial
     }
-    set inst [odb::dbInst_create $corridor_block $master corridor_buffer_$corridor_serial]
+    set inst [odb::dbInst_create $corridor_block $corridor_master corridor_buffer_$corridor_serial]
     set output [odb::dbNet_create $corridor_block corridor_net_$corridor_serial]
     foreach load $loads {
         $load disconnect
@@ -97,29 +97,15 @@ proc corridor_repeater_at {net loads x master} {
     [$inst findITerm Y] connect $output
     $inst setLocation $x $corridor_y
     $inst setPlacementStatus PLACED
-    if {[$net getSigType] eq "CLOCK"} {
-        $output setSigType CLOCK
-    }
     return $inst
 }
 
-# One pass over every signal net, or over the nets given, with repeaters
-# of the master given (the corridor's BUFx4 by default); returns the count
-# of nets split
-proc corridor_split {{nets ""} {master ""}} {
-    global corridor_block corridor_master
-    if {$master eq ""} {
-        set master $corridor_master
-    }
-    if {$nets eq ""} {
-        set nets [lmap net [$corridor_block getNets] {
-            if {[$net getSigType] ne "SIGNAL"} continue
-            set net
-        }]
-    }
+# One pass over every signal net; returns the count of nets split
+proc corridor_split {} {
+    global corridor_block
     set plans {}
-    foreach net $nets {
-        if {[$net isSpecial]} continue
+    foreach net [$corridor_block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
         set drivers {}
         set loads {}
         foreach iterm [$net getITerms] {
@@ -183,10 +169,10 @@ proc corridor_split {{nets ""} {master ""}} {
         set feed $net
         if {$driver_gap ne "corridor"} {
             set moved [concat $corridor_loads {*}[lmap {members x} $far {set members}]]
-            set feed [[[corridor_repeater_at $net $moved $driver_x $master] findITerm Y] getNet]
+            set feed [[[corridor_repeater_at $net $moved $driver_x] findITerm Y] getNet]
         }
         foreach {members x} $far {
-            corridor_repeater_at $feed $members $x $master
+            corridor_repeater_at $feed $members $x
         }
     }
     return [llength $plans]

@@ -151,11 +151,16 @@ while {$changed} {
 # where the estimate here read 128 ps at the slow corner. The registers of
 # each net over 60 ps are grouped in 30 um squares, each square in runs of
 # at most the cluster size from west to east, and each run gets a buffer of
-# its own at its centre, of the tree's leaf size.
+# its own at its centre, of the tree's leaf size. A run below the corridor
+# in another column than the net's driver gets its buffer in the corridor
+# above it instead (flow/scripts/corridor.tcl), so that the net runs along
+# the corridor and each buffer's own net down its column.
+source flow/scripts/corridor.tcl
 set clock_slew_limit 60.0
 set split_pitch      30.0
 set split_buffer     BUFx8_ASAP7_75t_$primary_vt
 set split            0
+set split_lifted     0
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -172,6 +177,7 @@ foreach clock [all_clocks] {
         if {![llength $sinks]} continue
         set worst [tcl::mathfunc::max {*}[lmap sink $sinks {get_property $sink slew_max}]]
         if {$worst <= $clock_slew_limit} continue
+        set driver_gap [corridor_gap_at [expr {round([lindex [cell_centre [get_cells $name]] 0] * $dbu)}]]
         array unset group
         foreach sink $sinks {
             lassign [cell_centre [get_cells -of_objects $sink]] x y
@@ -189,6 +195,12 @@ foreach clock [all_clocks] {
                 set ys [lmap sink $run {lindex [cell_centre [get_cells -of_objects $sink]] 1}]
                 set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
                                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+                lassign $location run_x run_y
+                if {round($run_y * $dbu) < $corridor_floor &&
+                    [corridor_gap_at [expr {round($run_x * $dbu)}]] != $driver_gap} {
+                    set location [list $run_x [expr {$corridor_y / double($dbu)}]]
+                    incr split_lifted
+                }
                 insert_buffer -buffer_cell $split_buffer -load_pins $run -location $location \
                     -buffer_name clock_split_buffer -net_name clock_split_net
                 incr split
@@ -301,22 +313,6 @@ foreach name $tree_cells {
     estimate_parasitics -placement
     incr rehung
 }
-
-# ============================================================================
-# Clock nets along the corridor
-# ============================================================================
-
-# The corridor's split (flow/scripts/corridor.tcl) acts on the tree's nets
-# too, with repeaters of the split buffer's size: a clock net with pins in
-# more than one column below the corridor runs along the corridor and
-# down each column, as a signal net does. It comes after the late
-# branches are hung higher, which may hang a cell on a net in another
-# column, and before the delay buffers, which count the repeaters' delay.
-source flow/scripts/corridor.tcl
-set corridor_clock_nets [corridor_split [clock_gate_nets $block $clock_gate_ports] \
-    [[ord::get_db] findMaster $split_buffer]]
-puts "clock balance: $corridor_clock_nets clock nets with pins in more than one column split along the corridor"
-estimate_parasitics -placement
 
 # ============================================================================
 # Partitions to the target
@@ -437,7 +433,7 @@ puts $handle [format "clock cells removed    %8d" $removed]
 puts $handle [format "branches hung higher   %8d" $rehung]
 puts $handle [format "late, no earlier node of their gate %d" $kept_late]
 puts $handle [format "clock nets split       %8d buffers" $split]
-puts $handle [format "clock nets along the corridor %d" $corridor_clock_nets]
+puts $handle [format "split buffers in the corridor %d" $split_lifted]
 close $handle
 
 puts [format "clock balance: target %.1f ps, top registers %.1f to %.1f ps (mean %.1f ps), %d balance buffers" \
