@@ -49,6 +49,25 @@ foreach {partition net_name} $partition_clocks {
 }
 
 # ============================================================================
+# SRAM first buffers
+# ============================================================================
+
+# Each SRAM takes its first clock buffer before any arrival is read, as at
+# a partition that centres its SRAM clock pins (flow/scripts/cts.tcl): the
+# SRAM's 25 fF clock pin on a leaf's input net slows the branches beside
+# it, and the buffers that the SRAM clock offset adds after the balance
+# took that load off again, which made the bridge's command registers
+# 20 ps earlier than they had been balanced. The offset step then counts
+# only the buffers that it adds itself.
+set sram_first_buffers 0
+if {!([info exists sram_clock_centred] && $sram_clock_centred)} {
+    foreach {sram net_name} $sram_clocks {
+        buffer_sram_clock $sram
+        incr sram_first_buffers
+    }
+}
+
+# ============================================================================
 # Far registers on a near leaf
 # ============================================================================
 
@@ -211,6 +230,14 @@ foreach clock [all_clocks] {
             $name [llength $sinks] $runs $worst]
     }
 }
+
+# The tree is legalized before it is timed for the balance. Legalized only
+# at the stage's end, the tree builder's cells and the split buffers moved
+# after the balance had read them, which took the bridge's command
+# registers another 44 ps earlier. The balance's own buffers go in beside
+# cells that are already legal, and the stage's last legalization moves
+# them by a few sites at most.
+corridor_legalize 7_cts_tree {*}$legal_options
 estimate_parasitics -placement
 
 # ============================================================================
@@ -434,6 +461,7 @@ puts $handle [format "branches hung higher   %8d" $rehung]
 puts $handle [format "late, no earlier node of their gate %d" $kept_late]
 puts $handle [format "clock nets split       %8d buffers" $split]
 puts $handle [format "split buffers in the corridor %d" $split_lifted]
+puts $handle [format "SRAM first buffers     %8d" $sram_first_buffers]
 close $handle
 
 puts [format "clock balance: target %.1f ps, top registers %.1f to %.1f ps (mean %.1f ps), %d balance buffers" \
