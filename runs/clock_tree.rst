@@ -197,3 +197,172 @@ its partitions by ``flow/scripts/cts_balance.tcl``, which reads every
 branch against a window below the partitions' latest arrival, hangs a late
 one higher and lifts an early one; the builder's delay buffers stay in
 its tree and no trim runs there.
+
+The top's clock tree stage: clock gates, columns and the balance's window
+==========================================================================
+
+The clean build of 3e4d24b (``runs/release.rst``, first part) gave a
+top whose final netlist failed ``equiv`` on station 0's data registers,
+whose clock tree stage left one clock net across ``u_lane0`` below the
+corridor, and whose assembly read 111.3 ps of flat skew at SS. That
+build folder was lost with its machine, so this part traces the three
+faults by reading ``flow/scripts/cts_balance.tcl`` and by trials of the
+top's clock tree stage on a top laid out for them.
+
+The trial top
+-------------
+
+The partitions are those of the clean build of 8eec9cd, whose partition
+stage inputs are those of 16007ac, taken at their clock tree stage
+(``7_cts.odb``). Their views were written from those databases by
+``flow/scripts/abstract.tcl`` with ``VIEW_STAGE=7_cts``, one corner a
+session, so each carries its tree as placement estimates (slow view: the
+lane's insertion 262.6 ps, the packetizer's 339.5 ps). The top's netlist
+is that build's synthesis. Floorplan, grid, global placement, placement
+and scan stitching ran at four threads from that netlist; each trial
+below ran ``flow/scripts/cts.tcl`` at four threads on the same scan
+database. The scripts that drove the trial and read its arrivals were
+scratch copies and are not part of the project. Arrivals are read as the
+stage reads them: SDC driver on ``core_clk``, propagated clocks,
+placement estimates with ``set_wire_rc -clock -layer M5``, SS corner.
+
+Clock gates
+-----------
+
+The balance hangs a late clock gate, leaf or leaf repeater on an earlier
+node above it. Up to 1d41f54 it walked the tree upwards from the cell's
+parent with no regard to clock gates, and took the clock port's net when
+no node was early enough. A leaf below a gate that ends late even after
+its gate was hung higher was therefore hung on a node above its gate,
+and its registers lost their enable. Its move of far registers to a near
+leaf compared the gate above each leaf, so registers driven straight by
+a clock gate could move to a leaf of the gate above it. Both take
+registers off their gate, and that is what ``equiv`` reads as other next
+states: the registers that it named are station 0's ``vis_data``
+registers, which sit behind the station's data clock gate together with
+``vis_gain`` and ``vis_tile`` (164 registers). The fault was traced by
+reading the script; it did not occur on the trial top, where 1d41f54's
+stage kept every one of its 3,870 clock pins on its gate.
+
+Since 8eec9cd both steps stay within the gate of the cell they act on
+(a cell with no earlier node of its own gate stays where it is), the
+stage fails when any clock pin's gate changes
+(``flow/scripts/clock_gates.tcl``), and ``make clock-gates`` compares the
+scan database with the clock tree, route, eco and final databases of
+every level. ``make clock-gates-tests`` moves one gated register onto
+the port's net in the top's clock tree database; on the trial top the
+check failed on it with ``beat_data[31]$_DFF_P_/CLK: gate
+u_beat_issue.u_beat_gate.u_icg, now port:core_clk`` and passed on the
+trial's own database (0 of 3,870 pins changed).
+
+Columns
+-------
+
+On the trial top 1d41f54's stage repeated the crossing of the clean
+build: ``clknet_2_2_0_u_bridge_core.command_clk`` across ``u_lane0``
+from ``clock_split_buffer7958/A`` (7.0, 102.7 um) to
+``clock_split_buffer7959/A`` (121.1, 122.4 um). The long-net split gives
+each run of a net's registers a buffer at the run's centre, and the
+bridge's command registers lie in two columns below the corridor, so the
+split net joined two columns across the lane. A run below the corridor
+in another column than the net's driver now gets its buffer in the
+corridor above the run (cebd31f); the net runs along the corridor and
+each buffer's own net down its column.
+
+A first form of the mend (8eec9cd) split every clock net of the tree
+along the corridor as ``corridor.tcl`` splits signal nets, with BUFx8
+repeaters. It put repeaters in series on the clock: station 1's data
+gate, an ICGx1 with 153 ps of output slew, then drove two corridor
+repeaters and a third below them, and its registers ended at 480.8 to
+560.7 ps. Split before the target (second row below), it also split the
+partitions' own branches, whose last buffer stands at the pin on the
+corridor's floor, and raised the target by 15 ps. It was taken out.
+
+The balance's window
+--------------------
+
+On 1d41f54's stage and on cebd31f's, the bridge's command registers were
+balanced to 426.8 ps (``command_address[2]``) and ended the stage at
+362.7 ps, 72 ps under the window of 434.8 to 459.8 ps. Read after each
+step: 426.8 ps after the balance and after the SDC was read again,
+406.8 ps after the SRAM clock offset, 406.8 ps after ``repair_design``,
+362.7 ps after the last legalization. The gain table SRAM's 25 fF clock
+pin hung on the input net of a leaf beside the bridge's branch, and the
+offset's first buffer took it off that net after the balance; the tree's
+cells and the split buffers, never legalized before, moved when the
+stage legalized them. That branch was the top's earliest, and in the
+clean build of 3e4d24b the assembly's earliest sink read about 361 ps
+against its latest 472.3 ps, which is its 111.3 ps of flat skew.
+
+Since 16007ac the top's balance gives each SRAM its first clock buffer
+before it reads any arrival, as a partition that centres its SRAM clock
+pins does, and legalizes the tree after the long-net split and before
+the target. On the trial top ``command_address[2]`` then read 434.7 ps
+after the balance and 436.2 ps at the stage's end, and every top
+register lies from 424.6 to 472.6 ps at the stage's end.
+
+Trials
+------
+
+The stage's figures on the trial top at SS, after its repair; the top's
+registers as the balance reports them (``7_cts_balance.rpt``) and as read
+at the stage's end:
+
+==========================================  ======  ============  ============  ===============  ============  ========
+Flow                                        Target  Registers,    Registers,    Setup WNS, TNS   Hold SS, FF   Crossing
+                                                    balance       stage end                                    at 7_cts
+==========================================  ======  ============  ============  ===============  ============  ========
+1d41f54                                     459.8   420.2..472.6  not read      -30.0, -40.7     +2.3, -12.4   1 net
+8eec9cd, clock nets split at the corridor   459.8   420.2..507.2  401.0..560.7  -49.0, -212.3    -21.5, -19.3  0
+same, split before the target               474.6   434.7..491.7  not read      -59.7, -345.5    -29.3, -16.4  not run
+same, partitions' branches left out         459.8   420.2..472.6  not read      -57.8, -328.4    -29.6, -17.5  not run
+cebd31f, split runs' buffers in corridor    459.8   420.2..472.6  362.7..473.4  -21.2, -21.2     +2.3, -14.4   0
+16007ac, SRAM first buffers, tree legal     459.8   423.9..472.6  424.6..472.6  -85.6, -1,166.6  +7.6, +1.7    0
+==========================================  ======  ============  ============  ===============  ============  ========
+
+Every row kept all 3,870 clock pins on their gates. The setup misses of
+16007ac's row are the bridge's command-to-response paths
+(``command_address[3]`` to ``response_data[25]``, 947 ps of data path
+through the scan-out corridor repeaters and three more corridor
+repeaters): they had taken the command registers' early clock as slack,
+and with the command registers in the window they miss by 85.6 ps at the
+stage. Whether the route and eco stages close them was not shown on a
+routed top in this part.
+
+The partitions' trees on global-route parasitics
+------------------------------------------------
+
+The clean build of 3e4d24b gave the packetizer's routed tree 294.6 to
+349.0 ps at SS, while the clock tree stage had read it at 298.1 to
+327.7 ps on placement estimates; its largest gated branches grew 22 to
+24 ps, the small ones 2 to 7 ps (``runs/release.rst``, first part). To
+see whether the stage could balance on the routed wire, the clock tree
+databases of the clean build of 8eec9cd were read per clock gate on the
+stage's placement estimates and again after a global route of the whole
+block with ``estimate_parasitics -global_routing`` (SDC driver kept, so
+about 31 ps later than ``scripts/partition_clock.tcl``'s frame):
+
+==================  ====================  ====================  ==========================================
+Partition           Placement estimate    Global route          Growth of the latest register per gate
+==================  ====================  ====================  ==========================================
+``vcp_packetizer``  329.0 to 358.6 ps     335.4 to 378.8 ps     queue 0's input gate +27.3 ps; prefetch
+                                                                gates +13.4 to +17.7 ps; other queue input
+                                                                gates and the egress gate +8.9 to +11.8 ps;
+                                                                the other 266 gates +5.8 to +19.7 ps
+``vcp_lane``        258.6 to 295.0 ps     265.1 to 305.8 ps     three largest gates (140 to 276
+                                                                registers) +9.1 to +11.6 ps; the other 71
+                                                                gates +4.9 to +15.0 ps
+==================  ====================  ====================  ==========================================
+
+The global route reproduces the packetizer's pattern (queue 0's input
+gate, whose subtree alone spans 349.0 to 378.8 ps, grows most), but not
+its size for the lane, whose routed tree read 225.1 to 260.1 ps in the
+clean build of 3e4d24b, earlier than its estimate: the eco stage's clock
+slew swaps to faster flavours act between the two. Each gate's own
+output net is short (at most 6.1 um of half-perimeter): the growth lies in the subtrees
+below the gates, not in the ICGx1 cells' outputs. No balance on
+global-route parasitics was built: the stage's trim only takes delay
+buffers out, and on these figures the packetizer's latest branch, queue
+0's input subtree, would still end 27 ps past its estimate with nothing
+in the trim to make it earlier. The cause stays as stated in
+``runs/release.rst``; item open.

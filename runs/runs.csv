@@ -111,3 +111,6 @@ release_1.1_a979cd0,vcp_top,sign-off (same build folder at a979cd0; eco route fi
 clock_trim_14,vcp_packetizer,clock tree stage (patched RTL at 43e290b's scan database; delay buffers over the latest free branch out; SS 298.1 to 327.7 ps by partition_clock's method on placement estimates),11.4,0.0,,,,,clock_tree.rst
 clock_trim_14,vcp_lane,clock tree stage (same; SS 229.3 to 265.6 ps),-10.9,-34.5,,,,,clock_tree.rst
 clock_trim_12_frozen,vcp_packetizer,clock tree stage (frozen RTL at 43e290b's scan database; SS 284.5 to 312.2 ps),26.4,0.0,,,,,clock_tree.rst
+clean_3e4d24b,vcp_lane,sign-off (one make -j2 signoff from a clean clone of 3e4d24b; SIGNOFF PASS; partition clock SS 225.1 to 260.1 ps),16.4,0.0,8.0,0,0,,release.rst
+clean_3e4d24b,vcp_packetizer,sign-off (same make; SIGNOFF OPEN on the die-area goal; partition clock SS 294.6 to 349.0 ps),8.7,0.0,8.0,0,0,13859,release.rst
+clean_3e4d24b,vcp_top,sign-off (same make; SIGNOFF FAIL on equiv; eco touch setup +2.4 ps SS and hold +6.0 ps FF; flat setup -7.1 ps SS; flat skew 111.3 ps SS),2.4,,6.0,0,,,release.rst
