@@ -337,11 +337,15 @@ for the packetizer's utilization and the partition clock budgets: flat
 timing (setup +3.2 ps at SS, hold +6.0 ps at FF) and flat skew
 (91.2 ps at SS). Release 1.1 is the first release built from the RTL
 with the ECO of ``eco/``; the top has not been built twice from it. The figures of sections 3 and 6
-come from earlier builds where they say so. A clean build of 3e4d24b,
-whose clock tree stage takes out the tree builder's overshooting delay
-buffers, gives the same lane sign-off figures and the packetizer setup
-+8.7 ps at SS (runs/release.rst, first part); its top fails sign-off on ``equiv``
-and its flat skew reads 111.3 ps at SS, so it is no release. The following items of
+come from earlier builds where they say so. The last finished layout, a
+clean build of 3e4d24b, whose clock tree stage takes out the tree
+builder's overshooting delay buffers, gives the same lane sign-off
+figures and the packetizer setup +8.7 ps at SS (runs/release.rst, first
+part); its top fails sign-off on ``equiv``, its flat skew reads
+111.3 ps at SS and its flat timing -7.1 ps of setup at SS, so it is no
+release. The top's clock tree stage has been mended since
+(runs/clock_tree.rst, the part on the top's clock tree stage), and no
+layout of the mended flow has finished. The following items of
 ``signoff/pending`` bear on integration:
 
 ==============================  ==============================================
@@ -353,7 +357,12 @@ Item                            Figure
 ``clock_report``                partition clock budgets of RTL freeze missed
                                 at SS (clean build of 3e4d24b): lane
                                 260.1 ps; packetizer 349.0 ps and 54.4 ps of
-                                skew; both within at FF
+                                skew; both within at FF; flat skew 111.3 ps
+                                at SS and 106.9 ps at FF
+``flat_timing``                 flat setup -7.1 ps at SS, func (clean build
+                                of 3e4d24b)
+``vcp_top_crossing``            one clock net across ``u_lane0`` (clean
+                                build of 3e4d24b)
 ==============================  ==============================================
 
 The top's route varies from build to build: release 1.0.5, from the same

@@ -290,9 +290,10 @@ step: 426.8 ps after the balance and after the SDC was read again,
 pin hung on the input net of a leaf beside the bridge's branch, and the
 offset's first buffer took it off that net after the balance; the tree's
 cells and the split buffers, never legalized before, moved when the
-stage legalized them. That branch was the top's earliest, and in the
+stage legalized them. That branch was the top's earliest. In the
 clean build of 3e4d24b the assembly's earliest sink read about 361 ps
-against its latest 472.3 ps, which is its 111.3 ps of flat skew.
+(its latest 472.3 ps less its 111.3 ps of flat skew); which sink that
+was is not recorded, and the bridge's branch is the likely one.
 
 Since 16007ac the top's balance gives each SRAM its first clock buffer
 before it reads any arrival, as a partition that centres its SRAM clock

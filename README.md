@@ -22,17 +22,29 @@ partitions merged from their GDS, is `doc/images/vcp_top.png`.
 
 **The block is not signed off.** Release 1.1 is commit a979cd0, built
 from a clean clone of 939bb55 by `make -j2 signoff` and finished on the
-same build folder at a979cd0 (`runs/release.rst`, release 1.1). Since
-then the clock tree stage takes out the tree builder's delay buffers
-that overshoot a partition's latest branch (`flow/scripts/cts_trim.tcl`,
-`runs/clock_tree.rst`). A clean clone of 3e4d24b, whose stage inputs
-are those of this commit, was built by one `make -j2 signoff`
-(`runs/release.rst`, first part): its partitions' results are given
-below. Its top fails its sign-off on `equiv` (135 of 3,758
-registers' next states, station 0's `vis_data`, differ from the
-synthesized netlist; not traced), and the flat skew of the assembly is
-111.3 ps at SS against 100 ps (release 1.1: 91.2 ps), so this build is
-no release.
+same build folder at a979cd0 (`runs/release.rst`, release 1.1). The last
+finished layout is the clean build of 3e4d24b by one `make -j2 signoff`
+(`runs/release.rst`, first part), whose results are given below: its
+partitions' clock tree stage takes out the tree builder's overshooting
+delay buffers (`flow/scripts/cts_trim.tcl`); its top fails sign-off on
+`equiv` (135 of 3,758 registers' next states, station 0's `vis_data`,
+differ from the synthesized netlist), its flat skew reads 111.3 ps at
+SS against 100 ps, its flat timing -7.1 ps of setup at SS, and one of
+its clock nets crosses `u_lane0` below the corridor, so it is no
+release.
+
+Since then the top's clock tree stage keeps every clock pin on its clock
+gate and fails when one changes gate, puts a split clock net's buffers
+for another column in the corridor, gives the gain table SRAM its first
+clock buffer before the balance and legalizes the tree before timing it;
+`make clock-gates` compares every level's clock gates from the scan
+stage to the final database (`runs/clock_tree.rst`, the part on the
+top's clock tree stage). No layout of this flow has finished: the
+top has been laid out only as a trial on views of the partitions' clock
+tree databases, through its clock tree stage (and the route recorded
+there), and the partitions of a clean build of 8eec9cd, whose partition
+stages are this commit's, are recorded in `runs/release.rst` (first
+part) as far as they ran.
 
 | Level | Clean build of 3e4d24b | Release 1.1 |
 |---|---|---|
@@ -98,6 +110,24 @@ Each open item is listed with its cause. Every miss of the sign-off
 command stands in `signoff/pending` with its figure, and the misses of
 the project's own checks stand there too, under keys without a colon.
 
+- **The top of the current flow has no finished layout**, so its
+  `equiv`, flat skew, flat timing and crossing results are those of the
+  clean build of 3e4d24b above. Causes, traced in
+  `runs/clock_tree.rst` (the part on the top's clock tree stage):
+  `equiv`, the balance hung late leaves on nodes above their clock gate
+  (mended: every clock pin keeps its gate, and the stage fails if one
+  does not); the crossing, the long-net split put one net's buffers in
+  two columns below the corridor (mended); the flat skew of 111.3 ps,
+  most likely the bridge's command registers, which on the trial top
+  ended 72 ps under the balance's window after the SRAM clock offset and
+  the stage's last legalization had moved their branch (mended: the
+  top's registers read 424.6 to 472.6 ps at the trial's clock tree
+  stage). The flat timing's -7.1 ps
+  at SS was not traced: its paths were not read before that build
+  folder was lost. On the trial top the mended stage reads setup
+  -85.6 ps at SS on the bridge's command-to-response paths, which had
+  taken the command registers' early clock as slack; a routed top of
+  this flow has not shown whether the route and eco stages close them.
 - **Partition clock budgets of RTL freeze** (220 ps, 50 ps of skew),
   at SS only: the lane's insertion (260.1 ps, a tree of six stages of 25
   to 40 ps each to its latest sink), and the packetizer's insertion and
@@ -110,6 +140,11 @@ the project's own checks stand there too, under keys without a colon.
   flow keeps the third, which brought the packetizer from 70.7 ps of
   skew at SS and 54.5 ps at FF (release 1.1) to 54.4 and 37.7 ps
   (`doc/budgets.rst`, section 3.2; `signoff/pending`, `clock_report`).
+  A global route of the packetizer's clock tree database reproduces the
+  growth (queue 0's input gate +27.3 ps, the prefetch gates +13 to
+  +18 ps), and it lies in the subtrees below the gates; the stage's trim
+  can only take delay buffers out, so no balance on global-route
+  parasitics was built (`runs/clock_tree.rst`, last part).
 - **The build is not shown repeatable beyond the lane.** Two clean
   builds of 620c5a3 gave the same lane in every file. Two clean builds of
   939bb55 gave the same packetizer views, GDS, DEF, netlist and SPEF,
@@ -144,7 +179,10 @@ the clean build of 3e4d24b were measured by running
 `scripts/partition_clock.tcl` by hand on its build folder, since
 `make partition-clock` is not part of `make signoff`. The clock tree
 stage balances on placement estimates, and the packetizer's largest
-gated branches come out 22 to 24 ps later once routed.
+gated branches come out 22 to 24 ps later once routed. The clock gate
+check (`make clock-gates`) has been seen to fail only on its bad input:
+the layout whose `equiv` failed was lost before the check existed, and
+the fault did not occur on the trial top.
 
 ## Closed
 
