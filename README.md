@@ -292,6 +292,7 @@ Nothing is fetched at build time.
 | `make eco-rtl`, `make frozen-synth` | the copy of `rtl/` with the patches of `eco/` applied, and the frozen RTL's netlist of every level (the start of the ECO configurations' `[frozen]` check) |
 | `make compare-builds FIRST=<build> SECOND=<build>` | two build folders compared stage by stage, failing on the first file that differs or is missing (GDS and SPEF dates set aside) |
 | `make vcp_top-crossing` | the crossing check on the top's placed, stitched and clock-tree databases (part of `make signoff`) |
+| `make clock-gates`, `make clock-gates-tests` | every clock pin's clock gate compared from each level's scan database to its clock tree, route, eco and final databases, and the check's bad-input test on the top's clock tree database (both part of `make signoff`) |
 | `make repeat-check LEVEL=vcp_lane STAGE=scan` | one stage run twice from its saved input, each in its own folder under `build/repeat/`, failing when the two databases differ and naming the first difference (`runs/repeatability.rst`) |
 | `python3 scripts/eco_steps.py` | the eco stage's step counts of every level from its logs, as a table |
 | `LEVEL=vcp_packetizer TRACK_DB=build/vcp_packetizer/8_route.odb TRACK_ROUTES=detailed openroad -exit scripts/track_demand.tcl` | the packetizer's track demand by region and layer (`runs/packetizer_floorplan.rst`) |
