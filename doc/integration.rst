@@ -340,8 +340,8 @@ with the ECO of ``eco/``; the top has not been built twice from it. The figures 
 come from earlier builds where they say so. The last finished layout, a
 clean build of 3e4d24b, whose clock tree stage takes out the tree
 builder's overshooting delay buffers, gives the same lane sign-off
-figures and the packetizer setup +8.7 ps at SS (runs/release.rst, first
-part); its top fails sign-off on ``equiv``, its flat skew reads
+figures and the packetizer setup +8.7 ps at SS (runs/release.rst, the part on the
+clean build of 3e4d24b); its top fails sign-off on ``equiv``, its flat skew reads
 111.3 ps at SS and its flat timing -7.1 ps of setup at SS, so it is no
 release. The top's clock tree stage has been mended since
 (runs/clock_tree.rst, the part on the top's clock tree stage), and no

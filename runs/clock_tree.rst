@@ -201,7 +201,7 @@ its tree and no trim runs there.
 The top's clock tree stage: clock gates, columns and the balance's window
 ==========================================================================
 
-The clean build of 3e4d24b (``runs/release.rst``, first part) gave a
+The clean build of 3e4d24b (``runs/release.rst``) gave a
 top whose final netlist failed ``equiv`` on station 0's data registers,
 whose clock tree stage left one clock net across ``u_lane0`` below the
 corridor, and whose assembly read 111.3 ps of flat skew at SS. That
@@ -212,8 +212,9 @@ top's clock tree stage on a top laid out for them.
 The trial top
 -------------
 
-The partitions are those of the clean build of 8eec9cd, whose partition
-stage inputs are those of 16007ac, taken at their clock tree stage
+The partitions are those of the clean build of 8eec9cd
+(``runs/release.rst``, first part), whose partition stage inputs are
+those of 16007ac, taken at their clock tree stage
 (``7_cts.odb``). Their views were written from those databases by
 ``flow/scripts/abstract.tcl`` with ``VIEW_STAGE=7_cts``, one corner a
 session, so each carries its tree as placement estimates (slow view: the
@@ -327,8 +328,10 @@ Every row kept all 3,870 clock pins on their gates. The setup misses of
 through the scan-out corridor repeaters and three more corridor
 repeaters): they had taken the command registers' early clock as slack,
 and with the command registers in the window they miss by 85.6 ps at the
-stage. Whether the route and eco stages close them was not shown on a
-routed top in this part.
+stage. The trial top's route stage (``runs/release.rst``, first part)
+read -20.3 ps (TNS -86.7 ps) at SS after its repair on global-route
+estimates, with hold +6.4 ps at SS and +4.5 ps at FF; its eco stage was
+not run, so closure of these paths on a routed top is not shown.
 
 The partitions' trees on global-route parasitics
 ------------------------------------------------
@@ -336,7 +339,7 @@ The partitions' trees on global-route parasitics
 The clean build of 3e4d24b gave the packetizer's routed tree 294.6 to
 349.0 ps at SS, while the clock tree stage had read it at 298.1 to
 327.7 ps on placement estimates; its largest gated branches grew 22 to
-24 ps, the small ones 2 to 7 ps (``runs/release.rst``, first part). To
+24 ps, the small ones 2 to 7 ps (``runs/release.rst``, the part on that build). To
 see whether the stage could balance on the routed wire, the clock tree
 databases of the clean build of 8eec9cd were read per clock gate on the
 stage's placement estimates and again after a global route of the whole

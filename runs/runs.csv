@@ -114,3 +114,8 @@ clock_trim_12_frozen,vcp_packetizer,clock tree stage (frozen RTL at 43e290b's sc
 clean_3e4d24b,vcp_lane,sign-off (one make -j2 signoff from a clean clone of 3e4d24b; SIGNOFF PASS; partition clock SS 225.1 to 260.1 ps),16.4,0.0,8.0,0,0,,release.rst
 clean_3e4d24b,vcp_packetizer,sign-off (same make; SIGNOFF OPEN on the die-area goal; partition clock SS 294.6 to 349.0 ps),8.7,0.0,8.0,0,0,13859,release.rst
 clean_3e4d24b,vcp_top,sign-off (same make; SIGNOFF FAIL on equiv; eco touch setup +2.4 ps SS and hold +6.0 ps FF; flat setup -7.1 ps SS; flat skew 111.3 ps SS),2.4,,6.0,0,,,release.rst
+trial_top_cts_1d41f54,vcp_top,clock tree stage (trial top on the partitions' clock tree views of the clean build of 8eec9cd; 1d41f54's stage; crossing check fails on clknet_2_2_0_u_bridge_core.command_clk),-30.0,-40.7,2.3,,,,clock_tree.rst
+trial_top_cts_cebd31f,vcp_top,clock tree stage (same database; split runs' buffers in the corridor; bridge command registers end at 362.7 ps),-21.2,-21.2,2.3,,,,clock_tree.rst
+trial_top_cts_16007ac,vcp_top,clock tree stage (same database; SRAM first buffers and tree legalized before the balance; top registers 424.6 to 472.6 ps),-85.6,-1166.6,7.6,,,,clock_tree.rst
+trial_top_route_16007ac,vcp_top,route stage (same trial; global-route estimate after repair; 0 detailed-route violations; 9.61 % hold buffers),-20.3,-86.7,6.4,0,0,,release.rst
+clean_8eec9cd,vcp_lane,sign-off (one make -j2 signoff from a clean clone of 8eec9cd; SIGNOFF PASS; packetizer route not finished when read),16.4,0.0,8.0,0,0,,release.rst

@@ -24,7 +24,7 @@ partitions merged from their GDS, is `doc/images/vcp_top.png`.
 from a clean clone of 939bb55 by `make -j2 signoff` and finished on the
 same build folder at a979cd0 (`runs/release.rst`, release 1.1). The last
 finished layout is the clean build of 3e4d24b by one `make -j2 signoff`
-(`runs/release.rst`, first part), whose results are given below: its
+(`runs/release.rst`, the part on the clean build of 3e4d24b), whose results are given below: its
 partitions' clock tree stage takes out the tree builder's overshooting
 delay buffers (`flow/scripts/cts_trim.tcl`); its top fails sign-off on
 `equiv` (135 of 3,758 registers' next states, station 0's `vis_data`,
@@ -41,8 +41,9 @@ clock buffer before the balance and legalizes the tree before timing it;
 stage to the final database (`runs/clock_tree.rst`, the part on the
 top's clock tree stage). No layout of this flow has finished: the
 top has been laid out only as a trial on views of the partitions' clock
-tree databases, through its clock tree stage (and the route recorded
-there), and the partitions of a clean build of 8eec9cd, whose partition
+tree databases, through its route stage (0 detailed-route violations,
+setup -20.3 ps at SS on global-route estimates after the stage's repair;
+no eco stage), and the partitions of a clean build of 8eec9cd, whose partition
 stages are this commit's, are recorded in `runs/release.rst` (first
 part) as far as they ran.
 
@@ -126,8 +127,9 @@ the project's own checks stand there too, under keys without a colon.
   at SS was not traced: its paths were not read before that build
   folder was lost. On the trial top the mended stage reads setup
   -85.6 ps at SS on the bridge's command-to-response paths, which had
-  taken the command registers' early clock as slack; a routed top of
-  this flow has not shown whether the route and eco stages close them.
+  taken the command registers' early clock as slack; its route stage's
+  repair brought the top to -20.3 ps on global-route estimates, and no
+  eco stage or sign-off of this flow has run.
 - **Partition clock budgets of RTL freeze** (220 ps, 50 ps of skew),
   at SS only: the lane's insertion (260.1 ps, a tree of six stages of 25
   to 40 ps each to its latest sink), and the packetizer's insertion and
