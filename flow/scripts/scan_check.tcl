@@ -542,6 +542,26 @@ proc check_scan_chains {} {
         }
     }
 
+    # The corridor repeaters on the wire from a top chain's last flop to its
+    # port (flow/scripts/scan_stitch.tcl) carry the chain alone: logic on
+    # their outputs would take the wire to the port and back
+    foreach inst [$block getInsts] {
+        if {![string match scan_out_corridor_* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        set net    [$output getNet]
+        set loads  {}
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                }
+            }
+        }
+        if {[llength $loads] != 1} {
+            lappend failures "scan-out repeater [$inst getName] drives [llength $loads] loads, not 1: [join [lrange $loads 0 3] {, }]"
+        }
+    }
+
     foreach failure [lrange $failures 0 19] {
         puts "FAIL $failure"
     }

@@ -472,14 +472,10 @@ if {$level_kind eq "top"} {
         return $gap
     }
 
-    # A repeater in the corridor at x on net, taking all its loads
+    # A repeater in the corridor at x on net, taking the given loads
     set corridor_repeaters {}
-    proc corridor_repeater {net x} {
+    proc corridor_repeater {net loads x} {
         global block buffer_master pass_buffer corridor_y corridor_repeaters
-        set loads [lmap iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set iterm
-        }]
         set serial [llength $corridor_repeaters]
         set inst [odb::dbInst_create $block $buffer_master scan_out_corridor_$serial]
         set output [odb::dbNet_create $block scan_out_corridor_link_$serial]
@@ -498,7 +494,9 @@ if {$level_kind eq "top"} {
     # The top's own chains: the port buffer that the stitch put beside the
     # last flop goes to the pin, and where the last flop lies below the
     # corridor across a partition from the pin, its wire takes a repeater
-    # in the corridor above the flop and one above the pin
+    # in the corridor above the flop and one above the pin. The repeaters
+    # carry the port buffer's input alone: the logic that the last flop
+    # also drives stays on the flop's own net.
     set corridor_pairs 0
     foreach bterm [scan_ports scan_out] {
         set port_net [$bterm getNet]
@@ -524,8 +522,9 @@ if {$level_kind eq "top"} {
         lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
         set last_gap [corridor_gap $last_x $last_y]
         if {$last_gap < 0 || $last_gap == [corridor_gap $pin_x $pin_y]} continue
-        set net [corridor_repeater $net $last_x]
-        corridor_repeater $net [[$driver getBBox] xMin]
+        set port_input [$driver findITerm [lindex $pass_buffer 1]]
+        set net [corridor_repeater $net [list $port_input] $last_x]
+        corridor_repeater $net [list $port_input] [[$driver getBBox] xMin]
         incr corridor_pairs
     }
 

@@ -96,6 +96,8 @@ expect_failure retiming_data "takes D from another net than SI" \
     env LEVEL=vcp_top $openroad tests/scan/retiming_data.tcl
 expect_failure retiming_unreached "retiming flop scan_out_retime_[0-9]* drives no scan_out port" \
     env LEVEL=vcp_top $openroad tests/scan/retiming_unreached.tcl
+expect_failure scan_out_logic "scan-out repeater scan_out_corridor_0 drives 2 loads, not 1" \
+    env LEVEL=vcp_top $openroad tests/scan/scan_out_logic.tcl
 expect_failure long_partition_chain "chain 0 from scan_in\[0\] holds 301 flops, over 250" \
     env LEVEL=vcp_top $openroad tests/scan/long_partition_chain.tcl
 
