@@ -343,9 +343,10 @@ builder's overshooting delay buffers, gives the same lane sign-off
 figures and the packetizer setup +8.7 ps at SS (runs/release.rst, the part on the
 clean build of 3e4d24b); its top fails sign-off on ``equiv``, its flat skew reads
 111.3 ps at SS and its flat timing -7.1 ps of setup at SS, so it is no
-release. The top's clock tree stage has been mended since
-(runs/clock_tree.rst, the part on the top's clock tree stage), and no
-layout of the mended flow has finished. The following items of
+release. The top's clock tree stage and its scan stitch have been mended
+since (runs/clock_tree.rst, the parts on the top's clock tree stage and
+on the bridge's command paths), and no layout of the mended flow has
+finished. The following items of
 ``signoff/pending`` bear on integration:
 
 ==============================  ==============================================
@@ -360,7 +361,8 @@ Item                            Figure
                                 skew; both within at FF; flat skew 111.3 ps
                                 at SS and 106.9 ps at FF
 ``flat_timing``                 flat setup -7.1 ps at SS, func (clean build
-                                of 3e4d24b)
+                                of 3e4d24b); the mended flow's trial top
+                                has no flat timing
 ``vcp_top_crossing``            one clock net across ``u_lane0`` (clean
                                 build of 3e4d24b)
 ==============================  ==============================================

@@ -333,6 +333,66 @@ read -20.3 ps (TNS -86.7 ps) at SS after its repair on global-route
 estimates, with hold +6.4 ps at SS and +4.5 ps at FF; its eco stage was
 not run, so closure of these paths on a routed top is not shown.
 
+The bridge's command paths behind the scan-out repeaters
+--------------------------------------------------------
+
+The worst path of 16007ac's row was read cell by cell on the trial top's
+clock tree database (placement estimates, SS), with each cell's place.
+``command_address[3]`` (120.4, 121.4 um, in the strip beside the gain
+table) ends top chain 89 (``scan_out[89]`` on the west edge), and it
+also drives the register file's read and write decode. Its output went
+to ``scan_out_corridor_0`` (BUFx10, at x = 122 um in the corridor),
+then to ``scan_out_corridor_1`` (BUFx16f, at x = 7 um, above the west
+pin), and only then back east to the decode logic at x = 120 um through
+``corridor_buffer_168``: 41.3 + 79.6 + 93.2 ps, about 230 um of wire
+there and back. The stitch's corridor repeater took every load of the
+net that it was put on, so the logic that the chain's last flop also
+drives followed the scan-out wire to the pin. The rest of the path (the
+read mux at x = 115 to 123 um, then 164 ps of corridor wire to
+``response_data`` in the west column) is the distance between the gain
+table and the AHB pins.
+
+Since b740a79 the repeaters take the port buffer's input only, and the
+chain check (``flow/scripts/scan_check.tcl``) fails when a scan-out
+corridor repeater drives more than one load. ``make scan-tests`` gives
+it a bad input (``tests/scan/scan_out_logic.tcl``, one inverter moved
+onto ``scan_out_corridor_0``'s output). The check failed on the trial
+top's scan database of 33f04dd (``scan-out repeater scan_out_corridor_1
+drives 2 loads, not 1: corridor_buffer_167/A, _11349_/A``) and passed on
+b740a79's. The top has one such chain in this floorplan.
+
+The scan and clock tree stages of b740a79 on the same trial top (the
+same placed database and partition views), SS:
+
+====================================  ======================  =====================
+Stage                                 33f04dd                 b740a79
+====================================  ======================  =====================
+scan stage, ideal clocks              -371.5 ps, -22,164.2    -38.7 ps, -43.6
+clock tree stage, after its repair    -85.6 ps, -1,166.6      -1.5 ps, -4.5
+route stage, global route             -230.0 ps (16007ac)     -42.2 ps, -966.0
+route stage, after its repair         -20.3 ps, -86.7         -11.6 ps, -11.6
+hold after the route stage's repair   +6.4 SS, +4.5 FF        +6.5 SS, +4.4 FF
+top hold buffers                      2,273, 9.61 %           2,254, 9.56 %
+====================================  ======================  =====================
+
+The clock tree of b740a79's trial equals 16007ac's (target 459.6 ps, top
+registers 423.9 to 472.6 ps in the balance report, 196 balance
+buffers, 3,870 clock pins on their gates), and the crossing check passed
+on its placed, scan and clock tree databases. At the clock tree stage
+four endpoints still missed, all from ``command_address[3]``: the write
+decode into the status counters' increment chains (``sat_count[26]``,
+-1.5 ps) and one ``response_data`` bit. Their clock paths part at the
+clock port (the counters' through the chain of delay buffers
+``delaybuf_15`` to ``delaybuf_22``, the command registers' through
+``clkbuf_0_core_clk``), so the SDC's 5 % early and late derates count on
+the whole of both: the counters' clock reads 438.7 ps late and 386.1 ps
+early at SS, and the setup check takes the early one.
+The trial's route stage (``flow/scripts/route.tcl`` at six threads, 5,218 s
+beside the partition reads below) had no congested global-route cell
+and ended its detailed route with 0 violations; the clock gate check on
+its database read 0 of 3,870 pins changed. Its figures rest on views of
+the partitions' clock tree databases and are not sign-off figures.
+
 The partitions' trees on global-route parasitics
 ------------------------------------------------
 
@@ -370,3 +430,49 @@ buffers out, and on these figures the packetizer's latest branch, queue
 0's input subtree, would still end 27 ps past its estimate with nothing
 in the trim to make it earlier. The cause stays as stated in
 ``runs/release.rst``; item open.
+
+Where the growth lies, net by net
+---------------------------------
+
+The packetizer's and the lane's clock tree databases of b740a79's
+partition stages (equal to 8eec9cd's: the trim's report reads the same
+329.0 to 358.6 ps and 258.6 to 295.2 ps) were read again, this time at
+the input and output of every clock cell, on placement estimates and
+after ``pin_access`` and ``global_route -congestion_iterations 10
+-allow_congestion`` with the flow's layer adjustments (no repair). The
+packetizer's global route ended with congestion, as its route stage's
+does. Frame as above (SDC driver kept):
+
+==================  ====================  ====================
+Partition           Placement estimate    Global route
+==================  ====================  ====================
+``vcp_packetizer``  329.0 to 358.6 ps     338.4 to 393.1 ps
+``vcp_lane``        258.6 to 295.0 ps     264.9 to 305.1 ps
+==================  ====================  ====================
+
+On the packetizer's latest register (behind queue 2's prefetch gate 1,
+351.5 ps estimated, 393.1 ps on the global route) 26.2 ps of the growth
+lies above the gate: 13.6 ps on one wire, from ``clkbuf_3_4__f_core_clk``
+(69.0, 92.6 um) to the leaf buffer ``clkbuf_leaf_67_core_clk`` that
+drives the prefetch gates, and 7.6 ps in that leaf buffer. The same net
+carries queue 0's and queue 2's SRAM first buffers at their clock pins
+(36.5 and 75.5, 47.8 um): its four far loads grew 11.0 to 14.8 ps each
+(estimate 13.0 to 15.2 ps, global route 25.7 to 28.0 ps). Below the gate
+the subtree grew 5 to 10 ps. Of the tree's 1,432 cell-to-cell wires the
+mean grew 0.4 ps; the growth sits on a few long ones. In the lane the
+largest growth is also on one upper net, the multiplier's ``sum_clk``
+root net (16 loads, 108.9 um of global route), each of whose loads grew
+4 to 7 ps.
+
+One trial took the SRAM first buffers of the partitions off that net's
+far end: each SRAM's first buffer placed beside the leaf buffer whose
+input net the SRAM joins, so that the wire to the SRAM pin hangs on the
+SRAM's own buffer. The packetizer's clock tree stage then read 329.4 to
+359.0 ps (ceiling 351.5 ps, 17 of 53 delay buffers out), and its global
+route 338.2 to 411.6 ps: queue 2's prefetch branches came 15 ps earlier
+(377.8 ps), while queue 0's input subtree went from 386.6 to 411.6 ps, on
+a leaf wire of its own that grew 23.0 ps where it had grown 2.9 ps. The
+global route takes the clock nets round congestion differently from run
+to run, so a balance on one global route holds only as far as the
+detailed route keeps its detours. The trial was not kept; no mend of
+the partitions' trees is in the flow, and the item stays open.

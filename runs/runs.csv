@@ -119,3 +119,6 @@ trial_top_cts_cebd31f,vcp_top,clock tree stage (same database; split runs' buffe
 trial_top_cts_16007ac,vcp_top,clock tree stage (same database; SRAM first buffers and tree legalized before the balance; top registers 424.6 to 472.6 ps),-85.6,-1166.6,7.6,,,,clock_tree.rst
 trial_top_route_16007ac,vcp_top,route stage (same trial; global-route estimate after repair; 0 detailed-route violations; 9.61 % hold buffers),-20.3,-86.7,6.4,0,0,,release.rst
 clean_8eec9cd,vcp_lane,sign-off (one make -j2 signoff from a clean clone of 8eec9cd; SIGNOFF PASS; packetizer route not finished when read),16.4,0.0,8.0,0,0,,release.rst
+trial_top_cts_b740a79,vcp_top,clock tree stage (trial top on the partitions' clock tree views of b740a79's partition stages; scan-out repeaters carry the port's wire alone; same tree as 16007ac's trial),-1.5,-4.5,7.6,,,,clock_tree.rst
+trial_top_route_b740a79,vcp_top,route stage (same trial; global-route estimate after repair; 0 detailed-route violations; 9.56 % hold buffers),-11.6,-11.6,6.5,0,0,,clock_tree.rst
+trial_sram_tap,vcp_packetizer,clock tree stage (b740a79's scan database; SRAM first buffers beside the tapped leaf; not kept; global route 338.2 to 411.6 ps against 338.4 to 393.1 ps),11.4,0.0,7.0,,,,clock_tree.rst

@@ -39,13 +39,18 @@ for another column in the corridor, gives the gain table SRAM its first
 clock buffer before the balance and legalizes the tree before timing it;
 `make clock-gates` compares every level's clock gates from the scan
 stage to the final database (`runs/clock_tree.rst`, the part on the
-top's clock tree stage). No layout of this flow has finished: the
-top has been laid out only as a trial on views of the partitions' clock
-tree databases, through its route stage (0 detailed-route violations,
-setup -20.3 ps at SS on global-route estimates after the stage's repair;
-no eco stage), and the partitions of a clean build of 8eec9cd, whose partition
-stages are this commit's, are recorded in `runs/release.rst` (first
-part) as far as they ran.
+top's clock tree stage). The top's scan stitch keeps the logic that a
+chain's last flop drives off that chain's scan-out corridor repeaters,
+and the chain check fails when such a repeater drives more than one load
+(`runs/clock_tree.rst`, the part on the bridge's command paths). No
+layout of this flow has finished: the top has been laid out only as a
+trial on views of the partitions' clock tree databases, through its
+route stage (0 detailed-route violations, setup -11.6 ps at SS on
+global-route estimates after the stage's repair; no eco stage), and the partitions of a clean
+build of 8eec9cd are recorded in `runs/release.rst` (first part) as far
+as they ran. The partitions' scan stage inputs have changed since (the
+chain check, which reads only the top's scan-out repeaters); no
+partition has been built with them.
 
 | Level | Clean build of 3e4d24b | Release 1.1 |
 |---|---|---|
@@ -125,11 +130,15 @@ the project's own checks stand there too, under keys without a colon.
   top's registers read 424.6 to 472.6 ps at the trial's clock tree
   stage). The flat timing's -7.1 ps
   at SS was not traced: its paths were not read before that build
-  folder was lost. On the trial top the mended stage reads setup
-  -85.6 ps at SS on the bridge's command-to-response paths, which had
-  taken the command registers' early clock as slack; its route stage's
-  repair brought the top to -20.3 ps on global-route estimates, and no
-  eco stage or sign-off of this flow has run.
+  folder was lost. On the trial top the mended clock tree stage read
+  setup -85.6 ps at SS on the bridge's command-to-response paths; their
+  start, `command_address[3]`, ends a top chain, and the scan stitch had
+  hung its decode logic behind both scan-out corridor repeaters, about
+  230 um of wire to the west pin and back (mended: the trial's clock tree
+  stage reads -1.5 ps, and -11.6 ps on one endpoint after its route
+  stage's repair on global-route estimates). No eco stage, flat timing
+  or sign-off of this flow has run. The top's hold buffers stand at
+  9.56 % of its cell area in that trial, near the 10 % target.
 - **Partition clock budgets of RTL freeze** (220 ps, 50 ps of skew),
   at SS only: the lane's insertion (260.1 ps, a tree of six stages of 25
   to 40 ps each to its latest sink), and the packetizer's insertion and
@@ -144,9 +153,14 @@ the project's own checks stand there too, under keys without a colon.
   (`doc/budgets.rst`, section 3.2; `signoff/pending`, `clock_report`).
   A global route of the packetizer's clock tree database reproduces the
   growth (queue 0's input gate +27.3 ps, the prefetch gates +13 to
-  +18 ps), and it lies in the subtrees below the gates; the stage's trim
-  can only take delay buffers out, so no balance on global-route
-  parasitics was built (`runs/clock_tree.rst`, last part).
+  +18 ps). Read net by net, most of the packetizer's growth sits on a
+  few long wires, the largest above the prefetch gates on the net that
+  also carries two queue SRAMs' first buffers (+11 to +15 ps a load); a
+  trial that hung those buffers at the leaf instead moved the growth to
+  another branch on a second global route, so the routed detours are not
+  held by a balance on one global route. The stage's trim can only take
+  delay buffers out; no mend is in the flow (`runs/clock_tree.rst`, last
+  two parts).
 - **The build is not shown repeatable beyond the lane.** Two clean
   builds of 620c5a3 gave the same lane in every file. Two clean builds of
   939bb55 gave the same packetizer views, GDS, DEF, netlist and SPEF,
