@@ -390,8 +390,29 @@ early at SS, and the setup check takes the early one.
 The trial's route stage (``flow/scripts/route.tcl`` at six threads, 5,218 s
 beside the partition reads below) had no congested global-route cell
 and ended its detailed route with 0 violations; the clock gate check on
-its database read 0 of 3,870 pins changed. Its figures rest on views of
-the partitions' clock tree databases and are not sign-off figures.
+its database read 0 of 3,870 pins changed. On the stage's extraction
+(the eco stage's input) the top read setup -1.1 ps at SS, on one port
+path (``packetizer_rst_n`` to ``eg_active``), and hold -9.1 ps at SS and
+-11.8 ps at FF; no path from ``command_address`` missed. The eco stage
+(``flow/scripts/eco.tcl``, its nine sessions at six threads, 5,249 s)
+then read:
+
+===========================  ==============  ==============  ============  ===========
+Eco stage step               Setup SS        Hold SS, FF     Hold buffers  Route
+===========================  ==============  ==============  ============  ===========
+first repair                 +13.1 ps        +7.0, +6.0 ps   9.54 %        0 violations
+first touch                  +13.2 ps        +6.9, +5.4 ps   9.54 %        --
+second repair                +13.2 ps        +6.9, +6.0 ps   9.54 %        0 violations
+second touch (8_eco.odb)     +13.3 ps        +6.9, +6.0 ps   9.54 %        --
+===========================  ==============  ==============  ============  ===========
+
+Its clock swaps read the top's latest register at 472.0 ps against
+456.0 ps and estimated the flat skew at 83.9 ps (389.7 to 473.7 ps) on
+the partitions' views, and the clock gate check on ``8_eco.odb`` read 0
+of 3,870 pins changed. These figures rest on views of the partitions'
+clock tree databases, whose trees end later once routed (the part
+below), and are not sign-off figures: the trial has no final stage,
+flat timing, clock report or sign-off run.
 
 The partitions' trees on global-route parasitics
 ------------------------------------------------

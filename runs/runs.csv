@@ -122,3 +122,4 @@ clean_8eec9cd,vcp_lane,sign-off (one make -j2 signoff from a clean clone of 8eec
 trial_top_cts_b740a79,vcp_top,clock tree stage (trial top on the partitions' clock tree views of b740a79's partition stages; scan-out repeaters carry the port's wire alone; same tree as 16007ac's trial),-1.5,-4.5,7.6,,,,clock_tree.rst
 trial_top_route_b740a79,vcp_top,route stage (same trial; global-route estimate after repair; 0 detailed-route violations; 9.56 % hold buffers),-11.6,-11.6,6.5,0,0,,clock_tree.rst
 trial_sram_tap,vcp_packetizer,clock tree stage (b740a79's scan database; SRAM first buffers beside the tapped leaf; not kept; global route 338.2 to 411.6 ps against 338.4 to 393.1 ps),11.4,0.0,7.0,,,,clock_tree.rst
+trial_top_eco_b740a79,vcp_top,eco stage (same trial; second touch on the stage's extraction; 0 detailed-route violations; 9.54 % hold buffers; estimated flat skew 83.9 ps on the partitions' clock tree views),13.3,0.0,6.0,,0,,clock_tree.rst

@@ -45,8 +45,10 @@ and the chain check fails when such a repeater drives more than one load
 (`runs/clock_tree.rst`, the part on the bridge's command paths). No
 layout of this flow has finished: the top has been laid out only as a
 trial on views of the partitions' clock tree databases, through its
-route stage (0 detailed-route violations, setup -11.6 ps at SS on
-global-route estimates after the stage's repair; no eco stage), and the partitions of a clean
+eco stage (0 detailed-route violations; setup +13.3 ps at SS, hold
++6.9 ps at SS and +6.0 ps at FF on the eco stage's extraction, 9.54 %
+hold buffers, 0 of 3,870 clock pins off their gates; no final stage,
+flat timing or sign-off), and the partitions of a clean
 build of 8eec9cd are recorded in `runs/release.rst` (first part) as far
 as they ran. The partitions' scan stage inputs have changed since (the
 chain check, which reads only the top's scan-out repeaters); no
@@ -135,10 +137,10 @@ the project's own checks stand there too, under keys without a colon.
   start, `command_address[3]`, ends a top chain, and the scan stitch had
   hung its decode logic behind both scan-out corridor repeaters, about
   230 um of wire to the west pin and back (mended: the trial's clock tree
-  stage reads -1.5 ps, and -11.6 ps on one endpoint after its route
-  stage's repair on global-route estimates). No eco stage, flat timing
-  or sign-off of this flow has run. The top's hold buffers stand at
-  9.56 % of its cell area in that trial, near the 10 % target.
+  stage reads -1.5 ps, and its eco stage +13.3 ps on the partitions'
+  clock tree views). No final stage, flat timing or sign-off of this
+  flow has run. The top's hold buffers stand at 9.54 % of its cell area
+  in that trial, near the 10 % target.
 - **Partition clock budgets of RTL freeze** (220 ps, 50 ps of skew),
   at SS only: the lane's insertion (260.1 ps, a tree of six stages of 25
   to 40 ps each to its latest sink), and the packetizer's insertion and
