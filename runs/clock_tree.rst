@@ -360,6 +360,9 @@ onto ``scan_out_corridor_0``'s output). The check failed on the trial
 top's scan database of 33f04dd (``scan-out repeater scan_out_corridor_1
 drives 2 loads, not 1: corridor_buffer_167/A, _11349_/A``) and passed on
 b740a79's. The top has one such chain in this floorplan.
+``tests/scan/run.sh`` (the cases of ``make scan-tests``), run on the
+trial top's scan database of b740a79 and the lane's of 33f04dd's
+partition stage, read 14 passed, 0 failed.
 
 The scan and clock tree stages of b740a79 on the same trial top (the
 same placed database and partition views), SS:
